@@ -1,0 +1,188 @@
+================
+DPE interface
+================
+
+This is what the DPE shows at its ports and registers. Formats of the words
+and the arithmetic behind them are given in the specification
+(doc/spec.rst). Every output is driven from a register, and every ready
+input is registered through a skid buffer, so no combinational path runs
+from an input port to an output port.
+
+Ports
+=====
+
+===================  =====  ========  ==============================================
+port                 dir    clock     function
+===================  =====  ========  ==============================================
+``core_clk``         in               core clock, 80 MHz
+``core_rst_n``       in               core reset, active low
+``reg_clk``          in               register clock, 20 MHz
+``reg_rst_n``        in               register reset, active low
+``cube_rd_data[63:0]`` in   core_clk  cube word from cube memory
+``cube_rd_valid``    in     core_clk  word offered
+``cube_rd_ready``    out    core_clk  word taken when valid and ready are high
+``cube_wr_data[63:0]`` out  core_clk  cube word to cube memory
+``cube_wr_valid``    out    core_clk  word offered
+``cube_wr_ready``    in     core_clk  word taken when valid and ready are high
+``cfar_data[31:0]``  out    core_clk  magnitude sums of two Doppler bins
+``cfar_bin_start``   out    core_clk  first word of a range bin
+``cfar_frame_start`` out    core_clk  first word of a frame
+``cfar_valid``       out    core_clk  word offered
+``cfar_ready``       in     core_clk  word taken when valid and ready are high
+``csr_req``          in     reg_clk   register access requested
+``csr_write``        in     reg_clk   1 for a write
+``csr_addr[15:0]``   in     reg_clk   word address
+``csr_wdata[31:0]``  in     reg_clk   write data
+``csr_ack``          out    reg_clk   access complete, for one cycle
+``csr_rdata[31:0]``  out    reg_clk   read data in the acknowledge cycle, else 0
+``scan_en``          in               scan shift enable
+``test_mode``        in               test mode: reset synchronizers bypassed
+``scan_in[8:0]``     in               scan chain inputs
+``scan_out[8:0]``    out              scan chain outputs
+===================  =====  ========  ==============================================
+
+In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are 0.
+Until the chains are stitched in the layout, ``scan_out`` is 0.
+
+Streams
+=======
+
+The three streams follow the usual valid/ready rules. A source holds its data
+and markers stable while valid is high and ready is low, and never drops valid
+before the transfer. The DPE never offers a word on ``cube_wr_*`` or ``cfar_*``
+that it withdraws later, and takes no word on ``cube_rd_*`` while its core
+domain is in reset. Every stream carries whole range bins in order: 128 words
+on ``cube_rd_*`` and ``cube_wr_*``, 64 on ``cfar_*``. A range bin's words
+leave in Doppler order ``k = 0`` to 127 (two a word on ``cfar_*``).
+
+The outputs of one range bin are a function of that range bin's 128 input
+words and of the tables alone. The two output streams advance together: the
+DPE offers the word of Doppler bin ``k`` on ``cube_wr_*`` and the word that
+holds bin ``k`` on ``cfar_*`` from one internal read, so that back-pressure on
+either stream stalls both. Ordering between the streams is otherwise free. With
+both streams stalled, the DPE keeps accepting input until all four slots hold
+a bin, and then holds ``cube_rd_ready`` low.
+
+``cube_rd_ready`` is low while ``CTRL.TABLES_READY`` is 0, while a table write
+is being performed, while no slot is free for the next bin, and while the
+core domain is in reset. It is at most high one cycle in four.
+
+Register port
+=============
+
+An access starts when the master raises ``csr_req`` with ``csr_write``,
+``csr_addr`` and ``csr_wdata`` stable, and completes in the ``reg_clk`` cycle
+in which ``csr_ack`` is high. The master holds all four signals until then.
+``csr_ack`` is high for one cycle for each access, never while ``csr_req`` is
+low, and never in the cycle right after another acknowledge. The master may
+present the next access in the cycle after the acknowledge. ``csr_rdata``
+holds the read data in the acknowledge cycle of a read, and is 0 in all other
+cycles. An access to a register of the register domain takes at most four
+cycles. An access to a core register or to the tables crosses into
+``core_clk`` and takes at most 16 ``reg_clk`` cycles while the core domain is
+out of reset.
+
+Every address is acknowledged. Addresses not in the table below read 0 and
+ignore writes.
+
+Registers
+---------
+
+==============  ============  ======  =================================================
+address         name          domain  access
+==============  ============  ======  =================================================
+0x0000          ``ID``        reg     read only, 0x44504501
+0x0001          ``CTRL``      reg     read/write, reset 0
+0x0002          ``STATUS``    core    read; write 1 to clear a sticky bit
+0x1000-0x107F   ``TABLE``     core    read/write, table words 0 to 127
+==============  ============  ======  =================================================
+
+``CTRL``
+
+====  ================  =====================================================
+bit   name              function
+====  ================  =====================================================
+0     ``TABLES_READY``  1: the tables are valid, and input may be taken
+31:1                    0
+====  ================  =====================================================
+
+``STATUS``
+
+====  ================  =====================================================
+bit   name              function
+====  ================  =====================================================
+0     ``IDLE``          1: no slot holds a bin, no word of a bin has been taken,
+                        and both output streams are empty
+1     ``INPUT_SAT``     sticky: an input word with exponent 10 to 15 was taken
+2     ``OUTPUT_SAT``    sticky: an output mantissa or CFAR field was clamped
+3     ``TABLE_DROP``    sticky: a table write arrived while not idle and was
+                        dropped
+4     ``MARKER_ERR``    sticky: a bin's first word lacked bit 60, or a later
+                        word had it
+31:5                    0
+====  ================  =====================================================
+
+Sticky bits are set by the core and cleared by a core reset or by writing 1
+to them. Where a set and a clear of one bit meet in one cycle, the set wins.
+
+``TABLE`` words are described in the specification. A table read is served at
+any time, in a cycle when the reader does not read a window word. A table
+write is performed only while ``STATUS.IDLE`` is 1. Before the check the core
+holds ``cube_rd_ready`` low for two cycles, so that no word can be taken
+between the check and the write. A table write that finds the core not idle is
+acknowledged, dropped, and sets ``TABLE_DROP``. The usual sequence is: clear
+``CTRL.TABLES_READY``, wait for ``STATUS.IDLE``, write the tables, set
+``CTRL.TABLES_READY``.
+
+Requests that meet
+==================
+
+==========================================  ==========================================
+case                                        outcome
+==========================================  ==========================================
+table write while a bin is loaded,          dropped, ``TABLE_DROP`` set, acknowledged;
+transformed or unloaded                     the stream is not stalled beyond two cycles
+table write when a first cube word          the word is taken and the write is dropped
+arrives in the same cycle
+table read during a transform               served; the transform is not disturbed
+register-domain access during a core        completes as usual
+reset
+core register or table access during a      completes after the core reset ends; a table
+core reset                                  write then finds the core idle
+any access during a register reset          ``csr_ack`` stays low; the master must start
+                                            again after the reset
+register reset while a core access is       the core completes the access it has seen;
+crossing                                    a write is performed once or not at all
+core reset while a core access is           the access is performed after the reset,
+crossing                                    possibly a second time
+write of ``CTRL`` while bins are in flight  bins already taken complete;
+                                            ``TABLES_READY`` = 0 only stops input
+``cube_wr_ready`` and ``cfar_ready`` both   both streams hold their words; input stops
+low                                         when all four slots hold a bin
+==========================================  ==========================================
+
+A second performance of a table write writes the same word, and a second
+performance of a ``STATUS`` write clears bits that are already clear, so a
+repeated access has the same outcome as a single one.
+
+Resets
+======
+
+==================  ====================  ===========================================
+reset               minimum length        effect of this reset alone
+==================  ====================  ===========================================
+``core_rst_n``      4 ``core_clk`` cycles all bins in the block are lost, ``STATUS``
+                                          sticky bits clear, output streams drop
+                                          valid, the reader waits for the next word
+                                          with bit 61 set
+``reg_rst_n``       2 ``reg_clk`` cycles  ``CTRL`` clears; ``csr_ack`` stays low
+==================  ====================  ===========================================
+
+Both clocks must run during either reset. ``cube_rd_ready``, ``cube_wr_valid``
+and ``cfar_valid`` are low from the second ``core_clk`` edge after
+``core_rst_n`` is sampled low until the core domain leaves reset, four edges
+after ``core_rst_n`` is high again. A word may be taken in the two cycles
+after ``core_rst_n`` falls, and is then lost. ``csr_ack`` is low from the
+moment ``reg_rst_n`` falls until two ``reg_clk`` edges after it rises. An
+access may be presented in the first cycle after either reset ends, and is
+served once the domain has left reset.

@@ -1,0 +1,362 @@
+=====================================
+DPE, Doppler processing engine
+=====================================
+
+The DPE takes range-processed radar cube data from cube memory, runs a
+128-point Doppler FFT over the chirps of every range bin on four receive
+channels, and returns two results: the complex spectra, written back to cube
+memory in the input format, and a four-channel magnitude sum for the CFAR
+block. Arithmetic is block floating point. Every sample is a 16-bit I/Q pair,
+and each channel spectrum carries one block exponent that grows pass by pass.
+
+The block is one flat level, ``dpe``, in sky130hd, with one instance on the
+chip. It runs on ``core_clk`` at 80 MHz, and its register port runs on
+``reg_clk`` at 20 MHz, asynchronous to ``core_clk``. The ports and registers
+are specified in the interface description (doc/interface.rst), and
+integration in the integration notes.
+
+Units
+=====
+
+==========================  ===================================================================
+unit                        function
+==========================  ===================================================================
+cube reader                 skid buffer on ``cube_rd_*``, unpacking, expansion to 16-bit I/Q,
+                            window multiply, per-channel width for the first pre-shift,
+                            scatter into the load slot
+butterfly engines           radix-2 DIF butterflies with pre-shift, twiddle multiply and
+                            rounding, and the running width of their results
+block exponent unit         reduces the widths of both engines, chooses the next pre-shift and
+                            keeps each channel's block exponent
+bank interfaces (8)         one working SRAM each, with registered pins and a queue for load
+                            and unload traffic on port 0
+operand crossbar            routes engine reads and writes, load writes and unload reads
+                            between units and banks
+table interface             the ninth SRAM, with window reads, twiddle reads and register
+                            port accesses
+channel aligner             common exponent of the four channels, approximate magnitudes and
+                            their sum, packed two bins a word on ``cfar_*``
+recompressor                shared exponent and 7-bit mantissas of each Doppler bin, packed
+                            on ``cube_wr_*``
+sequencer                   slot ring, pass and channel counters, transform addresses, status
+register port, crossings    request/acknowledge slave on ``reg_clk``, register map,
+                            handshake and synchronizers into ``core_clk``
+clock gates, resets         wrappers around kit cells
+==========================  ===================================================================
+
+The number of butterfly engines is the top-level parameter ``ENGINES``. The
+bank mapping, twiddle sharing and issue order below are defined for two
+engines, and two is the only count that meets the throughput requirement (see
+Throughput), so the RTL accepts ``ENGINES = 2`` only and fails elaboration for
+any other value.
+
+Word formats
+============
+
+Cube words
+----------
+
+A cube word (``cube_rd_data`` and ``cube_wr_data``) holds one chirp of one
+range bin for all four channels.
+
+===========  ===========================================
+bits         field
+===========  ===========================================
+63:62        reserved, ignored on input, 0 on output
+61           frame start
+60           bin start
+59:56        shared exponent ``e``, unsigned
+14c+13:14c+7 I mantissa of channel c (c = 0 to 3), signed
+14c+6:14c    Q mantissa of channel c, signed
+===========  ===========================================
+
+A mantissa ``m`` is a 7-bit two's complement number (-64 to 63), and the
+sample's value is ``m * 2^e``. A range bin is 128 words in chirp order. Bit 60
+is set on its first word. Bit 61 is set, together with bit 60, on the first
+word of the first range bin of a frame.
+
+CFAR words
+----------
+
+A CFAR word (``cfar_data``) carries the magnitude sums of two Doppler bins:
+bin ``2j`` in bits 15:0 and bin ``2j+1`` in bits 31:16, for ``j`` = 0 to 63.
+Each 16-bit field is an unsigned mantissa ``n`` in bits 11:0 and an exponent
+``f`` in bits 15:12, with value ``n * 2^f``. ``cfar_bin_start`` is high with
+the word ``j = 0`` of every range bin, and ``cfar_frame_start`` with the word
+``j = 0`` of a range bin that started a frame.
+
+Arithmetic
+==========
+
+All shifts of signed numbers are arithmetic, so ``x >>> n`` rounds toward
+minus infinity. Round half up means ``floor(v + 1/2)``.
+
+Expansion
+---------
+
+The reader expands each mantissa to a 16-bit sample ``x = m * 2^e``. For
+exponents 0 to 9 this is exact (63 x 2^9 = 32,256 and -64 x 2^9 = -32,768).
+Exponents 10 to 15 are outside the legal range: the exact value is clamped to
+-32,768 to 32,767, and the sticky status bit ``INPUT_SAT`` is set by every
+accepted word with such an exponent.
+
+Window
+------
+
+Window coefficient ``w[n]`` for chirp ``n`` is a 16-bit unsigned number with a
+gain of ``w / 2^15`` (0x8000 is 1.0). Both components of every sample are
+multiplied::
+
+    y = clamp((x * w + 2^14) >>> 15, -32768, 32767)
+
+The clamp acts only for coefficients above 0x8000, and sets no status bit.
+
+Pre-shift and block exponent
+----------------------------
+
+The width of a 16-bit value ``x`` is the smallest ``n`` with
+``-2^(n-1) <= x < 2^(n-1)`` (0 and -1 have width 1, 8191 has 14, -8192 has
+14, 8192 has 15). The width of a block is the largest width among the I and Q
+components of its 128 samples. A pass whose input block has width ``W`` uses
+the pre-shift ``s = max(0, W - 14)``, so that every pre-shifted component lies
+in -8,192 to 8,191. The input block of pass 0 is the windowed channel, and the
+input block of pass ``p + 1`` is the output of pass ``p``.
+
+Each channel's block exponent is ``E = s0 + s1 + ... + s6``, at most 14. The
+output of pass 6, ``D``, then approximates the channel's DFT ``X`` as
+``X[k] = D[bitrev7(k)] * 2^E``, where ``bitrev7`` reverses the 7 bits of the
+index.
+
+Butterflies
+-----------
+
+Pass ``p`` (0 to 6) has 64 butterflies ``b`` = 0 to 63 over the span
+``h = 64 >> p``. Butterfly ``b`` is in group ``g = b / h`` at offset
+``k = b mod h``, works on positions ``i0 = 2hg + k`` and ``i1 = i0 + h``, and
+uses the twiddle index ``t = k * 2^p``::
+
+    a  = x[i0] >>> s
+    b  = x[i1] >>> s
+    x[i0] = a + b
+    d  = a - b
+    x[i1].I = (d.I * C + d.Q * S + 2^14) >>> 15
+    x[i1].Q = (d.Q * C - d.I * S + 2^14) >>> 15
+
+``C`` and ``S`` are the signed halves of table word ``t`` (bits 31:16 and
+15:0). In pass 0, butterfly ``b >= 32`` instead takes ``C = -S'`` and
+``S = C'`` from word ``b - 32`` (``C'``, ``S'``), negated in 16 bits, because
+``W^(k+32) = -j W^k`` and the twiddle port reads one word a cycle. With
+``|d|`` at most 16,383 and ``|C|``, ``|S|`` at most 32,768, every result lies
+within -32,766 to 32,766 for any table content, so no result wraps.
+
+Output scale
+------------
+
+Spectra leave the block scaled by 1/4. For channel ``c`` with block exponent
+``E_c``, the output value of a component ``D`` is ``v = D * 2^(E_c - 2)``.
+The worst legal result, a full-scale complex tone (|x| = 32,768 on both
+components of every chirp with a flat window), has components up to
+128 x 32,768 x sqrt(2) / 4 = 1,482,910. The largest positive output, 63 x
+2^15 = 2,064,384, holds it. The scale of 1/4 also keeps a component of 0.5
+LSB of the input scale after the transform's coherent gain of 128, so weak
+targets at input exponent 0 stay above the output's least significant bit.
+
+Saturation of outputs can only follow from a twiddle table whose entries
+exceed unit magnitude, where each pass may grow a block by four.
+
+Recompressor
+------------
+
+Doppler bin ``k`` gives one cube word with the eight values ``v`` of its four
+channels (I and Q). The output exponent ``e`` is the smallest in 0 to 15 for
+which every ``m = floor(v / 2^e + 1/2)`` lies in -64 to 63. If none does,
+``e = 15``, each ``m`` is clamped to -64 to 63, and ``OUTPUT_SAT`` is set. A
+rounding carry (63.5 rounding to 64) thus moves the bin to the next exponent.
+Bits 60 and 61 are set on bin ``k = 0`` as on the input, and bits 63:62 are 0.
+
+Channel aligner
+---------------
+
+For Doppler bin ``k``, each channel gives the approximate magnitude::
+
+    A = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
+
+of its ``D`` components, with ``|-32768| = 32768``, so ``A`` is at most
+49,152. With ``E_max`` the largest of the four block exponents, the aligned
+sum is ``S = sum over c of (A_c >> (E_max - E_c))``, at most 196,608 (18
+bits), and its value in the output scale is ``u = S * 2^(E_max - 2)``. The
+CFAR field's exponent ``f`` is the smallest in 0 to 15 for which
+``n = floor(u / 2^f + 1/2)`` is at most 4,095. If none is, ``f = 15``,
+``n = 4095``, and ``OUTPUT_SAT`` is set.
+
+Memories
+========
+
+Working banks
+-------------
+
+Eight banks of one ``sky130_sram_1kbyte_1rw1r_32x256_8`` each hold the
+working spectra, one complex sample a word (I in bits 31:16, Q in bits 15:0).
+A bank address is ``{slot[1:0], channel[1:0], row[3:0]}``. Sample position
+``i`` (bits ``i6`` to ``i0``) of channel ``c`` lies in bank::
+
+    bank[2] = i5 ^ c0
+    bank[1] = i6 ^ c1
+    bank[0] = i6 ^ i5 ^ i4 ^ i3 ^ i2 ^ i1 ^ i0
+
+at row ``i[4:1]``. In issue cycle ``q`` (0 to 31) of every pass, engine 0
+takes butterfly ``q`` and engine 1 takes butterfly ``q + 32``. Their four
+operands then lie in four different banks in every pass, and so do the four
+channels of one position, which load and unload use. The reference model
+checks both properties over all cases.
+
+Port 1 (read only) of each bank carries transform reads. Port 0 carries
+transform writes, load writes and unload reads. The transform has priority
+on both ports. Load and unload requests wait in the bank's queue and are
+served in cycles when the transform does not use port 0.
+
+Slots
+-----
+
+The four slot regions form a ring. A slot is free, then loads one range bin,
+is transformed, is unloaded, and is free again. Bins take the slots in ring
+order, and loading, transform and unload each follow that order, so at most
+one slot loads, one is transformed and one unloads at a time, and the fourth
+holds a finished bin while an output stream is stalled.
+
+Table SRAM
+----------
+
+The ninth SRAM holds the tables. Words 0 to 63 hold the twiddles ``W^t``, the
+cosine in bits 31:16 and the sine in bits 15:0, signed Q1.15, so that
+``W^t = (C - jS) / 2^15`` with ``C = round(2^15 cos(2 pi t / 128))`` and
+``S = round(2^15 sin(2 pi t / 128))``, and +1.0 written as 0x7FFF. No entry is
+then 0x8000, and the quarter-turn negation cannot wrap. Words 64 to 127 hold
+the window, word ``64 + j`` with ``w[2j]`` in bits 31:16 and ``w[2j+1]`` in
+bits 15:0. Words 128 to 255 are not used.
+
+Port 1 reads one twiddle a cycle, shared by both engines. In passes 1 to 6
+both engines take the same twiddle, because they work on the same offset in
+different groups. Port 0 reads window words for the reader and serves the
+register port's table accesses, the reader first.
+
+Every read data bit of every SRAM is captured in a register placed at its
+macro pin. The SRAMs return read data after the falling edge, so the read
+takes two cycles from address to registered data. The registers that drive
+macro address, data, mask and write-enable pins have no reset.
+
+Sequencing
+==========
+
+Loading
+-------
+
+After a core reset the reader drops cube words until one with bit 61 set,
+which is the first word of a bin and of a frame. From then on it takes exactly
+128 words a bin. A bin's frame-start flag is bit 61 of its first word. A first
+word without bit 60, or a later word with bit 60, sets ``MARKER_ERR`` and is
+otherwise processed as usual. The reader takes at most one word every four
+cycles, because it windows one complex sample a cycle, and writes each
+windowed sample to position ``n`` (the chirp) of its channel in the load
+slot. ``cube_rd_ready`` is low while the next free slot is not available,
+while ``CTRL.TABLES_READY`` is 0, and while a table write is being performed.
+
+Transform
+---------
+
+A loaded bin is transformed channel by channel, seven passes a channel. The
+two engines issue one butterfly each a cycle, so a pass takes 32 issue
+cycles. The pipeline from the pre-scaled input register to the result
+register is four cycles: pre-shift and add/subtract, two multiply cycles,
+rounding. The exponent loop takes at most six more cycles from the last
+result of a pass to the first pre-scaled input of the next: per-engine width,
+reduction over the engines, shift selection, and application at the engine
+input. Operands of the next pass are read ahead, because reads do not depend
+on the shift. The first pass of the next channel follows the last pass of the
+previous channel without a gap, because its pre-shift is known from the load.
+
+In the natural issue order a value is written at most 16 issue cycles later
+in its pass than it is read in the next pass, which leaves 21 of the 42
+cycles of a pass interval for the read and write latencies. The reference
+model checks this distance for every pass.
+
+Unload
+------
+
+The unload reads the four channels of Doppler bin ``k`` = 0 to 127 in order,
+from position ``bitrev7(k)``, four different banks. Each such gather feeds
+both the recompressor and the aligner, so the two output streams advance
+together, and back-pressure on either stalls both. A bin is complete when its
+last word has left on both streams.
+
+Throughput
+==========
+
+=======================================  ==================================
+quantity                                 value
+=======================================  ==================================
+issue cycles a pass, two engines         32
+pass to pass within a channel            32 + 4 + 6 = 42 cycles
+channel to channel                       32 cycles
+transform of one range bin               4 x (6 x 42 + 32) + 4 = 1,140
+requirement                              1,152 cycles a bin
+frame of 256 bins                        256 x 1,140 + fill, under 4 ms
+cube read stream                         128 words a bin, at most 1 in 4 cycles
+cube write stream, CFAR stream           128 and 64 words a bin
+=======================================  ==================================
+
+With one engine a bin takes 4 x (6 x 74 + 64) + 4 = 2,036 cycles and a frame
+6.5 ms. With three engines a pass still needs 22 issue cycles and the ten
+cycles of pipeline and loop, so a bin takes 860 cycles against a
+proportional 768, and the bank mapping does not hold. Two engines are used.
+
+Clocks and resets
+=================
+
+``core_clk`` clocks every unit except the register port. ``reg_clk`` clocks
+the register port and its side of the crossings.
+
+Register accesses to core-side registers and the tables cross by a four-phase
+request/acknowledge handshake with two-flop synchronizers. The command, address
+and data are copied into crossing registers without reset before the request
+rises, and stay unchanged until the acknowledge has fallen, so a reset of
+either domain cannot change them while the other side samples them. The
+response crosses back the same way. ``CTRL.TABLES_READY`` is a single bit and
+crosses through a two-flop synchronizer. The core holds no other copy of
+configuration, so a reset of either domain alone cannot leave two different
+copies in use.
+
+The reset ``reg_rst_n`` is asserted asynchronously and released through a
+two-flop synchronizer. The core reset ``core_rst_n`` is sampled by a two-flop
+synchronizer in both directions. Its synchronized assertion first deselects
+every SRAM on a clock edge, and two cycles later asserts the reset of all other
+core logic, so that no macro input changes near a clock edge and no logic that
+feeds a macro pin is cleared while a macro is selected. Release follows the
+same path. In ``test_mode`` both synchronizers are bypassed.
+
+==================  ====================  =========================================
+reset               minimum length        effect of this reset alone
+==================  ====================  =========================================
+``core_rst_n``      4 ``core_clk`` cycles core logic returns to idle, all bins in the
+                                          block are lost, sticky status bits clear,
+                                          the reader waits for the next frame start
+``reg_rst_n``       2 ``reg_clk`` cycles  ``CTRL`` clears, so ``cube_rd_ready``
+                                          falls, bins already accepted complete
+==================  ====================  =========================================
+
+Both clocks run during a reset. The core domain is in reset from the second
+``core_clk`` edge after ``core_rst_n`` is low until the fourth edge after it
+is high again. A core reset in mid-traffic leaves the output streams part-way
+through a bin. Because the reader then waits for a frame start, both output
+streams restart with a bin that carries the frame-start marker, so a receiver
+never takes a later bin for an earlier one.
+
+Test
+====
+
+Every register is a scan flop. Chains 0 to 7 hold the ``core_clk`` registers,
+balanced to within one flop, and chain 8 holds the ``reg_clk`` registers and
+shifts on ``reg_clk``. Clock gates use the kit's ``sdlclkp`` behind a wrapper,
+with the test enable on ``scan_en``. The engines, banks, reader, aligner,
+recompressor and register file gate their clocks when idle. In ``shift`` mode
+``scan_en`` and ``test_mode`` are 1 and ``core_clk`` runs at 50 ns.
