@@ -98,7 +98,8 @@ The reader expands each mantissa to a 16-bit sample ``x = m * 2^e``. For
 exponents 0 to 9 this is exact (63 x 2^9 = 32,256 and -64 x 2^9 = -32,768).
 Exponents 10 to 15 are outside the legal range: the exact value is clamped to
 -32,768 to 32,767, and the sticky status bit ``INPUT_SAT`` is set by every
-accepted word with such an exponent.
+word with such an exponent that is taken into a bin. Words dropped while the
+reader waits for a frame start set no status bit.
 
 Window
 ------
@@ -181,10 +182,12 @@ For Doppler bin ``k``, each channel gives the approximate magnitude::
 
     A = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
 
-of its ``D`` components, with ``|-32768| = 32768``, so ``A`` is at most
-49,152. With ``E_max`` the largest of the four block exponents, the aligned
-sum is ``S = sum over c of (A_c >> (E_max - E_c))``, at most 196,608 (18
-bits), and its value in the output scale is ``u = S * 2^(E_max - 2)``. The
+of its ``D`` components, with ``|-32768| = 32768``. With ``E_max`` the largest
+of the four block exponents, the aligned sum is
+``S = sum over c of (A_c >> (E_max - E_c))``, kept in 18 bits, and its value
+in the output scale is ``u = S * 2^(E_max - 2)``. Pass 6 always takes twiddle
+word 0, so ``|D|`` is at most 32,766 and ``S`` at most 131,064 for any table,
+and 98,304 with the standard table. The
 CFAR field's exponent ``f`` is the smallest in 0 to 15 for which
 ``n = floor(u / 2^f + 1/2)`` is at most 4,095. If none is, ``f = 15``,
 ``n = 4095``, and ``OUTPUT_SAT`` is set.
@@ -255,7 +258,8 @@ After a core reset the reader drops cube words until one with bit 61 set,
 which is the first word of a bin and of a frame. From then on it takes exactly
 128 words a bin. A bin's frame-start flag is bit 61 of its first word. A first
 word without bit 60, or a later word with bit 60, sets ``MARKER_ERR`` and is
-otherwise processed as usual. The reader takes at most one word every four
+otherwise processed as usual. Bit 61 on a word other than a bin's first is
+ignored. The reader takes at most one word every four
 cycles, because it windows one complex sample a cycle, and writes each
 windowed sample to position ``n`` (the chirp) of its channel in the load
 slot. ``cube_rd_ready`` is low while the next free slot is not available,
