@@ -1,0 +1,107 @@
+include tools/tools.mk
+
+FLOW_DESIGN ?= dpe
+FLOW_BUILD ?= build/$(FLOW_DESIGN)
+FLOW_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null || echo $(FLOW_DESIGN))
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+FLOW_TOP := $(FLOW_TOP)
+FLOW_RTL := $(FLOW_RTL)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_MODES ?= func shift
+
+FLOW_RESULTS = $(abspath $(FLOW_BUILD))/results
+FLOW_REPORTS = $(abspath $(FLOW_BUILD))/reports
+FLOW_LOGS = $(abspath $(FLOW_BUILD))/logs
+FLOW_HASHES = $(abspath $(FLOW_BUILD))/hashes
+FLOW_SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_SRAM_CELL = sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+FLOW_LEF = $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_SRAM_LEF)
+
+export FLOW_TOP FLOW_RESULTS FLOW_REPORTS
+export FLOW_SETTINGS = $(abspath flow/settings.tcl)
+export FLOW_DIR = $(abspath flow)
+export FLOW_SRAM_LEF = $(FLOW_RESULTS)/sram.lef
+export FLOW_SRAM_LIB = $(FLOW_RESULTS)/sram.lib
+export FLOW_NETLIST = $(FLOW_RESULTS)/1_synth.v
+export FLOW_PLAN = $(FLOW_RESULTS)/2_0_plan.tcl
+export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
+
+# a stage depends on the content of its inputs, not on their times
+flow_hash = $(addprefix $(FLOW_HASHES),$(addsuffix .sha256,$(abspath $(1))))
+FLOW_COMMON = $(call flow_hash,flow/settings.tcl flow/common.tcl $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB))
+
+$(FLOW_HASHES)/%.sha256: /% flow_force
+	@mkdir -p $(@D)
+	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
+
+.PRECIOUS: $(FLOW_HASHES)/%.sha256
+.PHONY: flow_force synth floorplan place ci-flow equiv place-picture
+flow_force:
+
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_RESULTS)/2_4_power.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# synthesis, also after a change of the file list alone
+$(FLOW_RESULTS)/1_synth.files: flow_force
+	@mkdir -p $(@D)
+	@echo $(FLOW_TOP) $(FLOW_RTL) | cmp -s - $@ || echo $(FLOW_TOP) $(FLOW_RTL) > $@
+
+$(FLOW_NETLIST): $(FLOW_RESULTS)/1_synth.files $(call flow_hash,$(FLOW_RTL) $(FLOW_SDC) flow/settings.tcl tools/synth.tcl)
+	@mkdir -p $(FLOW_RESULTS)/1_synth $(FLOW_LOGS)
+	FLOW_SYNTH_DIR=$(FLOW_RESULTS)/1_synth FLOW_RTL_FILES="$(abspath $(FLOW_RTL))" \
+	  $(SYNTHESIZE) > $(FLOW_LOGS)/1_synth.log 2>&1
+	cp $(FLOW_RESULTS)/1_synth/synth.v $@
+
+# run-time SRAM views: no 0.04 ns input slew limit, which no cell meets, and an antenna gate area on each input
+$(FLOW_SRAM_LIB): $(call flow_hash,$(FLOW_SRAM_VIEWS)/lib/$(FLOW_SRAM_CELL)_TT_1p8V_25C.lib)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $(FLOW_SRAM_VIEWS)/lib/$(FLOW_SRAM_CELL)_TT_1p8V_25C.lib > $@
+
+$(FLOW_SRAM_LEF): $(call flow_hash,$(FLOW_SRAM_VIEWS)/lef/$(FLOW_SRAM_CELL).lef)
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(FLOW_SRAM_VIEWS)/lef/$(FLOW_SRAM_CELL).lef > $@
+
+# floorplan
+$(FLOW_PLAN): $(call flow_hash,$(FLOW_NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SRAM_LEF))
+	@mkdir -p $(FLOW_LOGS)
+	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	  $(addprefix --lef ,$(FLOW_LEF)) --tracks $(FLOW_PLATFORM)/make_tracks.tcl \
+	  --tcl $@ --json $(@:.tcl=.json) > $(FLOW_LOGS)/2_0_plan.log
+	cat $(FLOW_LOGS)/2_0_plan.log
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(call flow_hash,$(FLOW_NETLIST) $(FLOW_PLAN) flow/floorplan.tcl) $(FLOW_COMMON)
+	$(PNR) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1
+
+$(FLOW_RESULTS)/2_2_scan.odb: $(call flow_hash,$(FLOW_RESULTS)/2_1_floorplan.odb flow/scan.tcl) $(FLOW_COMMON)
+	$(PNR) flow/scan.tcl > $(FLOW_LOGS)/2_2_scan.log 2>&1
+
+$(FLOW_RESULTS)/2_3_taps.odb: $(call flow_hash,$(FLOW_RESULTS)/2_2_scan.odb flow/taps.tcl) $(FLOW_COMMON)
+	$(PNR) flow/taps.tcl > $(FLOW_LOGS)/2_3_taps.log 2>&1
+
+$(FLOW_RESULTS)/2_4_power.odb: $(call flow_hash,$(FLOW_RESULTS)/2_3_taps.odb flow/power.tcl) $(FLOW_COMMON)
+	$(PNR) flow/power.tcl > $(FLOW_LOGS)/2_4_power.log 2>&1
+
+# global placement, then legal sites
+$(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_4_power.odb flow/place.tcl $(FLOW_SDC)) $(FLOW_COMMON)
+	$(PNR) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1
+
+# checks on the placed design, one session a mode
+$(FLOW_REPORTS)/summary_%.txt: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/report.tcl constraints/%.sdc) $(FLOW_COMMON)
+	@mkdir -p $(FLOW_REPORTS)
+	FLOW_MODE=$* FLOW_SDC_FILE=$(abspath constraints/$*.sdc) $(PNR) flow/report.tcl > $(FLOW_LOGS)/3_report_$*.log 2>&1 \
+	  || { grep '^failure' $@; rm -f $@; exit 1; }
+	cat $@
+
+ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEF))
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEF)) --self-test
+
+# equivalence of the placed netlist with the RTL, with the scan enable held low
+equiv: $(FLOW_RESULTS)/3_place.odb
+	$(EQUIVALENCE) $(FLOW_TOP) $(FLOW_RESULTS)/3_place.v $(abspath $(FLOW_BUILD))/equivalence $(abspath $(FLOW_RTL))
+
+# picture of the placed design
+place-picture: $(FLOW_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/3_picture.log 2>&1

@@ -1,0 +1,85 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set scan_enable_port scan_en
+set threads 4
+
+# cells kept out of synthesis and repair
+# a2111, o2111, drive-1 clock cells and dlygate4sd1 are the families that the kit update bans
+set banned_cells {
+  sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111*
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinvlp_*
+  sky130_fd_sc_hd__dlygate4sd1_1
+}
+set platform_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+set clock_cells {
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
+  sky130_fd_sc_hd__clkdlybuf4s*
+}
+# plain flops only, so that every register has a scan twin after the floorplan
+set register_dont_use {
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+  sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_*
+}
+
+# floorplan
+set utilization 0.46
+# taps, port buffers and repair come on top of the synthesized cells
+set utilization_placed_max 0.52
+set aspect_ratio 2.5
+set core_margin 10.0
+set edge_channel 60.0
+set macro_spacing 100.0
+set south_gap 400.0
+# an SRAM whose top edge lies 0.8 um above a multiple of 6.9 um routes clean on this kit
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set macro_halo 5.0
+set bank_pattern {bank[^0-9]*([0-9]+)}
+set table_pattern {table}
+set north_row {bank0 bank1 table bank2 bank3}
+set south_row {bank4 bank5 gap bank6 bank7}
+set north_orient MX
+set south_orient R0
+
+# pins
+set pins_west {cube_*}
+set pins_south {cfar_* core_clk core_rst_n}
+set pins_east {csr_* reg_clk reg_rst_n scan_* test_mode}
+set south_centre {core_clk core_rst_n}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_pitch_tracks 4
+set pin_length 1.0
+set pin_width_horizontal 0.3
+set pin_width_vertical 0.14
+
+# power grid
+set rail_width 0.48
+set strap_width_met4 1.6
+set strap_pitch_met4 27.14
+set strap_offset_met4 13.57
+set strap_width_met5 1.6
+set strap_pitch_met5 27.2
+set strap_offset_met5 13.6
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# placement
+set place_density 0.55
+set place_seed 1
