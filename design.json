@@ -80,8 +80,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/func.sdc",
-   "constraints/shift.sdc"
+   "constraints/func.sdc"
   ]
  },
  "goal": {

@@ -56,9 +56,15 @@ module dpe_bexp (
   end
 
   // the sixth selected shift is that of pass 6, which completes the exponent
+  // each exponent field gets its own enable, because one synthesis front end
+  // wrote only channel 0 from a variable part-select of a variable element
   always_ff @(posedge clk) begin
-    if (!channel_start && merged_valid && updates == 3'd5) begin
-      exponents[current_slot][4*current_channel +: 4] <= exponent_next;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (!channel_start && merged_valid && updates == 3'd5 && current_slot == 2'(slot) && current_channel == 2'(channel)) begin
+          exponents[slot][4*channel +: 4] <= exponent_next;
+        end
+      end
     end
   end
 
