@@ -14,7 +14,7 @@ model-check:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -23,3 +23,10 @@ clean:
 	rm -rf build/dpe build/signoff
 
 include flow/flow.mk
+
+# the test command of continuous integration
+.PHONY: early
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+ci: test ci-flow equiv early

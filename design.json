@@ -65,7 +65,9 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=core_reset +seed=1",
+   "+test=core_reset +seed=2",
    "+test=reg_reset +seed=1",
+   "+test=reset_min +seed=1",
    "+test=reset_min +seed=3",
    "+test=csr +seed=1",
    "+test=table_reset +seed=1"

@@ -349,8 +349,8 @@ reset               minimum length        effect of this reset alone
 ==================  ====================  =========================================
 
 Both clocks run during a reset. The core domain is in reset from the second
-``core_clk`` edge after ``core_rst_n`` is low until the fourth edge after it
-is high again. A core reset in mid-traffic leaves the output streams part-way
+``core_clk`` edge after the edge that first samples ``core_rst_n`` low, until
+the fourth edge after ``core_rst_n`` is high again. A core reset in mid-traffic leaves the output streams part-way
 through a bin. Because the reader then waits for a frame start, both output
 streams restart with a bin that carries the frame-start marker, so a receiver
 never takes a later bin for an earlier one.
