@@ -32,3 +32,117 @@ proc macro_role {name} {
 proc microns {value} {
   ord::microns_to_dbu $value
 }
+
+# timing scenes: each mode at the slow corner with maximum RC and at the fast one with minimum RC
+proc read_scenes {name} {
+  global tech_lef cell_lef slow_lib fast_lib threads modes corner_rc
+  set_thread_count $threads
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $::env(FLOW_SRAM_LEF)
+  foreach file [list $slow_lib $fast_lib $::env(FLOW_SRAM_LIB)] {
+    read_liberty $file
+  }
+  read_db $::env(FLOW_RESULTS)/$name.odb
+  set libraries [dict create slow $slow_lib fast $fast_lib]
+  foreach mode [dict keys $modes] {
+    set_mode $mode
+  }
+  foreach mode [dict keys $modes] {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [list [dict get $libraries $corner] $::env(FLOW_SRAM_LIB)]
+      scale_rc ${mode}_$corner {*}[dict get $corner_rc $corner]
+    }
+  }
+
+  # port budgets follow the built tree
+  set ::clock_tree_built 1
+  set root [file dirname $::env(FLOW_DIR)]
+  dict for {mode file} $modes {
+    read_sdc -mode $mode $root/$file
+  }
+}
+
+proc record_rc {kind args} {
+  lappend ::rc_calls [list $kind {*}$args]
+}
+
+# the platform's wire values, scaled for one scene
+proc scale_rc {scene resistance capacitance} {
+  global platform_dir
+  set ::rc_calls {}
+  rename set_layer_rc platform_set_layer_rc
+  rename set_wire_rc platform_set_wire_rc
+  interp alias {} set_layer_rc {} record_rc layer
+  interp alias {} set_wire_rc {} record_rc wire
+  source $platform_dir/setRC.tcl
+  interp alias {} set_layer_rc {}
+  interp alias {} set_wire_rc {}
+  rename platform_set_layer_rc set_layer_rc
+  rename platform_set_wire_rc set_wire_rc
+  foreach call $::rc_calls {
+    set options [lrange $call 1 end]
+    if {[lindex $call 0] eq "wire"} {
+      set_wire_rc -corner $scene {*}$options
+      continue
+    }
+    foreach key {-resistance -capacitance} factor [list $resistance $capacitance] {
+      set at [lsearch $options $key]
+      if {$at >= 0} {
+        lset options $at+1 [expr {[lindex $options $at+1] * $factor}]
+      }
+    }
+    set_layer_rc -corner $scene {*}$options
+  }
+}
+
+# slack by scene, clock tree, slew and load, cells and banned cells of a stage
+proc report_scenes {stage} {
+  global banned_cells modes
+  set reports $::env(FLOW_REPORTS)
+  set block [ord::get_db_block]
+  set summary [open $reports/${stage}_summary.txt w]
+  foreach mode [dict keys $modes] {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts $summary [format "%-12s setup_wns %7.3f setup_tns %9.3f hold_wns %7.3f hold_tns %9.3f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+      report_checks -scenes $scene -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup_$scene.rpt
+      report_checks -scenes $scene -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_$scene.rpt
+    }
+  }
+  report_clock_latency -scenes func_slow -digits 3 > $reports/${stage}_clock.rpt
+  report_clock_skew -scenes func_slow -digits 3 >> $reports/${stage}_clock.rpt
+  report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 3 > $reports/${stage}_limits.rpt
+  set violators 0
+  set channel [open $reports/${stage}_limits.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match *VIOLATED* $line]} {
+      incr violators
+    }
+  }
+  close $channel
+  puts $summary "limit_violations $violators"
+
+  set banned {}
+  set area 0.0
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+    }
+    foreach pattern $banned_cells {
+      if {[string match $pattern [$master getName]]} {
+        dict incr banned [$master getName]
+      }
+    }
+  }
+  puts $summary "instances [llength [$block getInsts]]"
+  puts $summary "cell_area_um2 [format %.0f $area]"
+  puts $summary "banned_cells [tcl::mathop::+ 0 {*}[dict values $banned]] $banned"
+  close $summary
+  puts [read [set channel [open $reports/${stage}_summary.txt]]]
+  close $channel
+}

@@ -36,12 +36,14 @@ $(FLOW_HASHES)/%.sha256: /% flow_force
 	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
 
 .PRECIOUS: $(FLOW_HASHES)/%.sha256
-.PHONY: flow_force synth floorplan place ci-flow equiv place-picture
+.PHONY: flow_force synth floorplan place stitch cts ci-flow equiv place-picture
 flow_force:
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_4_power.odb
 place: $(FLOW_RESULTS)/3_place.odb
+stitch: $(FLOW_RESULTS)/3_2_stitch.odb
+cts: $(FLOW_RESULTS)/4_1_cts.odb
 
 # synthesis, also after a change of the file list alone
 $(FLOW_RESULTS)/1_synth.files: flow_force
@@ -86,6 +88,14 @@ $(FLOW_RESULTS)/2_4_power.odb: $(call flow_hash,$(FLOW_RESULTS)/2_3_taps.odb flo
 # global placement, then legal sites
 $(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_4_power.odb flow/place.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1
+
+# scan chains stitched by location
+$(FLOW_RESULTS)/3_2_stitch.odb: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/stitch.tcl $(FLOW_SDC)) $(FLOW_COMMON)
+	$(PNR) flow/stitch.tcl > $(FLOW_LOGS)/3_2_stitch.log 2>&1
+
+# clock trees behind a scripted core_clk trunk
+$(FLOW_RESULTS)/4_1_cts.odb: $(call flow_hash,$(FLOW_RESULTS)/3_2_stitch.odb flow/cts.tcl $(FLOW_SDC)) $(FLOW_COMMON)
+	$(PNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1
 
 # checks on the placed design, one session a mode
 $(FLOW_REPORTS)/summary_%.txt: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/report.tcl constraints/%.sdc) $(FLOW_COMMON)

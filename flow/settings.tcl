@@ -6,6 +6,8 @@ set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set site unithd
 set scan_enable_port scan_en
 set threads 4
@@ -83,3 +85,32 @@ set clock_layers met3-met4
 # placement
 set place_density 0.55
 set place_seed 1
+
+# scan chains
+set core_clock core_clk
+set register_clock reg_clk
+set core_chains 8
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+
+# clock tree
+# drive-1 clock cells are banned; an inverter takes about half a buffer's time a level at the slow corner
+set tree_cell sky130_fd_sc_hd__clkinv_16
+set trunk_entry 20.0
+set leaf_sinks 20
+# inverter levels below each half of core_clk, below reg_clk's root and below each gate's own inverter;
+# a gate hangs gate_level levels above the registers, where it and its tree take about as long as the
+# levels it skips, and every register and gate sees an even count of inverters
+set core_depth 8
+set register_depth 9
+set gated_depth 3
+set gate_level 8
+
+# repair after the tree, in every mode at both corners
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+# wire resistance and capacitance against the platform's values, from the kit's maximum and minimum extraction rules
+set corner_rc {slow {1.34 1.10} fast {0.75 0.91}}
+set setup_margin 0.3
+set hold_margin 0.05
+set slew_margin 10
+set cap_margin 10
