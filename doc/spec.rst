@@ -364,3 +364,86 @@ shifts on ``reg_clk``. Clock gates use the kit's ``sdlclkp`` behind a wrapper,
 with the test enable on ``scan_en``. The engines, banks, reader, aligner,
 recompressor and register file gate their clocks when idle. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and ``core_clk`` runs at 50 ns.
+
+Size
+====
+
+The first synthesis of the full RTL with two engines gave 32,073 standard
+cells (339,931 um2) and the nine SRAMs (run P1 in runs/). The plan's estimate
+is 35,000. A third engine would add about 4,600 cells and come nearer that
+figure by count, but it needs 860 cycles a bin against a proportional 768 and
+the bank mapping does not hold for it, so ``ENGINES`` stays at 2 and the
+estimate is corrected to the measured count.
+
+Floorplan
+=========
+
+Utilization counts the standard cells and the nine SRAMs over the core area.
+At 46% and an aspect of 2.5:1 the core area is (339,931 + 9 x 190,713) / 0.46
+= 4.47 mm2, which gives a core of 3,340 by 1,338 um inside a die of 3,361 by
+1,360 um. The SRAMs (479.78 by 397.5 um) stand in two rows along the long axis,
+and no signal crosses one, so bank buses reach the spine through the gaps.
+
+=============  ==========================================================  ===========
+row            SRAMs, west to east                                         orientation
+=============  ==========================================================  ===========
+north          bank 0, bank 1, table SRAM at the centre, bank 2, bank 3     MX
+south          bank 4, bank 5, central gap, bank 6, bank 7                  R0
+=============  ==========================================================  ===========
+
+Mirroring the north row puts port 1's read data of every bank (``dout1``,
+``clk1``, ``addr1[0]``) on the face toward the spine. Each row keeps a
+channel of at least 60 um to its die edge and at least 100 um between
+neighbours, so that every pin faces logic and no row under 14 um is left
+without taps. The south row's central gap (about 390 um) takes the ``cfar_*``,
+``core_clk`` and ``core_rst_n`` pins and the aligner's output registers. The
+spine between the rows is about 416 um high.
+
+===================  ========================================================
+region               contents
+===================  ========================================================
+spine centre         both engines, block exponent unit, crossbar, sequencer,
+                     gather and unload stage
+under the table      table interface
+spine west end       cube reader and both cube skid buffers, next to ``cube_*``
+spine east end       register port, crossings and the ``reg_clk`` domain
+edge channels, gaps  each bank's port 0 registers and queue
+===================  ========================================================
+
+Pins
+----
+
+=====  ==========================================================================
+edge   pins
+=====  ==========================================================================
+west   ``cube_rd_*``, ``cube_wr_*``
+south  ``cfar_*``, ``core_clk``, ``core_rst_n``, at the centre
+east   ``csr_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+=====  ==========================================================================
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4 vertical
+straps and met5 horizontal straps, and the block's supply pins are its met5
+straps. The SRAMs' met4 supply pins join met5 straps that cross every macro.
+
+Timing budgets
+--------------
+
+=====================================  ===============================================
+path                                   budget at ss_100C_1v60
+=====================================  ===============================================
+cube port to first register            12.5 - 5.6 - 0.4 = 6.5 ns less derates
+CFAR output and ready                  12.5 - 4.4 - 0.4 = 7.7 ns less derates
+register port                          50 - 20 - 0.4 = 29.6 ns less derates
+SRAM read data to capture register     6.25 ns less the access time, typical view
+                                       with 10% derate (an estimate)
+bank to spine, west end to far banks   one cycle, registered at both ends
+exponent loop                          three cycles to the shift, local to the spine
+=====================================  ===============================================
+
+The kit update that follows sign-off raises wire capacitance by 10% on li1 to
+met2 and 6% on met3 and met4, which slows short logic paths more than the long
+nets. The frozen design is therefore repaired to 0.3 ns of setup slack on
+every path at the slow corner, with 10% margins on slew and capacitance and a
+clock insertion target of 3.35 ns, so that the update closes by sizing and
+buffering within its budget of 5% of instances.

@@ -1,0 +1,64 @@
+=================
+Integration notes
+=================
+
+The DPE is one flat hard block, ``dpe``, placed once on the chip between the
+range-FFT block on its north long edge and the CFAR block on its south long
+edge. The SoC memory interconnect enters from the west.
+
+Outline
+=======
+
+The die is 3,361 by 1,360 um and the core 3,340 by 1,338 um, from 46%
+utilization at 2.5:1 (the specification, section Floorplan). The outline is
+frozen at RTL freeze and may still change until then.
+
+Pins
+====
+
+=====  =====================================================  ==============
+edge   pins                                                   layer
+=====  =====================================================  ==============
+west   ``cube_rd_*``, ``cube_wr_*``                           met3
+south  ``cfar_*``, ``core_clk``, ``core_rst_n``, at the       met2
+       centre
+east   ``csr_*``, ``reg_clk``, ``reg_rst_n``, scan ports      met3
+=====  =====================================================  ==============
+
+Signals use met1 to met4 only. Met5 belongs to the SoC above the block,
+except for the block's own power straps.
+
+Supplies
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, which feed the cells'
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1``. Its supply pins are the horizontal met5
+straps of its grid, which the SoC joins from above. The static IR drop limit
+of 3% is shared between the SoC's grid and the block's own, which is analysed
+with the SoC feeding every met5 strap at the block edge.
+
+Clocks and resets
+=================
+
+==============  =========  ==================================================
+port            frequency  notes
+==============  =========  ==================================================
+``core_clk``    80 MHz     20 MHz in scan shift; enters at the south centre
+``reg_clk``     20 MHz     asynchronous to ``core_clk``; shifts chain 8
+``core_rst_n``  async      at least 4 ``core_clk`` cycles, both clocks running
+``reg_rst_n``   async      at least 2 ``reg_clk`` cycles
+==============  =========  ==================================================
+
+Both resets are synchronized inside the block. ``test_mode`` bypasses the
+synchronizers and must be 0 in functional operation, as must ``scan_en``.
+
+Timing views
+============
+
+Port budgets are those of the specification: 5.6 ns outside the block on the
+cube streams, 4.4 ns on the CFAR stream and 20 ns on the register port, all
+counted from the mean clock arrival at the block's registers. The Liberty
+views are written once a corner, each in a session of its own, from an SDC
+without driving cells: ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``. The SRAMs have a typical view only, so every figure that
+passes through them is an estimate.
