@@ -23,6 +23,7 @@ clean:
 	rm -rf build/dpe build/signoff
 
 include flow/flow.mk
+include signoff/scripts.mk
 
 # the test command of continuous integration
 .PHONY: early

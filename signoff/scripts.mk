@@ -1,0 +1,52 @@
+# the project's own checks, for what sign-off does not measure
+OWN_SCRIPTS = signoff/scripts
+OWN_SIMULATOR ?= $(SIMULATE)
+OWN_TIMER = $(PNR)
+# a layout other than the one that signoff/dpe.toml names, e.g. OWN_DEF=build/dpe/results/3_place.def
+OWN_DEF ?=
+OWN_LAYOUT = $(if $(OWN_DEF),--def $(OWN_DEF))
+# eco-dryrun derives the kit first
+OWN_CHECKS = xcheck eco-dryrun clock-check utilization
+
+export OWN_TIMER
+export PYTHONDONTWRITEBYTECODE = 1
+
+.PHONY: own-checks kit-update $(OWN_CHECKS)
+
+# each target runs its check and then the check's self-test, and fails if either fails
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+xcheck:
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR); status=$$?; \
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --self-test || status=1; \
+	exit $$status
+
+# Liberty without the banned cells, and the scaled layer RC and extraction rules, under build/scripts/kit
+kit-update:
+	python3 $(OWN_SCRIPTS)/kit_update.py derive
+
+# banned cells, and what fails with the scaled RC against the kit's
+eco-dryrun: kit-update
+	python3 $(OWN_SCRIPTS)/kit_update.py report $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/kit_update.py self-test || status=1; \
+	exit $$status
+
+# core_clk insertion and skew, and the clock slew, at every corner in each mode
+clock-check:
+	python3 $(OWN_SCRIPTS)/clock_check.py $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/clock_check.py --self-test || status=1; \
+	exit $$status
+
+# standard cells and the nine SRAMs over the core area
+utilization:
+	python3 $(OWN_SCRIPTS)/utilization.py $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/utilization.py $(OWN_LAYOUT) --self-test || status=1; \
+	exit $$status
+
+# every check runs, and the target fails at the end if any did
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
