@@ -130,7 +130,7 @@ proc report_scenes {stage} {
   set units [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getName] ni $::fill_cells} {
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
     }
     foreach pattern $banned_cells {
@@ -140,9 +140,43 @@ proc report_scenes {stage} {
     }
   }
   puts $summary "instances [llength [$block getInsts]]"
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($units * $units)}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / ($units * $units)}]
+    }
+  }
   puts $summary "cell_area_um2 [format %.0f $area]"
+  puts $summary "utilization_pct [format %.1f [expr {100.0 * ($area + $macro_area) / $core_area}]]"
   puts $summary "banned_cells [tcl::mathop::+ 0 {*}[dict values $banned]] $banned"
   close $summary
   puts [read [set channel [open $reports/${stage}_summary.txt]]]
   close $channel
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centroid {points} {
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points])}]
+}
+
+# balanced recursive bisection across the longer side
+proc split_points {points parts} {
+  if {$parts <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set first [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $first / $parts}]
+  concat [split_points [lrange $sorted 0 $cut-1] $first] [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]
 }

@@ -8,6 +8,7 @@ FLOW_TOP := $(FLOW_TOP)
 FLOW_RTL := $(FLOW_RTL)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_MODES ?= func shift
+FLOW_MODE_SDCS = $(foreach mode,$(FLOW_MODES),constraints/$(mode).sdc)
 
 FLOW_RESULTS = $(abspath $(FLOW_BUILD))/results
 FLOW_REPORTS = $(abspath $(FLOW_BUILD))/reports
@@ -36,7 +37,7 @@ $(FLOW_HASHES)/%.sha256: /% flow_force
 	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
 
 .PRECIOUS: $(FLOW_HASHES)/%.sha256
-.PHONY: flow_force synth floorplan place stitch cts ci-flow equiv place-picture
+.PHONY: flow_force synth floorplan place stitch cts repair global-route route gds handoff ci-flow equiv place-picture route-picture
 flow_force:
 
 synth: $(FLOW_NETLIST)
@@ -44,6 +45,10 @@ floorplan: $(FLOW_RESULTS)/2_4_power.odb
 place: $(FLOW_RESULTS)/3_place.odb
 stitch: $(FLOW_RESULTS)/3_2_stitch.odb
 cts: $(FLOW_RESULTS)/4_1_cts.odb
+repair: $(FLOW_RESULTS)/4_2_repair.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # synthesis, also after a change of the file list alone
 $(FLOW_RESULTS)/1_synth.files: flow_force
@@ -97,6 +102,55 @@ $(FLOW_RESULTS)/3_2_stitch.odb: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flo
 $(FLOW_RESULTS)/4_1_cts.odb: $(call flow_hash,$(FLOW_RESULTS)/3_2_stitch.odb flow/cts.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1
 
+# timing repair in every mode at both corners
+$(FLOW_RESULTS)/4_2_repair.odb: $(call flow_hash,$(FLOW_RESULTS)/4_1_cts.odb flow/repair.tcl $(FLOW_MODE_SDCS)) $(FLOW_COMMON)
+	$(PNR) flow/repair.tcl > $(FLOW_LOGS)/4_2_repair.log 2>&1
+
+# global route with repair and antennas, detailed route, fill
+$(FLOW_RESULTS)/5_1_grt.odb: $(call flow_hash,$(FLOW_RESULTS)/4_2_repair.odb flow/global_route.tcl $(FLOW_MODE_SDCS)) $(FLOW_COMMON)
+	$(PNR) flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
+
+$(FLOW_RESULTS)/5_2_route.odb: $(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl) $(FLOW_COMMON)
+	$(PNR) flow/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
+
+$(FLOW_RESULTS)/5_3_fill.odb: $(call flow_hash,$(FLOW_RESULTS)/5_2_route.odb flow/fill.tcl) $(FLOW_COMMON)
+	$(PNR) flow/fill.tcl > $(FLOW_LOGS)/5_3_fill.log 2>&1
+
+# extraction, routed timing, netlist and abstract
+$(FLOW_RESULTS)/6_final.odb: $(call flow_hash,$(FLOW_RESULTS)/5_3_fill.odb flow/final.tcl $(FLOW_MODE_SDCS)) $(FLOW_COMMON)
+	$(PNR) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
+	cat $(FLOW_REPORTS)/6_final_summary.txt
+
+# layout stream with the cells' and the SRAM's own GDS
+FLOW_GDS_FILES = $(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_SRAM_VIEWS)/gds/$(FLOW_SRAM_CELL).gds
+$(FLOW_RESULTS)/6_final.gds: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/gds.py)
+	klayout -zz -rd top=$(FLOW_TOP) -rd def_file=$(FLOW_RESULTS)/6_final.def -rd lef_files="$(abspath $(FLOW_LEF))" \
+	  -rd gds_files="$(FLOW_GDS_FILES)" -rd tech_file=$(FLOW_PLATFORM)/sky130hd.lyt -rd out_file=$@ \
+	  -r flow/gds.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { cat $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	tail -1 $(FLOW_LOGS)/6_gds.log
+
+# hand-off views: layout, abstract, netlist, constraints, and timing and parasitics by corner
+FLOW_HANDOFF = $(abspath $(FLOW_BUILD))/handoff
+FLOW_VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+FLOW_VIEW_SDC = $(FLOW_HANDOFF)/views.sdc
+FLOW_VIEWS = $(foreach pair,$(FLOW_VIEW_CORNERS),$(FLOW_HANDOFF)/$(FLOW_TOP)_$(firstword $(subst :, ,$(pair))).lib)
+
+# the views carry the block's own drive, so the constraints for them name no driving cell
+$(FLOW_VIEW_SDC): $(FLOW_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
+	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*.log 2>&1
+
+handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds
+	cp $(FLOW_RESULTS)/6_final.lef $(FLOW_HANDOFF)/$(FLOW_TOP).lef
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/$(FLOW_TOP).v
+	$(foreach mode,$(FLOW_MODES),cp $(FLOW_RESULTS)/6_final_$(mode).sdc $(FLOW_HANDOFF)/$(FLOW_TOP)_$(mode).sdc;)
+	$(foreach pair,$(FLOW_VIEW_CORNERS),cp $(FLOW_RESULTS)/6_final_$(lastword $(subst :, ,$(pair))).spef $(FLOW_HANDOFF)/$(FLOW_TOP)_$(firstword $(subst :, ,$(pair))).spef;)
+	ls -l $(FLOW_HANDOFF)
+
 # checks on the placed design, one session a mode
 $(FLOW_REPORTS)/summary_%.txt: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/report.tcl constraints/%.sdc) $(FLOW_COMMON)
 	@mkdir -p $(FLOW_REPORTS)
@@ -112,6 +166,9 @@ ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt)
 equiv: $(FLOW_RESULTS)/3_place.odb
 	$(EQUIVALENCE) $(FLOW_TOP) $(FLOW_RESULTS)/3_place.v $(abspath $(FLOW_BUILD))/equivalence $(abspath $(FLOW_RTL))
 
-# picture of the placed design
+# pictures of the placed and the routed design, the latter also with the clock tree alone
 place-picture: $(FLOW_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/3_picture.log 2>&1
+	FLOW_PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/3_picture.log 2>&1
+
+route-picture: $(FLOW_RESULTS)/6_final.odb
+	FLOW_PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/6_picture.log 2>&1

@@ -2,17 +2,30 @@ source $::env(FLOW_SETTINGS)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $::env(FLOW_SRAM_LEF)
-read_def $::env(FLOW_RESULTS)/3_place.def
+set stage $::env(FLOW_PICTURE_STAGE)
+read_def $::env(FLOW_RESULTS)/$stage.def
 
-# cells, macros and pins, without the grid and the taps
-proc save_view {} {
+# placed: cells, macros and pins alone; routed: the wires without the grid and fillers, then the clock nets alone
+proc save_views {} {
+  global stage
+  set reports $::env(FLOW_REPORTS)
   gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
+  if {$stage eq "3_place"} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/Pins" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 2400 $reports/$stage.png
+    return
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/Pins" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2400 $::env(FLOW_REPORTS)/3_place.png
+  save_image -width 2400 $reports/$stage.png
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  save_image -width 2400 $reports/${stage}_clock.png
 }
-gui::show save_view false
+gui::show save_views false

@@ -1,6 +1,7 @@
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_cell sky130_sram_1kbyte_1rw1r_32x256_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -92,19 +93,29 @@ set register_clock reg_clk
 set core_chains 8
 set scan_port_buffer sky130_fd_sc_hd__buf_2
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
+# scan_en is held in every mode, so repair leaves it alone: it gets a tree of its own
+set enable_buffer sky130_fd_sc_hd__buf_16
+set enable_leaf_buffer sky130_fd_sc_hd__buf_8
+set enable_leaf 24
+set enable_depth 6
 
 # clock tree
 # drive-1 clock cells are banned; an inverter takes about half a buffer's time a level at the slow corner
 set tree_cell sky130_fd_sc_hd__clkinv_16
 set trunk_entry 20.0
 set leaf_sinks 20
-# inverter levels below each half of core_clk, below reg_clk's root and below each gate's own inverter;
-# a gate hangs gate_level levels above the registers, where it and its tree take about as long as the
-# levels it skips, and every register and gate sees an even count of inverters
+# leaves whose registers see a slower edge at the slow corner split in two, for the typical corner's limit
+set leaf_slew 0.26
+# inverter levels below each side of a clock and below each clock gate's own inverter, so that every
+# register and gate sees an even count of inverters
 set core_depth 8
-set register_depth 9
+set register_depth 4
 set gated_depth 3
-set gate_level 8
+# early branches wait behind pairs of small inverters, each pair about pad_delay ns at the slow corner
+set pad_cell sky130_fd_sc_hd__clkinv_4
+set pad_delay 0.3
+set pad_rounds 3
+set split_rounds 1
 
 # repair after the tree, in every mode at both corners
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
@@ -114,3 +125,26 @@ set setup_margin 0.3
 set hold_margin 0.05
 set slew_margin 10
 set cap_margin 10
+
+# routing
+# share of each layer's tracks held back in global routing, so that detailed routing finds room
+set routing_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route_threads 8
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# extraction
+set extraction_rules [dict create \
+  max $rules_dir/rules.openrcx.sky130A.max.calibre \
+  nom $rules_dir/rules.openrcx.sky130A.nom.calibre \
+  min $rules_dir/rules.openrcx.sky130A.min.calibre]
+
+# hand-off views, one Liberty and one SPEF a corner
+set view_corners [dict create \
+  ss_100C_1v60 [dict create library $slow_lib rc max] \
+  tt_025C_1v80 [dict create library $typical_lib rc nom] \
+  ff_n40C_1v95 [dict create library $fast_lib rc min]]
