@@ -6,7 +6,7 @@ OWN_TIMER = $(PNR)
 OWN_DEF ?=
 OWN_LAYOUT = $(if $(OWN_DEF),--def $(OWN_DEF))
 # eco-dryrun derives the kit first
-OWN_CHECKS = xcheck eco-dryrun clock-check utilization
+OWN_CHECKS = xcheck eco-dryrun clock-check utilization scan-shift
 
 export OWN_TIMER
 export PYTHONDONTWRITEBYTECODE = 1
@@ -41,6 +41,12 @@ clock-check:
 utilization:
 	python3 $(OWN_SCRIPTS)/utilization.py $(OWN_LAYOUT); status=$$?; \
 	python3 $(OWN_SCRIPTS)/utilization.py $(OWN_LAYOUT) --self-test || status=1; \
+	exit $$status
+
+# every chain of the final netlist, in shift mode, repeats its scan input exactly its length later
+scan-shift:
+	python3 $(OWN_SCRIPTS)/scan_shift.py --simulator $(OWN_SIMULATOR) $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/scan_shift.py --simulator $(OWN_SIMULATOR) $(OWN_LAYOUT) --self-test || status=1; \
 	exit $$status
 
 # every check runs, and the target fails at the end if any did
