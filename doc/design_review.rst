@@ -11,44 +11,44 @@ testbench, and cases are the directed vectors in tests/cases.
 First review
 ============
 
-====  ===================================  ========  ======================================  ==============================
-id    failing case                         severity  fix                                     covered by
-====  ===================================  ========  ======================================  ==============================
-R1    exponent 12 with mantissa +40 wraps  serious   legal exponents 0 to 9; 10 to 15        cases ``weak``,
-      to -32,768 in 16 bits                          clamp to 16 bits and set ``INPUT_SAT``  ``full_scale_e9``, ``exp_over``
-R2    a full-scale DC bin needs an output  serious   output scaled by 1/4 with exponents 0   cases ``full_scale_e9``,
-      exponent above 15; 32,767 rounds to            to 15 (see S5); the recompressor takes  ``rounding_carry``,
-      a mantissa of 64                               the smallest exponent after rounding    ``clipped_tone``
-R3    a core reset in mid-bin mixes two    serious   bin and frame markers on every stream;  bench run ``core_reset``
-      range bins for the rest of the                 the reader resynchronizes (see S2)
+====  ====================================  ========  ======================================  ===============================
+id    failing case                          severity  fix                                     covered by
+====  ====================================  ========  ======================================  ===============================
+R1    exponent 12 with mantissa +40 wraps   serious   legal exponents 0 to 9; 10 to 15        cases ``weak``,
+      to -32,768 in 16 bits                           clamp to 16 bits and set ``INPUT_SAT``  ``full_scale_e9``, ``exp_over``
+R2    a full-scale DC bin needs an output   serious   output scaled by 1/4 with exponents 0   cases ``full_scale_e9``,
+      exponent above 15; 32,767 rounds to             to 15 (see S5); the recompressor takes  ``rounding_carry``,
+      a mantissa of 64                                the smallest exponent after rounding    ``clipped_tone``
+R3    a core reset in mid-bin mixes two     serious   bin and frame markers on every stream;  bench run ``core_reset``
+      range bins for the rest of the                  the reader resynchronizes (see S2)
       frame
-R4    banned cells beyond the ECO's 5%     serious   clock buffers and inverters kept out    banned-cell count in every
-      change budget                                  of synthesis; the tree uses drive 4     placed run (runs/); the
-                                                     and larger                              ECO dry run of the first
-                                                                                             full pass
-R5    the capacitance update slows short   serious   0.3 ns setup margin on every path,      the ECO dry run on the
-      logic paths more than long nets                10% slew and capacitance margins,       scaled extraction, in the
-                                                     insertion target 3.35 ns                first full pass
-R6    position 1 holds frequency 64        minor     unload in bit-reversed order            case ``tone_f1``
-R7    SRAM pin sides make bank nets about  minor     port 1 address registers at the bank's  placed timing report
-      2 mm long                                      outer corner; registers at both ends
-R8    three-engine bin time given as 868   minor     corrected to 860; two engines kept      specification, Throughput
-R9    +1.0 written as 0x8000 reads as -1.0 minor     Q1.15 with +1.0 as 0x7FFF               standard table of every case
-R10   a table write at a frame start half  minor     ``cube_rd_ready`` low until             bench run ``csr``
-      changes the window of bin 0                    ``TABLES_READY``, and during a write
-R11   a four-channel sum needs 18 bits     minor     CFAR field as mantissa and exponent     case ``cfar_full``
-R12   a core reset inside an SRAM's setup  minor     no reset on macro pin registers; chip   bench run ``table_reset``
-      window writes an unknown word                  selects off before other logic resets
-                                                     (see S3)
-R13   core and register copies of          minor     configuration is one synchronized bit;  bench runs ``core_reset``,
-      configuration differ after a reset             no core copy                            ``reg_reset``
+R4    banned cells beyond the ECO's 5%      serious   clock buffers and inverters kept out    banned-cell count in every
+      change budget                                   of synthesis; the tree uses drive 4     placed run (runs/); the
+                                                      and larger                              ECO dry run of the first
+                                                                                              full pass
+R5    the capacitance update slows short    serious   0.3 ns setup margin on every path,      the ECO dry run on the
+      logic paths more than long nets                 10% slew and capacitance margins,       scaled extraction, in the
+                                                      insertion target 3.35 ns                first full pass
+R6    position 1 holds frequency 64         minor     unload in bit-reversed order            case ``tone_f1``
+R7    SRAM pin sides make bank nets about   minor     port 1 address registers at the bank's  placed timing report
+      2 mm long                                       outer corner; registers at both ends
+R8    three-engine bin time given as 868    minor     corrected to 860; two engines kept      specification, Throughput
+R9    +1.0 written as 0x8000 reads as -1.0  minor     Q1.15 with +1.0 as 0x7FFF               standard table of every case
+R10   a table write at a frame start half   minor     ``cube_rd_ready`` low until             bench run ``csr``
+      changes the window of bin 0                     ``TABLES_READY``, and during a write
+R11   a four-channel sum needs 18 bits      minor     CFAR field as mantissa and exponent     case ``cfar_full``
+R12   a core reset inside an SRAM's setup   minor     no reset on macro pin registers; chip   bench run ``table_reset``
+      window writes an unknown word                   selects off before other logic resets
+                                                      (see S3)
+R13   core and register copies of           minor     configuration is one synchronized bit;  bench runs ``core_reset``,
+      configuration differ after a reset              no core copy                            ``reg_reset``
       of one domain
-R14   chain 8 has no shift clock           minor     chain 8 shifts on ``reg_clk``           scan shift simulation, first
-                                                                                             full pass
-R15   gathers blocked by transform writes  minor     per-bank queues on port 0               bench runs ``stalls``,
-                                                                                             ``workload`` (bin_cycles)
-R16   one DIF pass grows by 2 sqrt(2)      minor     pre-shift keeps inputs below 2^13       case ``growth``
-====  ===================================  ========  ======================================  ==============================
+R14   chain 8 has no shift clock            minor     chain 8 shifts on ``reg_clk``           scan shift simulation, first
+                                                                                              full pass
+R15   gathers blocked by transform writes   minor     per-bank queues on port 0               bench runs ``stalls``,
+                                                                                              ``workload`` (bin_cycles)
+R16   one DIF pass grows by 2 sqrt(2)       minor     pre-shift keeps inputs below 2^13       case ``growth``
+====  ====================================  ========  ======================================  ===============================
 
 Second review
 =============

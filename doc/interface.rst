@@ -11,38 +11,39 @@ from an input port to an output port.
 Ports
 =====
 
-===================  =====  ========  ==============================================
-port                 dir    clock     function
-===================  =====  ========  ==============================================
-``core_clk``         in               core clock, 80 MHz
-``core_rst_n``       in               core reset, active low
-``reg_clk``          in               register clock, 20 MHz
-``reg_rst_n``        in               register reset, active low
-``cube_rd_data[63:0]`` in   core_clk  cube word from cube memory
-``cube_rd_valid``    in     core_clk  word offered
-``cube_rd_ready``    out    core_clk  word taken when valid and ready are high
-``cube_wr_data[63:0]`` out  core_clk  cube word to cube memory
-``cube_wr_valid``    out    core_clk  word offered
-``cube_wr_ready``    in     core_clk  word taken when valid and ready are high
-``cfar_data[31:0]``  out    core_clk  magnitude sums of two Doppler bins
-``cfar_bin_start``   out    core_clk  first word of a range bin
-``cfar_frame_start`` out    core_clk  first word of a frame
-``cfar_valid``       out    core_clk  word offered
-``cfar_ready``       in     core_clk  word taken when valid and ready are high
-``csr_req``          in     reg_clk   register access requested
-``csr_write``        in     reg_clk   1 for a write
-``csr_addr[15:0]``   in     reg_clk   word address
-``csr_wdata[31:0]``  in     reg_clk   write data
-``csr_ack``          out    reg_clk   access complete, for one cycle
-``csr_rdata[31:0]``  out    reg_clk   read data in the acknowledge cycle, else 0
-``scan_en``          in               scan shift enable
-``test_mode``        in               test mode: reset synchronizers bypassed
-``scan_in[8:0]``     in               scan chain inputs
-``scan_out[8:0]``    out              scan chain outputs
-===================  =====  ========  ==============================================
+======================  =====  ========  ==============================================
+port                    dir    clock     function
+======================  =====  ========  ==============================================
+``core_clk``            in               core clock, 80 MHz
+``core_rst_n``          in               core reset, active low
+``reg_clk``             in               register clock, 20 MHz
+``reg_rst_n``           in               register reset, active low
+``cube_rd_data[63:0]``  in     core_clk  cube word from cube memory
+``cube_rd_valid``       in     core_clk  word offered
+``cube_rd_ready``       out    core_clk  word taken when valid and ready are high
+``cube_wr_data[63:0]``  out    core_clk  cube word to cube memory
+``cube_wr_valid``       out    core_clk  word offered
+``cube_wr_ready``       in     core_clk  word taken when valid and ready are high
+``cfar_data[31:0]``     out    core_clk  magnitude sums of two Doppler bins
+``cfar_bin_start``      out    core_clk  first word of a range bin
+``cfar_frame_start``    out    core_clk  first word of a frame
+``cfar_valid``          out    core_clk  word offered
+``cfar_ready``          in     core_clk  word taken when valid and ready are high
+``csr_req``             in     reg_clk   register access requested
+``csr_write``           in     reg_clk   1 for a write
+``csr_addr[15:0]``      in     reg_clk   word address
+``csr_wdata[31:0]``     in     reg_clk   write data
+``csr_ack``             out    reg_clk   access complete, for one cycle
+``csr_rdata[31:0]``     out    reg_clk   read data in the acknowledge cycle, else 0
+``scan_en``             in               scan shift enable
+``test_mode``           in               test mode: reset synchronizers bypassed
+``scan_in[8:0]``        in               scan chain inputs
+``scan_out[8:0]``       out              scan chain outputs
+======================  =====  ========  ==============================================
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are 0.
-Until the chains are stitched in the layout, ``scan_out`` is 0.
+``scan_out`` then shows the last register of each chain and has no defined
+value (the RTL ties it to 0, and the chains are stitched in the layout).
 
 Streams
 =======
@@ -108,9 +109,9 @@ bit   name              function
 
 ``STATUS``
 
-====  ================  =====================================================
+====  ================  ========================================================
 bit   name              function
-====  ================  =====================================================
+====  ================  ========================================================
 0     ``IDLE``          1: no slot holds a bin, no word of a bin has been taken,
                         and both output streams are empty
 1     ``INPUT_SAT``     sticky: an input word with exponent 10 to 15 was taken
@@ -120,7 +121,7 @@ bit   name              function
 4     ``MARKER_ERR``    sticky: a bin's first word lacked bit 60, or a later
                         word had it
 31:5                    0
-====  ================  =====================================================
+====  ================  ========================================================
 
 Sticky bits are set by the core and cleared by a core reset or by writing 1
 to them. Where a set and a clear of one bit meet in one cycle, the set wins.
@@ -137,9 +138,9 @@ acknowledged, dropped, and sets ``TABLE_DROP``. The usual sequence is: clear
 Requests that meet
 ==================
 
-==========================================  ==========================================
+==========================================  ============================================
 case                                        outcome
-==========================================  ==========================================
+==========================================  ============================================
 table write while a bin is loaded,          dropped, ``TABLE_DROP`` set, acknowledged;
 transformed or unloaded                     the stream is not stalled beyond two cycles
 table write when a first cube word          the word is taken and the write is dropped
@@ -159,7 +160,7 @@ write of ``CTRL`` while bins are in flight  bins already taken complete;
                                             ``TABLES_READY`` = 0 only stops input
 ``cube_wr_ready`` and ``cfar_ready`` both   both streams hold their words; input stops
 low                                         when all four slots hold a bin
-==========================================  ==========================================
+==========================================  ============================================
 
 A second performance of a table write writes the same word, and a second
 performance of a ``STATUS`` write clears bits that are already clear, so a
@@ -168,15 +169,15 @@ repeated access has the same outcome as a single one.
 Resets
 ======
 
-==================  ====================  ===========================================
-reset               minimum length        effect of this reset alone
-==================  ====================  ===========================================
-``core_rst_n``      4 ``core_clk`` cycles all bins in the block are lost, ``STATUS``
-                                          sticky bits clear, output streams drop
-                                          valid, the reader waits for the next word
-                                          with bit 61 set
-``reg_rst_n``       2 ``reg_clk`` cycles  ``CTRL`` clears; ``csr_ack`` stays low
-==================  ====================  ===========================================
+==================  =====================  ===========================================
+reset               minimum length         effect of this reset alone
+==================  =====================  ===========================================
+``core_rst_n``      4 ``core_clk`` cycles  all bins in the block are lost, ``STATUS``
+                                           sticky bits clear, output streams drop
+                                           valid, the reader waits for the next word
+                                           with bit 61 set
+``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears; ``csr_ack`` stays low
+==================  =====================  ===========================================
 
 Both clocks must run during either reset. ``cube_rd_ready``, ``cube_wr_valid``
 and ``cfar_valid`` are low from the second ``core_clk`` edge after

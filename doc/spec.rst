@@ -59,16 +59,16 @@ Cube words
 A cube word (``cube_rd_data`` and ``cube_wr_data``) holds one chirp of one
 range bin for all four channels.
 
-===========  ===========================================
-bits         field
-===========  ===========================================
-63:62        reserved, ignored on input, 0 on output
-61           frame start
-60           bin start
-59:56        shared exponent ``e``, unsigned
-14c+13:14c+7 I mantissa of channel c (c = 0 to 3), signed
-14c+6:14c    Q mantissa of channel c, signed
-===========  ===========================================
+============  ============================================
+bits          field
+============  ============================================
+63:62         reserved, ignored on input, 0 on output
+61            frame start
+60            bin start
+59:56         shared exponent ``e``, unsigned
+14c+13:14c+7  I mantissa of channel c (c = 0 to 3), signed
+14c+6:14c     Q mantissa of channel c, signed
+============  ============================================
 
 A mantissa ``m`` is a 7-bit two's complement number (-64 to 63), and the
 sample's value is ``m * 2^e``. A range bin is 128 words in chirp order. Bit 60
@@ -155,7 +155,7 @@ Output scale
 
 Spectra leave the block scaled by 1/4. For channel ``c`` with block exponent
 ``E_c``, the output value of a component ``D`` is ``v = D * 2^(E_c - 2)``.
-The worst legal result, a full-scale complex tone (|x| = 32,768 on both
+The worst legal result, a full-scale complex tone (magnitude 32,768 on both
 components of every chirp with a flat window), has components up to
 128 x 32,768 x sqrt(2) / 4 = 1,482,910. The largest positive output, 63 x
 2^15 = 2,064,384, holds it. The scale of 1/4 also keeps a component of 0.5
@@ -296,9 +296,9 @@ last word has left on both streams.
 Throughput
 ==========
 
-=======================================  ==================================
+=======================================  ======================================
 quantity                                 value
-=======================================  ==================================
+=======================================  ======================================
 issue cycles a pass, two engines         32
 pass to pass within a channel            32 + 4 + 6 = 42 cycles
 channel to channel                       32 cycles
@@ -307,7 +307,7 @@ requirement                              1,152 cycles a bin
 frame of 256 bins                        256 x 1,140 + fill, under 4 ms
 cube read stream                         128 words a bin, at most 1 in 4 cycles
 cube write stream, CFAR stream           128 and 64 words a bin
-=======================================  ==================================
+=======================================  ======================================
 
 With one engine a bin takes 4 x (6 x 74 + 64) + 4 = 2,036 cycles and a frame
 6.5 ms. With three engines a pass still needs 22 issue cycles and the ten
@@ -338,15 +338,15 @@ core logic, so that no macro input changes near a clock edge and no logic that
 feeds a macro pin is cleared while a macro is selected. Release follows the
 same path. In ``test_mode`` both synchronizers are bypassed.
 
-==================  ====================  =========================================
-reset               minimum length        effect of this reset alone
-==================  ====================  =========================================
-``core_rst_n``      4 ``core_clk`` cycles core logic returns to idle, all bins in the
-                                          block are lost, sticky status bits clear,
-                                          the reader waits for the next frame start
-``reg_rst_n``       2 ``reg_clk`` cycles  ``CTRL`` clears, so ``cube_rd_ready``
-                                          falls, bins already accepted complete
-==================  ====================  =========================================
+==================  =====================  ===========================================
+reset               minimum length         effect of this reset alone
+==================  =====================  ===========================================
+``core_rst_n``      4 ``core_clk`` cycles  core logic returns to idle, all bins in the
+                                           block are lost, sticky status bits clear,
+                                           the reader waits for the next frame start
+``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears, so ``cube_rd_ready``
+                                           falls, bins already accepted complete
+==================  =====================  ===========================================
 
 Both clocks run during a reset. The core domain is in reset from the second
 ``core_clk`` edge after the edge that first samples ``core_rst_n`` low, until
@@ -387,8 +387,8 @@ and no signal crosses one, so bank buses reach the spine through the gaps.
 =============  ==========================================================  ===========
 row            SRAMs, west to east                                         orientation
 =============  ==========================================================  ===========
-north          bank 0, bank 1, table SRAM at the centre, bank 2, bank 3     MX
-south          bank 4, bank 5, central gap, bank 6, bank 7                  R0
+north          bank 0, bank 1, table SRAM at the centre, bank 2, bank 3    MX
+south          bank 4, bank 5, central gap, bank 6, bank 7                 R0
 =============  ==========================================================  ===========
 
 Mirroring the north row puts port 1's read data of every bank (``dout1``,
@@ -399,16 +399,16 @@ without taps. The south row's central gap (about 390 um) takes the ``cfar_*``,
 ``core_clk`` and ``core_rst_n`` pins and the aligner's output registers. The
 spine between the rows is about 416 um high.
 
-===================  ========================================================
+===================  ==========================================================
 region               contents
-===================  ========================================================
+===================  ==========================================================
 spine centre         both engines, block exponent unit, crossbar, sequencer,
                      gather and unload stage
 under the table      table interface
 spine west end       cube reader and both cube skid buffers, next to ``cube_*``
 spine east end       register port, crossings and the ``reg_clk`` domain
 edge channels, gaps  each bank's port 0 registers and queue
-===================  ========================================================
+===================  ==========================================================
 
 Pins
 ----

@@ -1,6 +1,6 @@
-==================================
+===================================
 P1: first placement of the full RTL
-==================================
+===================================
 
 The full RTL (commit a4ee247, flow of commit 1a36da6) was synthesized at the
 slow corner and placed on the designed floorplan, with scan flops swapped in,
