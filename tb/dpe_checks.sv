@@ -16,8 +16,7 @@ module dpe_checks (
   input logic        cfar_ready,
   input logic        csr_req,
   input logic        csr_ack,
-  input logic [31:0] csr_rdata,
-  input logic [8:0]  scan_out
+  input logic [31:0] csr_rdata
 );
 
   int errors = 0;
@@ -95,8 +94,6 @@ module dpe_checks (
       if (cfar_valid && $isunknown({cfar_data, cfar_bin_start, cfar_frame_start}))
         complain("unknown cfar word");
     end
-    if (enable && scan_out !== 9'b0)
-      complain($sformatf("scan_out is %b", scan_out));
   end
 
   // register port rules

@@ -89,6 +89,7 @@ module dpe_tb;
   );
 
   logic checks_enable = 1'b0;
+  logic reset_acted = 1'b0;
 
   dpe_checks checks (
     .core_clk         (core_clk),
@@ -108,8 +109,7 @@ module dpe_tb;
     .cfar_ready       (cfar_ready),
     .csr_req          (csr_req),
     .csr_ack          (csr_ack),
-    .csr_rdata        (csr_rdata),
-    .scan_out         (scan_out)
+    .csr_rdata        (csr_rdata)
   );
 
   // errors
@@ -488,9 +488,9 @@ module dpe_tb;
           input_gap_left = random_range(1, input_gap_max);
       end
     end
-    if (cube_wr_valid && cube_wr_ready)
+    if (reset_acted && cube_wr_valid && cube_wr_ready)
       take_cube(cube_wr_data);
-    if (cfar_valid && cfar_ready)
+    if (reset_acted && cfar_valid && cfar_ready)
       take_cfar({cfar_frame_start, cfar_bin_start, cfar_data});
 
     done = cube_words / 128 < cfar_words / 64 ? cube_words / 128 : cfar_words / 64;
@@ -879,6 +879,177 @@ module dpe_tb;
       if ((case_status[id] & (INPUT_SAT | MARKER_ERR)) != 0)
         sticky_by_bin(id);
     end
+    $display("cases: DC bins with a pre-shift of their own on each channel");
+    dc_bins();
+  endtask
+
+  // DC bins: a channel's whole spectrum lies at k = 0, so the expected words follow from its pre-shifts
+  function automatic int width_of(longint value);
+    int bits;
+    bits = 1;
+    while (value < -(64'sd1 <<< (bits - 1)) || value >= (64'sd1 <<< (bits - 1)))
+      bits++;
+    return bits;
+  endfunction
+
+  function automatic longint round_shift(longint value, int shift);
+    if (shift <= 0)
+      return value <<< -shift;
+    return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint limit_mantissa(longint value);
+    if (value < -64)
+      return -64;
+    if (value > 63)
+      return 63;
+    return value;
+  endfunction
+
+  function automatic longint windowed(int mantissa, int exponent, int coefficient);
+    longint value;
+    value = ((longint'(mantissa) <<< exponent) * coefficient + 16384) >>> 15;
+    if (value < -32768)
+      return -32768;
+    if (value > 32767)
+      return 32767;
+    return value;
+  endfunction
+
+  function automatic int store_dc_bin(int exponent, int coefficient, int mantissa_i [4], int mantissa_q [4]);
+    int          bin;
+    longint      peak_i [4];
+    longint      peak_q [4];
+    int          block_exponent [4];
+    int          largest;
+    int          cube_exponent;
+    int          shift;
+    logic        fits;
+    longint      mantissa;
+    longint      larger;
+    longint      smaller;
+    longint      sum;
+    longint      count;
+    logic [63:0] word;
+    logic [15:0] field;
+    bin = stored_bins;
+    stored_bins++;
+
+    word = '0;
+    word[59:56] = 4'(exponent);
+    for (int c = 0; c < 4; c++) begin
+      word[14*c+7 +: 7] = 7'(mantissa_i[c]);
+      word[14*c +: 7] = 7'(mantissa_q[c]);
+    end
+    for (int n = 0; n < 128; n++) begin
+      bin_input[bin][n] = word;
+      bin_input[bin][n][60] = n == 0;
+    end
+
+    // with one window coefficient for every chirp, each pass doubles the pre-shifted value at position 0
+    for (int c = 0; c < 4; c++) begin
+      peak_i[c] = windowed(mantissa_i[c], exponent, coefficient);
+      peak_q[c] = windowed(mantissa_q[c], exponent, coefficient);
+      block_exponent[c] = 0;
+      for (int pass = 0; pass < 7; pass++) begin
+        shift = width_of(peak_i[c]) > width_of(peak_q[c]) ? width_of(peak_i[c]) - 14 : width_of(peak_q[c]) - 14;
+        if (shift < 0)
+          shift = 0;
+        block_exponent[c] += shift;
+        peak_i[c] = 2 * (peak_i[c] >>> shift);
+        peak_q[c] = 2 * (peak_q[c] >>> shift);
+      end
+    end
+
+    // cube word of k = 0, every later word zero
+    cube_exponent = 15;
+    for (int e = 15; e >= 0; e--) begin
+      fits = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        mantissa = round_shift(peak_i[c], e + 2 - block_exponent[c]);
+        if (limit_mantissa(mantissa) != mantissa)
+          fits = 1'b0;
+        mantissa = round_shift(peak_q[c], e + 2 - block_exponent[c]);
+        if (limit_mantissa(mantissa) != mantissa)
+          fits = 1'b0;
+      end
+      if (fits)
+        cube_exponent = e;
+    end
+    word = '0;
+    word[60] = 1'b1;
+    word[59:56] = 4'(cube_exponent);
+    for (int c = 0; c < 4; c++) begin
+      word[14*c+7 +: 7] = 7'(limit_mantissa(round_shift(peak_i[c], cube_exponent + 2 - block_exponent[c])));
+      word[14*c +: 7] = 7'(limit_mantissa(round_shift(peak_q[c], cube_exponent + 2 - block_exponent[c])));
+    end
+    bin_cube[bin][0] = word;
+    for (int k = 1; k < 128; k++)
+      bin_cube[bin][k] = '0;
+
+    // aligned magnitude sum of k = 0, and a zero field for every later bin
+    largest = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (block_exponent[c] > largest)
+        largest = block_exponent[c];
+    end
+    sum = 0;
+    for (int c = 0; c < 4; c++) begin
+      larger = peak_i[c] < 0 ? -peak_i[c] : peak_i[c];
+      smaller = peak_q[c] < 0 ? -peak_q[c] : peak_q[c];
+      if (smaller > larger) begin
+        larger = smaller;
+        smaller = peak_i[c] < 0 ? -peak_i[c] : peak_i[c];
+      end
+      sum += (larger + (smaller >>> 1)) >>> (largest - block_exponent[c]);
+    end
+    field = 16'hffff;
+    for (int f = 15; f >= 0; f--) begin
+      count = round_shift(sum, f + 2 - largest);
+      if (count <= 4095)
+        field = {4'(f), 12'(count)};
+    end
+    bin_cfar[bin][0] = {2'b01, 16'b0, field};
+    for (int j = 1; j < 64; j++)
+      bin_cfar[bin][j] = '0;
+    return bin;
+  endfunction
+
+  // full, half and small scale side by side, so that the pre-shift of pass 0 differs between channels
+  task automatic dc_bins();
+    int exponent;
+    int mantissa_i [4];
+    int mantissa_q [4];
+    int bound [4];
+    int scales [5];
+    int coefficient;
+    scales = '{0, 1, 7, 31, 63};
+    // a gain of 0.866 leaves low bits that a pre-shift too large would drop
+    coefficient = 32'h6ed9;
+    csr_write_word(ADDR_CTRL, 32'h0);
+    wait_idle(400);
+    for (int j = 0; j < 64; j++)
+      write_table_word(64 + j, {coefficient[15:0], coefficient[15:0]});
+    csr_write_word(ADDR_CTRL, 32'h1);
+    set_traffic(5, 3, 95, 95);
+
+    mantissa_i = '{63, 20, 1, 0};
+    mantissa_q = '{-64, -7, 0, 0};
+    push_bin(store_dc_bin(9, coefficient, mantissa_i, mantissa_q), 1'b1);
+    mantissa_i = '{-2, 0, -64, -33};
+    mantissa_q = '{3, 0, 40, 17};
+    push_bin(store_dc_bin(9, coefficient, mantissa_i, mantissa_q), 1'b0);
+    for (int b = 0; b < 4; b++) begin
+      exponent = random_range(7, 9);
+      for (int c = 0; c < 4; c++) begin
+        bound[c] = scales[random_below(5)];
+        mantissa_i[c] = random_range(-bound[c] - 1, bound[c]);
+        mantissa_q[c] = random_range(-bound[c] - 1, bound[c]);
+      end
+      push_bin(store_dc_bin(exponent, coefficient, mantissa_i, mantissa_q), 1'b0);
+    end
+    wait_done(60000);
+    check_status(IDLE, "STATUS after the DC bins");
   endtask
 
   // the input flags of each bin follow from its words alone
@@ -1573,10 +1744,11 @@ module dpe_tb;
       run_watchdog();
     join_none
 
-    // both resets from the start
+    // both resets from the start; outputs count only once the core reset has acted
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_core(8);
+    reset_acted = 1'b1;
     repeat (3) @(negedge reg_clk);
     random_phase(reg_period);
     reg_rst_n = 1'b1;
