@@ -9,9 +9,9 @@ edge. The SoC memory interconnect enters from the west.
 Outline
 =======
 
-The die is 3,361 by 1,360 um and the core 3,340 by 1,338 um, from 46%
-utilization at 2.5:1 (the specification, section Floorplan). The outline is
-frozen at RTL freeze and may still change until then.
+The die is 3,362.14 by 1,360.00 um and the core 3,341.90 by 1,338.24 um,
+from 46% utilization at 2.5:1 (the specification, section Floorplan). The
+outline is frozen with the RTL.
 
 Pins
 ====

@@ -375,13 +375,22 @@ figure by count, but it needs 860 cycles a bin against a proportional 768 and
 the bank mapping does not hold for it, so ``ENGINES`` stays at 2 and the
 estimate is corrected to the measured count.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d5af78. Its synthesis at ss_100C_1v60 gives
+32,160 standard cells with 340,776 um2 of cell area and the nine SRAMs. After
+freeze, every RTL change needs a reason from a report, a review or a failing
+test.
+
 Floorplan
 =========
 
 Utilization counts the standard cells and the nine SRAMs over the core area.
-At 46% and an aspect of 2.5:1 the core area is (339,931 + 9 x 190,713) / 0.46
-= 4.47 mm2, which gives a core of 3,340 by 1,338 um inside a die of 3,361 by
-1,360 um. The SRAMs (479.78 by 397.5 um) stand in two rows along the long axis,
+At 46% and an aspect of 2.5:1 the frozen RTL's core area is
+(340,776 + 9 x 190,713) / 0.46 = 4.47 mm2, which gives a core of 3,341.90 by
+1,338.24 um, from (10.12, 10.88) to (3,352.02, 1,349.12), inside a die of
+3,362.14 by 1,360.00 um. This outline is frozen with the RTL. The SRAMs (479.78 by 397.5 um) stand in two rows along the long axis,
 and no signal crosses one, so bank buses reach the spine through the gaps.
 
 =============  ==========================================================  ===========
