@@ -10,9 +10,12 @@ without taps.
 run  commit   stage        WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 P1   a4ee247  placement    0.00      0.00      +0.28      n/a       n/a    339,931 synth.
+S1   9d5af78  signoff      0.00      0.00      +0.080 ff  0         0      483,708
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 Records
 =======
 
 - `P1 <p1-placement.rst>`_: first placement of the full RTL.
+- `S1 <s1-signoff.rst>`_: first whole sign-off run on the routed GDS
+  (pictures: final-s1.png, clock-s1.png).
