@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/dpe.toml
 
 .PHONY: all test ci vectors model-check bench signoff clean
 
-all: place
+all: handoff
 
 test: model-check bench
 
@@ -31,3 +31,9 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
 ci: test ci-flow equiv early
+
+# the whole sign-off: every stage to GDS and the views, the sign-off command and the own checks
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

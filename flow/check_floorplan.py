@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks a placed DEF of dpe against the floorplan rules of flow/settings.tcl."""
+"""Checks a placed and stitched DEF of dpe against the floorplan and scan rules of flow/settings.tcl."""
 
 import argparse
 import fnmatch
@@ -31,7 +31,7 @@ def statements(path):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "rows": [], "wire_layers": set(), "nets": {}}
     section = None
     pin = None
     for statement in statements(path):
@@ -68,6 +68,9 @@ def read_def(path):
                 pin.update(x=float(placement.group(2)), y=float(placement.group(3)))
             design["pins"][words[1]] = pin
         elif section == "NETS":
+            if words and words[0] == "-":
+                ends = statement.split(" + ")[0]
+                design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", ends)
             for routed in re.finditer(r"(?:ROUTED|FIXED|COVER|NEW) (\w+)", statement):
                 design["wire_layers"].add(routed.group(1))
     return design
@@ -191,6 +194,164 @@ def check(design, settings, sizes):
     return faults
 
 
+SCAN_FLOP = "sky130_fd_sc_hd__sdf*"
+BUFFER = re.compile(r"sky130_fd_sc_hd__(?:buf|clkbuf)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(?:inv|clkinv)_\d+")
+CLOCK_GATE = "sky130_fd_sc_hd__sdlclkp_*"
+
+
+class Netlist:
+    """Connections of a DEF by net and by pin."""
+
+    def __init__(self, design):
+        self.masters = {name: component["master"] for name, component in design["components"].items()}
+        self.nets = design["nets"]
+        self.net_of = {pin: net for net, pins in self.nets.items() for pin in pins}
+
+    def master(self, instance):
+        return self.masters.get(instance, "")
+
+    def is_flop(self, instance):
+        return fnmatch.fnmatchcase(self.master(instance), SCAN_FLOP)
+
+    def scan_next(self, net, lockup):
+        """what the scan data on a net reaches, through buffers: flops by their scan input, lockup latches,
+        and output ports"""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.nets.get(current, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                elif pin == "SCD" and self.is_flop(instance):
+                    found.append(("flop", instance))
+                elif pin == "D" and self.master(instance) == lockup:
+                    found.append(("lockup", instance))
+                elif pin == "A" and BUFFER.fullmatch(self.master(instance)):
+                    output = self.net_of.get((instance, "X"))
+                    if output:
+                        pending.append(output)
+        return found
+
+    def clock_root(self, net):
+        """the port behind a clock net, through clock gates, buffers and pairs of inverters"""
+        for _ in range(100):
+            pins = self.nets.get(net, [])
+            ports = [pin for instance, pin in pins if instance == "PIN"]
+            if ports:
+                return ports[0]
+            driver = None
+            for instance, pin in pins:
+                master = self.master(instance)
+                if pin == "GCLK" and fnmatch.fnmatchcase(master, CLOCK_GATE):
+                    driver = (instance, "CLK")
+                elif pin == "X" and BUFFER.fullmatch(master) or pin == "Y" and INVERTER.fullmatch(master):
+                    driver = (instance, "A")
+            if driver is None or driver not in self.net_of:
+                return None
+            net = self.net_of[driver]
+        return None
+
+
+def trace_chain(netlist, index, settings):
+    """the flops of one chain from its scan_in port, and a fault where it breaks"""
+    lockup = settings["lockup_cell"]
+    start = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
+    if start is None:
+        return [], f"scan_in[{index}] is not connected"
+    flops = []
+    net = start
+    passed = set()
+    while True:
+        if net in passed:
+            return flops, f"chain {index} loops at {net}"
+        passed.add(net)
+        found = netlist.scan_next(net, lockup)
+        if len(found) != 1:
+            where = flops[-1] if flops else f"scan_in[{index}]"
+            what = "reaches nothing" if not found else f"forks to {len(found)} scan inputs"
+            return flops, f"chain {index} {what} after {where}"
+        kind, name = found[0]
+        if kind == "port":
+            if name != f"scan_out[{index}]":
+                return flops, f"chain {index} ends at {name}"
+            return flops, None
+        if kind == "flop":
+            flops.append(name)
+        net = netlist.net_of.get((name, "Q"))
+        if net is None:
+            return flops, f"chain {index}: the output of {name} is not connected"
+
+
+def flops_text(count):
+    return f"{count} flop" + ("" if count == 1 else "s")
+
+
+def check_chains(design, settings):
+    """nine chains from scan_in to scan_out, chains 0 to 7 on the core clock and balanced within one flop,
+    the last one holding the register clock's flops, and no chain ending on or leaving a synchronizer's
+    first stage but to its second"""
+    faults = []
+    netlist = Netlist(design)
+    count = int(settings["core_chains"]) + 1
+    for direction in ("scan_in", "scan_out"):
+        ports = [name for name in design["pins"] if name.startswith(direction + "[")]
+        if sorted(ports) != sorted(f"{direction}[{index}]" for index in range(count)):
+            faults.append(f"{len(ports)} {direction} ports, not {count}")
+    chains = []
+    for index in range(count):
+        flops, fault = trace_chain(netlist, index, settings)
+        chains.append(flops)
+        if fault:
+            faults.append(fault)
+
+    clocks = {}
+    for index, flops in enumerate(chains):
+        for flop in flops:
+            clocks[flop] = netlist.clock_root(netlist.net_of.get((flop, "CLK")))
+    core, register = settings["core_clock"], settings["register_clock"]
+    for index, flops in enumerate(chains[:-1]):
+        strangers = [flop for flop in flops if clocks[flop] != core]
+        if strangers:
+            faults.append(f"chain {index} holds {flops_text(len(strangers))} not on {core}, such as {strangers[0]}")
+    sizes = [len(flops) for flops in chains[:-1]]
+    if sizes and max(sizes) - min(sizes) > 1:
+        faults.append(f"chains 0 to {count - 2} hold {min(sizes)} to {max(sizes)} flops")
+    strangers = [flop for flop in chains[-1] if clocks[flop] != register]
+    if strangers:
+        faults.append(f"chain {count - 1} holds {flops_text(len(strangers))} not on {register}, such as {strangers[0]}")
+
+    on_chains = {flop for flops in chains for flop in flops}
+    if sum(len(flops) for flops in chains) != len(on_chains):
+        faults.append("a flop stands on more than one chain")
+    missing = [name for name in netlist.masters if netlist.is_flop(name) and name not in on_chains]
+    if missing:
+        faults.append(f"{flops_text(len(missing))} on no chain, such as {missing[0]}")
+    register_flops = [name for name in on_chains if clocks[name] == register]
+    if not set(register_flops) <= set(chains[-1]):
+        faults.append(f"{register} flops stand outside chain {count - 1}")
+
+    first = re.compile(r"(.*)\.{}(.*)".format(re.escape(settings["synchronizer_first"])))
+    for index, flops in enumerate(chains):
+        for position, flop in enumerate(flops):
+            match = first.fullmatch(flop)
+            if not match:
+                continue
+            second = f"{match.group(1)}.{settings['synchronizer_second']}{match.group(2)}"
+            following = flops[position + 1] if position + 1 < len(flops) else None
+            if following is None:
+                faults.append(f"chain {index} ends on the synchronizer stage {flop}")
+            elif following != second:
+                faults.append(f"chain {index} leaves the synchronizer stage {flop} for {following}")
+    return faults, chains
+
+
 def signal_layers(settings):
     low, high = settings["signal_layers"].split("-")
     number = lambda layer: int(layer[3:])
@@ -199,7 +360,77 @@ def signal_layers(settings):
 
 
 def run(def_path, settings, sizes):
-    return check(read_def(def_path), settings, sizes)
+    design = read_def(def_path)
+    return check(design, settings, sizes) + check_chains(design, settings)[0]
+
+
+def move_pin(text, instance, pin, net):
+    """the DEF with one pin taken off its net and, unless net is None, put on another"""
+    token = f"( {instance} {pin} )"
+    at = text.index(token)
+    text = text[:at] + text[at + len(token) + 1:]
+    if net is None:
+        return text
+    start = re.search(r"^\s*- " + re.escape(net) + r" \(", text, re.M).end() - 1
+    return text[:start] + token + " " + text[start:]
+
+
+def broken_chains(text, design, settings):
+    """copies of the DEF with the chains broken in each way that the chain rules forbid"""
+    netlist = Netlist(design)
+    chains = check_chains(design, settings)[1]
+    feed = lambda flop: netlist.net_of[(flop, "SCD")]
+    output = lambda flop: netlist.net_of[(flop, "Q")]
+    core = range(len(chains) - 1)
+
+    def port_buffer(index):
+        net = netlist.net_of[("PIN", f"scan_out[{index}]")]
+        return next(instance for instance, pin in netlist.nets[net] if pin == "X")
+
+    first = re.compile(r"(.*)\.{}(.*)".format(re.escape(settings["synchronizer_first"])))
+    stages = [(index, position) for index, flops in enumerate(chains) for position, flop in enumerate(flops)
+              if first.fullmatch(flop) and position + 3 < len(flops)]
+    index, position = stages[0]
+    first_stage, second_stage, after, later = chains[index][position:position + 4]
+    last = 0 if index else 1
+
+    # the last flop of the shortest core chain moves to the end of the longest
+    short = min(core, key=lambda chain: len(chains[chain]))
+    long = max(core, key=lambda chain: len(chains[chain]))
+    moved = chains[short][-1]
+    balance = move_pin(text, port_buffer(short), "A", feed(moved))
+    balance = move_pin(balance, moved, "SCD", output(chains[long][-1]))
+    balance = move_pin(balance, port_buffer(long), "A", output(moved))
+
+    # a chain stops on a synchronizer's first stage, and its tail goes to the end of another chain
+    ending = move_pin(text, port_buffer(index), "A", output(first_stage))
+    ending = move_pin(ending, second_stage, "SCD", output(chains[last][-1]))
+    ending = move_pin(ending, port_buffer(last), "A", output(chains[index][-1]))
+
+    # the flop after the second stage comes between the two stages
+    leaving = move_pin(text, after, "SCD", feed(second_stage))
+    leaving = move_pin(leaving, second_stage, "SCD", feed(later))
+    leaving = move_pin(leaving, later, "SCD", feed(after))
+
+    # the chain passes by one flop
+    skipped = move_pin(text, chains[3][11], "SCD", feed(chains[3][10]))
+    skipped = move_pin(skipped, chains[3][10], "SCD", None)
+
+    register = settings["register_clock"]
+    core_clock = settings["core_clock"]
+    return [
+        ("scan_out[5] taken off its chain", move_pin(text, "PIN", "scan_out[5]", None), settings, True, "chain 5"),
+        ("scan_in[2] not connected", move_pin(text, "PIN", "scan_in[2]", None), settings, True, "scan_in[2]"),
+        ("ten chains asked for", text, dict(settings, core_chains=9.0), True, "ports, not 10"),
+        ("a flop of chain 2 on the register clock",
+         move_pin(text, chains[2][5], "CLK", netlist.net_of[("PIN", register)]), settings, True, f"not on {core_clock}"),
+        ("a flop of the last chain on the core clock",
+         move_pin(text, chains[-1][0], "CLK", netlist.net_of[("PIN", core_clock)]), settings, True, f"not on {register}"),
+        (f"a flop moved from chain {short} to chain {long}", balance, settings, True, "chains 0 to"),
+        ("a flop left off chain 3", skipped, settings, True, "on no chain"),
+        (f"chain {index} ends on {first_stage}", ending, settings, True, "ends on the synchronizer"),
+        (f"chain {index} leaves {first_stage} for another flop", leaving, settings, True, "leaves the synchronizer"),
+    ]
 
 
 def self_test(def_path, settings, sizes):
@@ -223,6 +454,8 @@ def self_test(def_path, settings, sizes):
         x2 = re.search(component.format(re.escape(bank2)), source).group(2)
         return move(move(source, bank1, x=x2), bank2, x=x1)
 
+    chain_cases = broken_chains(text, design, settings)
+
     cases = [
         ("clean", text, settings, False),
         ("bank 0 against the west edge", move(text, bank0, x=str(int(20 * design["dbu"]))), settings, True),
@@ -236,15 +469,17 @@ def self_test(def_path, settings, sizes):
         ("utilization set to 30%", text, dict(settings, utilization=0.30, utilization_placed_max=0.32), True),
         ("channel widened to 200 um", text, dict(settings, edge_channel=200.0), True),
     ]
+    cases = [case + ("",) for case in cases] + chain_cases
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, source, case_settings, broken in cases:
+        for name, source, case_settings, broken, expected in cases:
             path = os.path.join(folder, "case.def")
             open(path, "w").write(source)
             faults = run(path, case_settings, sizes)
-            if bool(faults) == broken:
+            found = [fault for fault in faults if expected in fault]
+            if bool(found) == broken:
                 passed += 1
-                print(f"ok: {name}" + (f" ({faults[0]})" if faults else ""))
+                print(f"ok: {name}" + (f" ({found[0]})" if found else ""))
             else:
                 failed += 1
                 print(f"FAILED: {name}: " + ("; ".join(faults) if faults else "no fault found"))

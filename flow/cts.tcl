@@ -8,8 +8,10 @@ set_dont_use [concat $banned_cells $platform_dont_use]
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set clock_cells {}
+set tree_cells [dict create]
+set intended [dict create]
+set serial 0
 
 proc clock_cell {master name input output x y} {
   global block clock_cells
@@ -21,131 +23,388 @@ proc clock_cell {master name input output x y} {
   $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   lappend clock_cells $inst
+  dict set ::tree_cells $name 1
+  dict set ::intended $name [list $x $y]
   return $inst
 }
 
-proc sink_points {net} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+proc report_moves {} {
+  set moved {}
+  foreach inst $::clock_cells {
+    lassign [dict get $::intended [$inst getName]] x y
+    set box [$inst getBBox]
+    lappend moved [list [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs([$box yMin] - $y)) / 1000.0}] [$inst getName]]
   }
-  return $points
+  set moved [lsort -real -decreasing -index 0 $moved]
+  set far [lmap entry $moved { expr {[lindex $entry 0] > 20.0 ? [lindex $entry 1] : [continue]} }]
+  puts "clock: [llength $far] tree cells moved over 20 um in legalization, farthest [lindex $moved 0]"
+}
+
+proc tree_stage {master clock kind input x y} {
+  set name ${clock}_${kind}_[incr ::serial]
+  set net [odb::dbNet_create $::block $name]
+  clock_cell $master ${name}_cell $input $net $x $y
+  return $net
 }
 
 proc is_gate_cell {inst} {
   string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]
 }
 
-proc is_gate {point} {
-  is_gate_cell [[lindex $point 0] getInst]
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# a tree of inverters, exactly depth levels below net
-proc build_tree {net points depth} {
-  global block leaf_sinks tree_cell
-  foreach point $points {
-    [lindex $point 0] disconnect
-  }
-  if {$depth == 0} {
-    foreach point $points {
-      [lindex $point 0] connect $net
+proc sink_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [pin_point $iterm]
     }
-    return
   }
-  set parts [expr {max(1, int(ceil(pow([llength $points] / double($leaf_sinks), 1.0 / $depth))))}]
-  set groups [split_points $points $parts]
-  set index 0
-  foreach group $groups {
-    if {![llength $group]} {
-      continue
-    }
-    set branch [odb::dbNet_create $block [$net getName]_$index]
-    clock_cell $tree_cell [$branch getName]_inverter $net $branch {*}[centroid $group]
-    build_tree $branch $group [expr {$depth - 1}]
-    incr index
-  }
+  return $points
 }
 
-# trees behind the clock gates first, as their gates are sinks of the trees above
-foreach inst [$block getInsts] {
-  if {[is_gate_cell $inst]} {
-    set net [[$inst findITerm GCLK] getNet]
-    set points [sink_points $net]
-    foreach point $points {
-      [lindex $point 0] disconnect
-    }
-    set feed [odb::dbNet_create $block [$net getName]_buffered]
-    clock_cell $tree_cell [$net getName]_inverter $net $feed {*}[centre $inst]
-    build_tree $feed $points $gated_depth
-  }
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# a root inverter at the pin; each side gets one inverter for its tree and one for its clock gates
-proc build_clock {clock sides depth x y} {
-  global block tree_cell
-  set port [$block findNet $clock]
-  set points [sink_points $port]
-  set trunk [odb::dbNet_create $block ${clock}_trunk]
-  foreach point $points {
-    [lindex $point 0] disconnect
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + [distance $from $to]}]
   }
-  clock_cell $tree_cell ${clock}_root $port $trunk $x $y
-  set members {}
-  foreach point $points {
-    dict lappend members [{*}$sides [lindex $point 1]] $point
-  }
-  dict for {side group} $members {
-    set gates {}
-    set sinks {}
-    foreach point $group {
-      if {[is_gate $point]} {
-        lappend gates $point
-      } else {
-        lappend sinks $point
-      }
+  return $length
+}
+
+proc along {points length} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set piece [distance $from $to]
+    if {$length <= $piece && $piece > 0} {
+      set share [expr {$length / $piece}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
     }
-    set tap [odb::dbNet_create $block ${clock}_$side]
-    clock_cell $tree_cell ${clock}_$side\_inverter $trunk $tap {*}[centroid $sinks]
-    build_tree $tap $sinks $depth
-    if {[llength $gates]} {
-      set feed [odb::dbNet_create $block ${clock}_$side\_gates]
-      clock_cell $tree_cell ${clock}_$side\_gates_inverter $trunk $feed {*}[centroid $gates]
-      foreach point $gates {
+    set length [expr {$length - $piece}]
+  }
+  return [lindex $points end]
+}
+
+# inverters spread evenly along a path, the first at its start
+proc chain {clock kind net points count {first ""}} {
+  set length [path_length $points]
+  for {set index 0} {$index < $count} {incr index} {
+    set master [expr {$index == 0 && $first ne "" ? $first : $::tree_cell}]
+    set net [tree_stage $master $clock $kind $net {*}[along $points [expr {$index * $length / $count}]]]
+  }
+  return $net
+}
+
+proc span_count {length} {
+  expr {max(1, int(ceil(double($length) / [microns $::tree_span])))}
+}
+
+# clusters of bounded count and size
+proc clusters {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set size [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $points] == 1 || ([llength $points] <= $::leaf_sinks && $size <= [microns $::leaf_span])} {
+    return [list $points]
+  }
+  concat {*}[lmap part [split_points $points 2] { clusters $part }]
+}
+
+# last level: groups of leaves
+proc terminal {clock net points} {
+  global tree_cell leaf_cell terminal_leaves
+  set leaves [lmap group [clusters $points] { list $group {*}[centroid $group] }]
+  foreach group [split_points $leaves [expr {int(ceil([llength $leaves] / double($terminal_leaves)))}]] {
+    set driver [tree_stage $tree_cell $clock terminal $net {*}[centroid $group]]
+    foreach leaf $group {
+      lassign $leaf sinks x y
+      set feed [tree_stage $leaf_cell $clock leaf $driver $x $y]
+      foreach point $sinks {
         [lindex $point 0] connect $feed
       }
+      dict lappend ::leaf_nets $clock $feed
     }
-    puts "clock: $side of $clock has [llength $sinks] sinks and [llength $gates] clock gates"
   }
 }
 
-proc half {x} {
-  expr {$x < $::middle_x ? "west" : "east"}
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
 }
 
-proc whole {x} {
-  return all
+# one level: an inverter at the node for each half that holds sinks
+proc grow {clock net node box axes points} {
+  if {![llength $axes]} {
+    terminal $clock $net $points
+    return
+  }
+  lassign $box x0 y0 x1 y1
+  if {[lindex $axes 0] eq "x"} {
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+    set index 1
+  } else {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    set index 2
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $index] < $middle} {
+      lappend low $point
+    } else {
+      lappend high $point
+    }
+  }
+  foreach half $halves part [list $low $high] {
+    if {![llength $part]} {
+      continue
+    }
+    set child [box_centre $half]
+    set end [chain $clock edge $net [list $node $child] [span_count [distance $node $child]]]
+    grow $clock $end $child $half [lrange $axes 1 end] $part
+  }
 }
 
-# core_clk: a trunk from the south pin to the die centre, where it parts for the two halves
-set pin [[lindex [[lindex [[$block findNet $core_clock] getBTerms] 0] getBPins] 0] getBBox]
-build_clock $core_clock half $core_depth [$pin xMin] [expr {[$pin yMax] + [microns $trunk_entry]}]
+# halvings down to the terminal box, and the inverters from the root to a leaf
+proc region_axes {box} {
+  lassign $box x0 y0 x1 y1
+  set width [expr {($x1 - $x0) / 1000.0}]
+  set height [expr {($y1 - $y0) / 1000.0}]
+  set axes {}
+  set depth 1
+  while {$width * $height > $::terminal_area || max($width, $height) > $::terminal_side} {
+    if {$width >= $height} {
+      lappend axes x
+      incr depth [span_count [microns [expr {$width / 4.0}]]]
+      set width [expr {$width / 2.0}]
+    } else {
+      lappend axes y
+      incr depth [span_count [microns [expr {$height / 4.0}]]]
+      set height [expr {$height / 2.0}]
+    }
+  }
+  list $axes $depth
+}
 
-# reg_clk: its own tree from its pin
-set pin [[lindex [[lindex [[$block findNet $register_clock] getBTerms] 0] getBPins] 0] getBBox]
-build_clock $register_clock whole $register_depth [expr {[$pin xMin] - [microns $trunk_entry]}] [$pin yMin]
+# macro rows: the band between them, the strips outside them and the channels across them
+set rows {north {} south {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] + [$box yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
+    dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set channels {}
+set middles {}
+set edges {}
+foreach row {north south} {
+  set macros [lsort -integer -index 0 [dict get $rows $row]]
+  set left [$core xMin]
+  set gaps {}
+  foreach macro $macros {
+    lappend gaps [expr {($left + [lindex $macro 0]) / 2}]
+    set left [lindex $macro 2]
+  }
+  lappend gaps [expr {($left + [$core xMax]) / 2}]
+  dict set channels $row $gaps
+  set bottom [tcl::mathfunc::min {*}[lmap macro $macros { lindex $macro 1 }]]
+  set top [tcl::mathfunc::max {*}[lmap macro $macros { lindex $macro 3 }]]
+  dict set middles $row [expr {($bottom + $top) / 2}]
+  dict set edges $row [list $bottom $top]
+}
+set heights [dict create \
+  south [list [$core yMin] [lindex [dict get $edges south] 0]] \
+  band [list [lindex [dict get $edges south] 1] [lindex [dict get $edges north] 0]] \
+  north [list [lindex [dict get $edges north] 1] [$core yMax]]]
+
+proc region_of {point} {
+  set y [lindex $point 2]
+  if {$y >= [dict get $::middles north]} {
+    return north
+  }
+  if {$y <= [dict get $::middles south]} {
+    return south
+  }
+  return band
+}
+
+# from the centre to a strip's root through the nearest channel
+proc feed_path {centre root region} {
+  if {$region eq "band"} {
+    return [list $centre $root]
+  }
+  set best ""
+  foreach x [dict get $::channels $region] {
+    set length [expr {abs($x - [lindex $centre 0]) + abs($x - [lindex $root 0])}]
+    if {$best eq "" || $length < [lindex $best 1]} {
+      set best [list $x $length]
+    }
+  }
+  set x [lindex $best 0]
+  list $centre [list $x [lindex $centre 1]] [list $x [lindex $root 1]] $root
+}
+
+# every branch, the free one and one behind each clock gate, gets its own copy of the same tree in each
+# region, so that every register sees the same levels, wires and cells, and all gates stand at the centre
+proc build_clock {clock} {
+  global block die tree_cell trunk_entry
+  set port [$block findNet $clock]
+
+  # branches
+  set branches [dict create]
+  set gates {}
+  foreach point [sink_points $port] {
+    set inst [[lindex $point 0] getInst]
+    if {[is_gate_cell $inst]} {
+      lappend gates $inst
+      dict set branches [$inst getName] [sink_points [[$inst findITerm GCLK] getNet]]
+    } else {
+      dict lappend branches free $point
+    }
+  }
+  foreach points [dict values $branches] {
+    foreach point $points {
+      if {[is_gate_cell [[lindex $point 0] getInst]]} {
+        error "clock gate [[[lindex $point 0] getInst] getName] stands behind another"
+      }
+      [lindex $point 0] disconnect
+    }
+  }
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+  }
+
+  # region boxes
+  # the SRAMs' clock pins lie at their edges, so they join the nearest box and do not stretch it
+  set spans [dict create]
+  foreach point [concat {*}[dict values $branches]] {
+    if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign $point iterm x y
+    set region [region_of $point]
+    if {[dict exists $spans $region]} {
+      lassign [dict get $spans $region] x0 y0 x1 y1
+      dict set spans $region [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    } else {
+      dict set spans $region [list $x $y $x $y]
+    }
+  }
+  set boxes [dict create]
+  dict for {region span} $spans {
+    lassign [dict get $::heights $region] low high
+    lassign $span x0 y0 x1 y1
+    if {$y0 < $high && $y1 > $low} {
+      set low [expr {max($low, $y0)}]
+      set high [expr {min($high, $y1)}]
+    }
+    dict set boxes $region [list $x0 $low $x1 $high]
+  }
+  set centre [box_centre [dict get $boxes [expr {[dict exists $boxes band] ? "band" : [lindex [dict keys $boxes] 0]}]]]
+
+  # trunk
+  set pin [[lindex [[lindex [$port getBTerms] 0] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set entry [microns $trunk_entry]
+  set edges [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+  switch $edge {
+    west { set start [list [expr {$x + $entry}] $y] }
+    east { set start [list [expr {$x - $entry}] $y] }
+    south { set start [list $x [expr {$y + $entry}]] }
+    north { set start [list $x [expr {$y - $entry}]] }
+  }
+  if {$edge in {south north}} {
+    set trunk [list $start [list [lindex $start 0] [lindex $centre 1]] $centre]
+  } else {
+    set trunk [list $start [list [lindex $centre 0] [lindex $start 1]] $centre]
+  }
+
+  # levels and feeds
+  # below the two inverters at the centre every path needs an even count, and a buffer at the head of a
+  # feed turns its count where one more inverter would cost a level
+  set plans [dict create]
+  dict for {region box} $boxes {
+    lassign [region_axes $box] axes depth
+    set root [box_centre $box]
+    set path [feed_path $centre $root $region]
+    set length [path_length $path]
+    dict set plans $region [list $box $axes $depth $path [expr {$length > 0 ? [span_count $length] : 0}] ""]
+  }
+  # the gates need the clock upright: a buffer at the pin and an even count of inverters
+  set trunk_count [span_count [path_length $trunk]]
+  if {($trunk_count - 1) % 2} {
+    incr trunk_count
+  }
+  dict for {region plan} $plans {
+    lassign $plan box axes depth path count first
+    if {($count + $depth) % 2} {
+      if {$count > 0} {
+        set first $::root_cell
+      } else {
+        incr count
+      }
+      dict set plans $region [list $box $axes $depth $path $count $first]
+    }
+    puts "clock: $clock $region box [lmap value $box { format %.0f [expr {$value / 1000.0}] }] levels [join $axes {}],\
+      $depth inverters, feed of $count"
+  }
+  set hub [chain $clock trunk $port $trunk $trunk_count $::root_cell]
+
+  # centre: a gate, or a buffer in its place, then two inverters
+  lassign $centre x y
+  dict for {branch points} $branches {
+    if {$branch eq "free"} {
+      set net [tree_stage $::match_cell $clock match $hub $x $y]
+    } else {
+      set gate [$block findInst $branch]
+      [$gate findITerm CLK] connect $hub
+      $gate setLocation [expr {round($x) - [[$gate getMaster] getWidth] / 2}] [expr {round($y)}]
+      $gate setPlacementStatus PLACED
+      set net [[$gate findITerm GCLK] getNet]
+    }
+    set net [tree_stage $::follower_cell $clock follower $net $x $y]
+    set top [tree_stage $tree_cell $clock top $net $x $y]
+
+    # the branch's tree in each region
+    set parts [dict create]
+    foreach point $points {
+      dict lappend parts [region_of $point] $point
+    }
+    dict for {region part} $parts {
+      lassign [dict get $plans $region] box axes depth path count first
+      set root [chain $clock feed $top $path $count $first]
+      grow $clock $root [box_centre $box] $box $axes $part
+    }
+    puts "clock: $clock branch $branch has [llength $points] sinks in [join [dict keys $parts] {, }]"
+  }
+}
+
+set leaf_nets [dict create]
+foreach clock [list $core_clock $register_clock] {
+  build_clock $clock
+}
 puts "clock: [llength $clock_cells] clock cells"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+report_moves
 
-# the net that a tree cell, pad or gate drives; none for a register
 proc clock_output {inst} {
-  set master [[$inst getMaster] getName]
-  if {$master eq $::tree_cell || $master eq $::pad_cell} {
-    return [[$inst findITerm Y] getNet]
+  if {[dict exists $::tree_cells [$inst getName]]} {
+    return [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]
   }
   if {[is_gate_cell $inst]} {
     return [[$inst findITerm GCLK] getNet]
@@ -153,7 +412,16 @@ proc clock_output {inst} {
   return ""
 }
 
-# least lateness below a net, against the latest register
+# the lockup latches take the falling edge, half a period on
+proc active_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[[$iterm getMTerm] getName] ne "GATE_N"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set arrival [get_property $pin arrival_max_fall]
+  expr {$arrival eq "" ? "" : $arrival - $::half_period}
+}
+
 proc least_lateness {net latest} {
   set least Inf
   foreach iterm [$net getITerms] {
@@ -165,7 +433,7 @@ proc least_lateness {net latest} {
     if {$output ne ""} {
       set value [least_lateness $output $latest]
     } else {
-      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set arrival [active_arrival $iterm]
       set value [expr {$arrival eq "" ? Inf : $latest - $arrival}]
     }
     set least [expr {min($least, $value)}]
@@ -174,9 +442,9 @@ proc least_lateness {net latest} {
   return $least
 }
 
-# pairs of inverters ahead of each branch that is early throughout, from the top down
-proc pad_tree {net owed} {
-  global pad_delay pad_cell block
+# pads ahead of each tree cell whose sinks are all early, from the top down
+proc pad_tree {clock net owed} {
+  global pad_delay first_pad_cell second_pad_cell
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![dict exists $::lateness $iterm]} {
       continue
@@ -186,97 +454,52 @@ proc pad_tree {net owed} {
     if {$output eq ""} {
       continue
     }
-    set pairs [expr {int(floor(([dict get $::lateness $iterm] - $owed) / $pad_delay))}]
+    set pairs [expr {[is_gate_cell $inst] ? 0 : int(floor(([dict get $::lateness $iterm] - $owed) / $pad_delay))}]
     if {$pairs > 0} {
       lassign [centre $inst] x y
       set feed $net
       $iterm disconnect
-      for {set index 0} {$index < 2 * $pairs} {incr index} {
-        set next [odb::dbNet_create $block [$inst getName]_pad_$index]
-        clock_cell $pad_cell [$next getName]_inverter $feed $next $x $y
-        set feed $next
+      for {set index 0} {$index < $pairs} {incr index} {
+        set feed [tree_stage $first_pad_cell $clock pad $feed $x $y]
+        set feed [tree_stage $second_pad_cell $clock pad $feed $x $y]
       }
       $iterm connect $feed
       incr ::pads $pairs
     }
-    pad_tree $output [expr {$owed + max(0, $pairs) * $pad_delay}]
+    pad_tree $clock $output [expr {$owed + max(0, $pairs) * $pad_delay}]
   }
 }
 
-# early branches wait for the latest register, in rounds as the pads change the loads above them
-proc pad_round {round} {
-  global block core_clock register_clock
-  estimate_parasitics -placement
-  set ::lateness {}
-  set ::pads 0
-  foreach clock [list $core_clock $register_clock] {
-    set latest 0.0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && $arrival > $latest} {
-        set latest $arrival
+proc latest_arrival {clock} {
+  set latest 0.0
+  foreach net [dict get $::leaf_nets $clock] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [active_arrival $iterm]
+        if {$arrival ne "" && $arrival > $latest} {
+          set latest $arrival
+        }
       }
     }
-    least_lateness [$block findNet $clock] $latest
-    pad_tree [$block findNet $clock] 0.0
   }
-  puts "clock: round $round added $::pads pairs of inverters"
-  detailed_placement
+  return $latest
 }
 
-# a leaf whose registers see a slow edge, from a long spread of wire, gives half of them to a new leaf
-proc split_slow_leaves {} {
-  global block leaf_slew tree_cell pad_cell clock_cells
-  set leaves {}
-  foreach leaf $clock_cells {
-    if {[[$leaf getMaster] getName] ne $tree_cell} {
-      continue
-    }
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [clock_output $inst] ne ""} {
-        continue
-      }
-      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
-      if {$slew ne "" && $slew > $leaf_slew} {
-        lappend leaves $leaf
-        break
-      }
-    }
-  }
-  foreach leaf $leaves {
-    set net [[$leaf findITerm Y] getNet]
-    lassign [split_points [sink_points $net] 2] kept moved
-    if {![llength $moved]} {
-      continue
-    }
-    set branch [odb::dbNet_create $block [$net getName]_split_[incr ::splits]]
-
-    # the new leaf takes the net above the leaf's pads, and gets pads of its own
-    set source [[$leaf findITerm A] getNet]
-    while {[[[[$source getFirstOutput] getInst] getMaster] getName] eq $pad_cell} {
-      set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
-    }
-    clock_cell $tree_cell [$branch getName]_inverter $source $branch {*}[centroid $moved]
-    foreach point $moved {
-      [lindex $point 0] disconnect
-      [lindex $point 0] connect $branch
-    }
-    lassign [centroid $kept] x y
-    $leaf setLocation [expr {round($x) - [[$leaf getMaster] getWidth] / 2}] [expr {round($y)}]
-  }
-  puts "clock: [llength $leaves] leaves split for slew"
-  detailed_placement
-}
-
+# balance, in rounds as the pads change the loads above them
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < $pad_rounds} {incr round} {
-  pad_round $round
-}
-for {set round 0} {$round < $split_rounds} {incr round} {
   estimate_parasitics -placement
-  split_slow_leaves
-  pad_round [expr {$pad_rounds + $round}]
+  set pads 0
+  foreach clock [list $core_clock $register_clock] {
+    set lateness {}
+    set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set latest [latest_arrival $clock]
+    least_lateness [$block findNet $clock] $latest
+    pad_tree $clock [$block findNet $clock] 0.0
+    puts "clock: round $round, $clock latest sink at [format %.3f $latest] ns"
+  }
+  puts "clock: round $round added $pads pairs of inverters"
+  detailed_placement
 }
 
 # every register and gate must see the clock upright
@@ -286,8 +509,10 @@ proc check_parity {net inversions} {
       continue
     }
     set inst [$iterm getInst]
-    if {[$inst getMaster] in [list $::tree_master $::pad_master]} {
-      check_parity [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::tree_cells [$inst getName]]} {
+      check_parity [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet] \
+        [expr {$inversions + [string match *clkinv* $master]}]
     } elseif {$inversions % 2} {
       error "[$inst getName] sees an inverted clock"
     } elseif {[is_gate_cell $inst]} {
@@ -295,8 +520,6 @@ proc check_parity {net inversions} {
     }
   }
 }
-set tree_master [[ord::get_db] findMaster $tree_cell]
-set pad_master [[ord::get_db] findMaster $pad_cell]
 foreach clock [list $core_clock $register_clock] {
   check_parity [$block findNet $clock] 0
 }
@@ -310,6 +533,7 @@ check_placement
 # tree report at the slow corner
 estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)
+file mkdir $reports
 report_clock_latency -digits 3 > $reports/4_1_clock_latency.rpt
 report_clock_skew -digits 3 >> $reports/4_1_clock_latency.rpt
 puts [read [set channel [open $reports/4_1_clock_latency.rpt]]]

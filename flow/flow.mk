@@ -98,7 +98,7 @@ $(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_4_power.odb flow
 $(FLOW_RESULTS)/3_2_stitch.odb: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/stitch.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/stitch.tcl > $(FLOW_LOGS)/3_2_stitch.log 2>&1
 
-# clock trees behind a scripted core_clk trunk
+# clock trees: a trunk to the centre, the clock gates there, and the same tree of halvings for every branch
 $(FLOW_RESULTS)/4_1_cts.odb: $(call flow_hash,$(FLOW_RESULTS)/3_2_stitch.odb flow/cts.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1
 
@@ -158,13 +158,14 @@ $(FLOW_REPORTS)/summary_%.txt: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow
 	  || { grep '^failure' $@; rm -f $@; exit 1; }
 	cat $@
 
-ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt)
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEF))
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_place.def $(addprefix --lef ,$(FLOW_LEF)) --self-test
+# floorplan and scan chains on the stitched design
+ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt) $(FLOW_RESULTS)/3_2_stitch.odb
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF))
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF)) --self-test
 
-# equivalence of the placed netlist with the RTL, with the scan enable held low
-equiv: $(FLOW_RESULTS)/3_place.odb
-	$(EQUIVALENCE) $(FLOW_TOP) $(FLOW_RESULTS)/3_place.v $(abspath $(FLOW_BUILD))/equivalence $(abspath $(FLOW_RTL))
+# equivalence of the stitched netlist with the RTL, with the scan enable held low
+equiv: $(FLOW_RESULTS)/3_2_stitch.odb
+	$(EQUIVALENCE) $(FLOW_TOP) $(FLOW_RESULTS)/3_2_stitch.v $(abspath $(FLOW_BUILD))/equivalence $(abspath $(FLOW_RTL))
 
 # pictures of the placed and the routed design, the latter also with the clock tree alone
 place-picture: $(FLOW_RESULTS)/3_place.odb

@@ -14,16 +14,18 @@ set scan_enable_port scan_en
 set threads 4
 
 # cells kept out of synthesis and repair
-# a2111, o2111, drive-1 clock cells and dlygate4sd1 are the families that the kit update bans
+# the families that the kit update bans: a2111, o2111, drive-1 clock buffers and inverters, dlygate4sd1
 set banned_cells {
   sky130_fd_sc_hd__a2111* sky130_fd_sc_hd__o2111*
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinvlp_*
-  sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s*_1 sky130_fd_sc_hd__lpflow_clkbufkapwr_1
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__lpflow_clkinvkapwr_1
+  sky130_fd_sc_hd__dlygate4sd1_*
 }
 set platform_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
+# clock buffers and inverters, the low-power ones too, are kept for the tree and out of synthesis and repair
 set clock_cells {
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
   sky130_fd_sc_hd__clkdlybuf4s*
@@ -93,6 +95,10 @@ set register_clock reg_clk
 set core_chains 8
 set scan_port_buffer sky130_fd_sc_hd__buf_2
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
+# synchronizer stages by the last part of their names, since no chain may end on a first stage or leave it
+# but for its second
+set synchronizer_first stage1
+set synchronizer_second q
 # scan_en is held in every mode, so repair leaves it alone: it gets a tree of its own
 set enable_buffer sky130_fd_sc_hd__buf_16
 set enable_leaf_buffer sky130_fd_sc_hd__buf_8
@@ -100,22 +106,28 @@ set enable_leaf 24
 set enable_depth 6
 
 # clock tree
-# drive-1 clock cells are banned; an inverter takes about half a buffer's time a level at the slow corner
+# inverters drive the levels and long wires and a buffer drives each cluster of sinks, with buffers at the pin
+# and at the head of some feeds to keep the count of inverters even
 set tree_cell sky130_fd_sc_hd__clkinv_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set root_cell sky130_fd_sc_hd__clkbuf_16
+# stands in for a clock gate on the free branch
+set match_cell sky130_fd_sc_hd__clkbuf_4
+set follower_cell sky130_fd_sc_hd__clkinv_8
 set trunk_entry 20.0
-set leaf_sinks 20
-# leaves whose registers see a slower edge at the slow corner split in two, for the typical corner's limit
-set leaf_slew 0.26
-# inverter levels below each side of a clock and below each clock gate's own inverter, so that every
-# register and gate sees an even count of inverters
-set core_depth 8
-set register_depth 4
-set gated_depth 3
+# longest wire that one inverter drives, in um
+set tree_span 450.0
+# the regions are halved until their boxes are this small, in um2 and um
+set terminal_area 25000.0
+set terminal_side 330.0
+set terminal_leaves 6
+set leaf_sinks 16
+set leaf_span 50.0
 # early branches wait behind pairs of small inverters, each pair about pad_delay ns at the slow corner
-set pad_cell sky130_fd_sc_hd__clkinv_4
-set pad_delay 0.3
+set first_pad_cell sky130_fd_sc_hd__clkinv_4
+set second_pad_cell sky130_fd_sc_hd__clkinv_8
+set pad_delay 0.24
 set pad_rounds 3
-set split_rounds 1
 
 # repair after the tree, in every mode at both corners
 set modes {func constraints/func.sdc shift constraints/shift.sdc}

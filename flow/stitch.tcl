@@ -46,8 +46,8 @@ if {[lsort [dict keys $domains]] ne [lsort [list $core_clock $register_clock]]} 
 set followers {}
 foreach inst [concat {*}[dict values $domains]] {
   set name [$inst getName]
-  if {[regexp {^(.*)\.stage1(.*)$} $name -> head tail]} {
-    set second [$block findInst $head.q$tail]
+  if {[regexp [format {^(.*)\.%s(.*)$} $synchronizer_first] $name -> head tail]} {
+    set second [$block findInst $head.$synchronizer_second$tail]
     if {$second eq "NULL"} {
       error "synchronizer stage $name has no second stage"
     }
@@ -251,7 +251,9 @@ proc enable_loads {net inversions} {
   }
 }
 
-proc enable_tree {net points depth} {
+# buffers at the centres of their groups; those of the first level stand halfway from the pin, so that no
+# wire from the pin's buffer crosses the die
+proc enable_tree {net points depth {source ""}} {
   global block enable_leaf enable_buffer enable_leaf_buffer enable_cells
   foreach point $points {
     [lindex $point 0] disconnect
@@ -274,6 +276,10 @@ proc enable_tree {net points depth} {
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $branch
     lassign [centroid $group] x y
+    if {$source ne ""} {
+      set x [expr {($x + [lindex $source 0]) / 2}]
+      set y [expr {($y + [lindex $source 1]) / 2}]
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     lappend enable_cells $inst
@@ -301,7 +307,7 @@ set inst [odb::dbInst_create $block [$db findMaster $enable_buffer] ${scan_enabl
 $inst setLocation [$pin xMin] [$pin yMin]
 $inst setPlacementStatus PLACED
 lappend enable_cells $inst
-enable_tree $root $enable_points $enable_depth
+enable_tree $root $enable_points $enable_depth [list [$pin xMin] [$pin yMin]]
 puts "scan: scan_en drives [llength $enable_points] pins through [llength $enable_cells] buffers, in place of $removed"
 
 # new scan wires, then legal sites
