@@ -31,13 +31,15 @@ def clock_limit(sdc_files):
 
 def find_spef(layout, folders, corner, rc):
     """sign-off's SPEF of the corner, else the flow's beside the DEF"""
+    # a SPEF older than the DEF was extracted from another layout, and would leave most nets unannotated
+    built = layout.stat().st_mtime
     names = [f"{corner}.spef", f"{rc}.spef"]
     for folder in folders:
         for name in names:
-            if (folder / name).is_file():
+            if (folder / name).is_file() and (folder / name).stat().st_mtime >= built:
                 return folder / name
     for name in [f"{layout.stem}_{corner}.spef", f"{layout.stem}_{rc}.spef"]:
-        if (layout.parent / name).is_file():
+        if (layout.parent / name).is_file() and (layout.parent / name).stat().st_mtime >= built:
             return layout.parent / name
     return None
 
