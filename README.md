@@ -8,7 +8,7 @@ spectra to cube memory in the input format and a four-channel magnitude sum to
 the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells.
 
-![routed dpe, run S1](runs/final-s1.png)
+![routed dpe, run S2](runs/final-s2.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,45 +17,46 @@ in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The design is not signed off. The first whole sign-off run on the routed GDS
-(run S1) failed only the clock-pin slew at the typical corner, the record of
-figures, and checks whose failures the bench and configuration have since
-mended. The RTL is frozen at commit 9d5af78. Open items stand in
-`signoff/pending`, and runs are recorded in [runs/](runs/runs.rst).
+The last whole sign-off run (S2) passed every check on its own items. Its
+verdict was SIGNOFF FAIL only because two rows of the open list no longer
+covered a failure; they are removed, and the open list is empty. A run that
+prints SIGNOFF PASS on this commit has not been made yet, so the design is not
+yet signed off. The RTL is frozen at commit 9d5af78. Runs are recorded in
+[runs/](runs/runs.rst).
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +0.803 ns (func), +10.26 ns (shift) | S1 |
-| hold | 50 ps uncertainty, at ss and ff | hold slack +0.080 ns at ff, +0.380 ns at ss | S1 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | S1 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | S1 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | S1 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | S1 |
-| starting utilization | 46% | 46.0% at the floorplan, 50.2% routed | S1 |
-| clock insertion delay | at most 3.5 ns (plan 3.35) | 3.505 ns mean at ss | S1 |
-| clock skew | within 0.7 ns | 0.647 ns at ss | S1 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), SoC feeding every met5 strap | S1 layout, bench of commit d8dde61 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | S1 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | S1 |
-| size | about 35,000 cells | 32,160 standard cells after synthesis | S1 |
-| banned cells of the kit update | none after the ECO | 0 in the routed layout | S1 |
-| DRC, LVS | clean | 0 markers, LVS clean | S1 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +0.848 ns (func), +9.84 ns (shift) | S2 |
+| hold | 50 ps uncertainty, at ss and ff | hold slack +0.074 ns at ff, +0.258 ns at ss | S2 |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | S2 |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | S2 |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | S2 |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | S2 |
+| starting utilization | 46% | 46.0% at the floorplan; 49.6% routed by the specification's count | S2 |
+| clock insertion delay | at most 3.5 ns (plan 3.35) | 3.202 ns mean at ss; 3.326 ns by the own clock check | S2 |
+| clock skew | within 0.7 ns | 0.430 ns at ss | S2 |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | S2 |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | S2 |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | S2 |
+| size | about 35,000 cells | 32,160 standard cells after synthesis | S2 |
+| banned cells of the kit update | none after the ECO | 0 in the routed layout; the update needs at least 19 changes | D1 |
+| DRC, LVS | clean | 0 markers, LVS clean | S2 |
 
-Run S1 is the layout of the RTL of commit 9d5af78 with the flow of commit
-ffa43c5 (an earlier tree setting). Its clock-pin slew at tt_025C_1v80 reached
-261 ps against sign-off's 150 ps at 51 pins, so the `clocks` check is open.
-Power is 129.7 mW at tt_025C_1v80 on the workload, 60.1 mW of it in the
-SRAMs at 4 mW each as the specification states for analysis; SRAM timing and
-power rest on typical-only views and are estimates.
+Run S2 is the layout of commit 5ed88ba. Power is 137.8 mW at tt_025C_1v80 on
+the workload, 60.1 mW of it in the SRAMs at 4 mW each as the specification
+states for analysis. SRAM timing and power rest on typical-only views and are
+estimates. The ECO for the kit update is not made yet.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run |
 | `make test` | model checks and the bench |
 | `make vectors` | regenerates tests/cases from the reference model |
-| `make synth`, `make floorplan`, `make place` | the flow's stages; results under build/dpe |
+| `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
+| `make signoff` | builds to the hand-off views, runs the whole sign-off and the own checks (about 45 minutes) |
+| `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
 and the tools named in [tools/README.rst](tools/README.rst), which maps each
