@@ -17,32 +17,31 @@ in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The last whole sign-off run (S2) passed every check on its own items. Its
-verdict was SIGNOFF FAIL only because two rows of the open list no longer
-covered a failure; they are removed, and the open list is empty. A run that
-prints SIGNOFF PASS on this commit has not been made yet, so the design is not
-yet signed off. The RTL is frozen at commit 9d5af78. Runs are recorded in
+The block is signed off: `make signoff` from a clean checkout of commit
+eef4c13 (run S3) printed SIGNOFF PASS, and the project's own checks passed.
+The RTL is frozen at commit 9d5af78, and the open list is empty. The ECO for
+the late kit update is not made yet. Runs are recorded in
 [runs/](runs/runs.rst).
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +0.848 ns (func), +9.84 ns (shift) | S2 |
-| hold | 50 ps uncertainty, at ss and ff | hold slack +0.074 ns at ff, +0.258 ns at ss | S2 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | S2 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | S2 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | S2 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | S2 |
-| starting utilization | 46% | 46.0% at the floorplan; 49.6% routed by the specification's count | S2 |
-| clock insertion delay | at most 3.5 ns (plan 3.35) | 3.202 ns mean at ss; 3.326 ns by the own clock check | S2 |
-| clock skew | within 0.7 ns | 0.430 ns at ss | S2 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | S2 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | S2 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | S2 |
-| size | about 35,000 cells | 32,160 standard cells after synthesis | S2 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +0.848 ns (func), +9.84 ns (shift) | S2, S3 |
+| hold | 50 ps uncertainty, at ss and ff | hold slack +0.074 ns at ff, +0.258 ns at ss | S2, S3 |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | S2, S3 |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | S2, S3 |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | S2, S3 |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | S2, S3 |
+| starting utilization | 46% | 46.0% at the floorplan; 49.6% routed by the specification's count | S2, S3 |
+| clock insertion delay | at most 3.5 ns (plan 3.35) | 3.202 ns mean at ss; 3.374 ns at the latest register by the own clock check | S2, S3 |
+| clock skew | within 0.7 ns | 0.430 ns at ss | S2, S3 |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | S2, S3 |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | S2, S3 |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | S2, S3 |
+| size | about 35,000 cells | 32,160 standard cells after synthesis | S2, S3 |
 | banned cells of the kit update | none after the ECO | 0 in the routed layout; the update needs at least 19 changes | D1 |
-| DRC, LVS | clean | 0 markers, LVS clean | S2 |
+| DRC, LVS | clean | 0 markers, LVS clean | S2, S3 |
 
-Run S2 is the layout of commit 5ed88ba. Power is 137.8 mW at tt_025C_1v80 on
+Runs S2 and S3 give the same layout, of commit 5ed88ba and its documents' commit eef4c13. Power is 137.8 mW at tt_025C_1v80 on
 the workload, 60.1 mW of it in the SRAMs at 4 mW each as the specification
 states for analysis. SRAM timing and power rest on typical-only views and are
 estimates. The ECO for the kit update is not made yet.
