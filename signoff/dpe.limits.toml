@@ -81,3 +81,9 @@ max = 1152
 figure = "frame_ms"
 value = "bench_frame_cycles * 12.5e-6"
 max = 4.0
+
+# outline, frozen with the RTL: 3,362.14 x 1,360.00 um from the 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4572000
+max = 4573000
