@@ -47,7 +47,7 @@ stitch: $(FLOW_RESULTS)/3_2_stitch.odb
 cts: $(FLOW_RESULTS)/4_1_cts.odb
 repair: $(FLOW_RESULTS)/4_2_repair.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/6_final.odb
+route: $(FLOW_RESULTS)/6_final.odb $(FLOW_SPEFS) $(FLOW_REPORTS)/6_final_summary.txt
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # synthesis, also after a change of the file list alone
@@ -116,10 +116,20 @@ $(FLOW_RESULTS)/5_2_route.odb: $(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb flow
 $(FLOW_RESULTS)/5_3_fill.odb: $(call flow_hash,$(FLOW_RESULTS)/5_2_route.odb flow/fill.tcl) $(FLOW_COMMON)
 	$(PNR) flow/fill.tcl > $(FLOW_LOGS)/5_3_fill.log 2>&1
 
-# extraction, routed timing, netlist and abstract
+# netlist, constraints and abstract
 $(FLOW_RESULTS)/6_final.odb: $(call flow_hash,$(FLOW_RESULTS)/5_3_fill.odb flow/final.tcl $(FLOW_MODE_SDCS)) $(FLOW_COMMON)
 	$(PNR) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
-	cat $(FLOW_REPORTS)/6_final_summary.txt
+
+# parasitics by the extractor that sign-off runs, since the router's own reads about 10% more
+# capacitance on long nets; then routed timing in every mode at both corners
+FLOW_EXTRACT = openroad -exit -no_splash -threads 1
+FLOW_SPEFS = $(foreach rc,min nom max,$(FLOW_RESULTS)/6_final_$(rc).spef)
+$(FLOW_RESULTS)/6_final_%.spef: $(call flow_hash,$(FLOW_RESULTS)/6_final.def flow/extract.tcl flow/settings.tcl)
+	FLOW_RC=$* $(FLOW_EXTRACT) flow/extract.tcl > $(FLOW_LOGS)/6_extract_$*.log 2>&1 || { tail $(FLOW_LOGS)/6_extract_$*.log; exit 1; }
+
+$(FLOW_REPORTS)/6_final_summary.txt: $(FLOW_SPEFS) $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/final_report.tcl) $(FLOW_COMMON)
+	$(PNR) flow/final_report.tcl > $(FLOW_LOGS)/6_final_report.log 2>&1
+	cat $@
 
 # layout stream with the cells' and the SRAM's own GDS
 FLOW_GDS_FILES = $(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_SRAM_VIEWS)/gds/$(FLOW_SRAM_CELL).gds
@@ -140,15 +150,20 @@ $(FLOW_VIEW_SDC): $(FLOW_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
+$(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_SPEFS) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
 	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*.log 2>&1
 
-handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds
+handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summary.txt
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/$(FLOW_TOP).odb
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_HANDOFF)/$(FLOW_TOP).def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds
 	cp $(FLOW_RESULTS)/6_final.lef $(FLOW_HANDOFF)/$(FLOW_TOP).lef
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/$(FLOW_TOP).v
 	$(foreach mode,$(FLOW_MODES),cp $(FLOW_RESULTS)/6_final_$(mode).sdc $(FLOW_HANDOFF)/$(FLOW_TOP)_$(mode).sdc;)
 	$(foreach pair,$(FLOW_VIEW_CORNERS),cp $(FLOW_RESULTS)/6_final_$(lastword $(subst :, ,$(pair))).spef $(FLOW_HANDOFF)/$(FLOW_TOP)_$(firstword $(subst :, ,$(pair))).spef;)
+	FLOW_ABSTRACT=$(FLOW_HANDOFF)/$(FLOW_TOP).lef $(FLOW_EXTRACT) flow/read_abstract.tcl > $(FLOW_LOGS)/7_abstract.log 2>&1 \
+	  || { tail $(FLOW_LOGS)/7_abstract.log; exit 1; }
+	tail -1 $(FLOW_LOGS)/7_abstract.log
 	ls -l $(FLOW_HANDOFF)
 
 # checks on the placed design, one session a mode

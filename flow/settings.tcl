@@ -154,6 +154,8 @@ set extraction_rules [dict create \
   max $rules_dir/rules.openrcx.sky130A.max.calibre \
   nom $rules_dir/rules.openrcx.sky130A.nom.calibre \
   min $rules_dir/rules.openrcx.sky130A.min.calibre]
+# cut resistances in ohms, which the technology LEF leaves out; the sign-off extraction sets the same values
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # hand-off views, one Liberty and one SPEF a corner
 set view_corners [dict create \
