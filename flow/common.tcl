@@ -69,13 +69,13 @@ proc record_rc {kind args} {
 
 # the platform's wire values, scaled for one scene
 proc scale_rc {scene resistance capacitance} {
-  global platform_dir
+  global layer_rc_file
   set ::rc_calls {}
   rename set_layer_rc platform_set_layer_rc
   rename set_wire_rc platform_set_wire_rc
   interp alias {} set_layer_rc {} record_rc layer
   interp alias {} set_wire_rc {} record_rc wire
-  source $platform_dir/setRC.tcl
+  source $layer_rc_file
   interp alias {} set_layer_rc {}
   interp alias {} set_wire_rc {}
   rename platform_set_layer_rc set_layer_rc

@@ -2,7 +2,7 @@ source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/common.tcl
 open_stage 3_2_stitch
 read_sdc $::env(FLOW_SDC_FILE)
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $banned_cells $platform_dont_use]
 

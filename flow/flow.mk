@@ -30,7 +30,7 @@ export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
 
 # a stage depends on the content of its inputs, not on their times
 flow_hash = $(addprefix $(FLOW_HASHES),$(addsuffix .sha256,$(abspath $(1))))
-FLOW_COMMON = $(call flow_hash,flow/settings.tcl flow/common.tcl $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB))
+FLOW_COMMON = $(call flow_hash,$(FLOW_SETTINGS) flow/settings.tcl flow/common.tcl $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB))
 
 $(FLOW_HASHES)/%.sha256: /% flow_force
 	@mkdir -p $(@D)
@@ -124,7 +124,7 @@ $(FLOW_RESULTS)/6_final.odb: $(call flow_hash,$(FLOW_RESULTS)/5_3_fill.odb flow/
 # capacitance on long nets; then routed timing in every mode at both corners
 FLOW_EXTRACT = openroad -exit -no_splash -threads 1
 FLOW_SPEFS = $(foreach rc,min nom max,$(FLOW_RESULTS)/6_final_$(rc).spef)
-$(FLOW_RESULTS)/6_final_%.spef: $(call flow_hash,$(FLOW_RESULTS)/6_final.def flow/extract.tcl flow/settings.tcl)
+$(FLOW_RESULTS)/6_final_%.spef: $(call flow_hash,$(FLOW_RESULTS)/6_final.def flow/extract.tcl $(FLOW_SETTINGS) flow/settings.tcl)
 	FLOW_RC=$* $(FLOW_EXTRACT) flow/extract.tcl > $(FLOW_LOGS)/6_extract_$*.log 2>&1 || { tail $(FLOW_LOGS)/6_extract_$*.log; exit 1; }
 
 $(FLOW_REPORTS)/6_final_summary.txt: $(FLOW_SPEFS) $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/final_report.tcl) $(FLOW_COMMON)

@@ -27,7 +27,7 @@ if {[llength $misses]} {
 }
 
 # placed timing at the slow corner
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set setup_slack [worst_slack -max]

@@ -9,6 +9,7 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set layer_rc_file $platform_dir/setRC.tcl
 set site unithd
 set scan_enable_port scan_en
 set threads 4
