@@ -6,13 +6,15 @@ import re
 import shutil
 from pathlib import Path
 
-from common import (FLOW_RESULTS, KIT_LIB, PDK_ROOT, ROOT, SRAM_LEF, SRAM_LIB, Failure, def_is_routed, finish, has_tree, need,
-                    run_all, signoff_config)
+from common import (FLOW_RESULTS, KIT_LIB, PDK_ROOT, PLATFORM, ROOT, SRAM_LEF, SRAM_LIB, Failure, def_is_routed, finish, has_tree,
+                    need, run_all, signoff_config)
 
 CLOCK = "core_clk"
-
-
 RULES = PDK_ROOT / "sky130A/libs.tech/openlane"
+LAYER_RC = PLATFORM / "setRC.tcl"
+SCRIPT = Path(__file__).resolve().parent / "clock_tree.tcl"
+MAX_INSERTION = 3.5
+MAX_SKEW = 0.7
 
 
 def clock_limit(sdc_files):
@@ -42,6 +44,69 @@ def find_spef(layout, folders, corner, rc):
         if (layout.parent / name).is_file() and (layout.parent / name).stat().st_mtime >= built:
             return layout.parent / name
     return None
+
+
+def session(timer, folder, liberty, layout, sdc, spef=None, rules=None, layer_rc=LAYER_RC, propagated=True, timeout=900):
+    """a job for run_all() that writes the clock network of one mode and corner to folder/pins.tsv"""
+    env = {
+        "FLOW_SETTINGS": str(ROOT / "flow/settings.tcl"),
+        "FLOW_SRAM_LEF": str(SRAM_LEF),
+        "CLOCK_OUT": str(folder),
+        "CLOCK_LIBERTY": " ".join(str(path) for path in liberty),
+        "CLOCK_DEF": str(layout),
+        "CLOCK_SPEF": str(spef or ""),
+        "CLOCK_RULES": str(rules or ""),
+        "CLOCK_RC": str(layer_rc),
+        "CLOCK_PROPAGATED": "1" if propagated else "0",
+        "CLOCK_SDC": str(sdc),
+    }
+    return timer.split() + [str(SCRIPT)], folder.parent / f"{folder.name}.log", timeout, env
+
+
+def figures(folder, propagated, where):
+    """core_clk figures of a finished session"""
+    with open(need(folder / "pins.tsv", "clock pin table")) as table:
+        pins = list(csv.DictReader(table, delimiter="\t"))
+    registers = [row for row in pins if row["clock"] == CLOCK and row["kind"] == "register"]
+    macros = [row for row in pins if row["clock"] == CLOCK and row["kind"] == "macro"]
+    log = need(folder.parent / f"{folder.name}.log", "clock session log")
+    counted = re.search(rf"^clock {CLOCK} registers (\d+)$", log.read_text(), re.M)
+    if not registers or not counted:
+        raise Failure(f"{where}: no register clock pins of {CLOCK} found")
+    if len(registers) + len(macros) != int(counted.group(1)):
+        raise Failure(f"{where}: the trace reached {len(registers) + len(macros)} of "
+                      f"{counted.group(1)} register clock pins of {CLOCK}")
+    found = {"registers": len(registers), "insertion": 0.0, "mean": 0.0, "skew": 0.0, "late": 0.0, "macro_arrival": 0.0,
+             "slews": [], "worst_slew": (None, ""), "sink_slew": (None, "")}
+    if propagated:
+        # midway between early and late, which takes the SDC's derates out as sign-off's clock figures do
+        arrivals = [(float(row["early_rise"]) + float(row["late_rise"])) / 2 for row in registers]
+        slews = [(float(row["slew"]), row["pin"]) for row in pins if row["kind"] != "data"]
+        found.update({
+            "insertion": max(arrivals),
+            "mean": sum(arrivals) / len(arrivals),
+            "skew": max(arrivals) - min(arrivals),
+            "late": max(float(row["late_rise"]) for row in registers),
+            "macro_arrival": max(((float(row["early_rise"]) + float(row["late_rise"])) / 2 for row in macros), default=0.0),
+            "slews": slews,
+            "worst_slew": max(slews),
+            "sink_slew": max((float(row["slew"]), row["pin"]) for row in pins
+                             if row["kind"] in ("register", "latch", "macro")),
+        })
+    return found
+
+
+def failures(found, limit, where, max_insertion=MAX_INSERTION, max_skew=MAX_SKEW):
+    """what misses the limits, and the clock pins over the slew limit"""
+    missed = []
+    if found["insertion"] > max_insertion:
+        missed.append(f"insertion {found['insertion']:.3f} ns in {where}")
+    if found["skew"] > max_skew:
+        missed.append(f"skew {found['skew']:.3f} ns in {where}")
+    over = [(slew, pin) for slew, pin in found["slews"] if limit is not None and slew > limit]
+    if over:
+        missed.append(f"{len(over)} clock pins over {limit} ns slew in {where}, worst {max(over)[1]}")
+    return missed, over
 
 
 def measure(arguments):
@@ -76,58 +141,24 @@ def measure(arguments):
             if rules:
                 need(rules, "extraction rules")
             folder = work / f"{mode}_{corner}"
-            env = {
-                "FLOW_SETTINGS": str(ROOT / "flow/settings.tcl"),
-                "FLOW_SRAM_LEF": str(SRAM_LEF),
-                "CLOCK_OUT": str(folder),
-                "CLOCK_LIBERTY": f"{KIT_LIB / f'sky130_fd_sc_hd__{corner}.lib'} {SRAM_LIB}",
-                "CLOCK_DEF": str(layout),
-                "CLOCK_SPEF": str(spef or ""),
-                "CLOCK_RULES": str(rules or ""),
-                "CLOCK_PROPAGATED": "1" if propagated else "0",
-                "CLOCK_SDC": str(ROOT / sdc_files[0]),
-            }
-            command = arguments.timer.split() + [str(Path(__file__).resolve().parent / "clock_tree.tcl")]
-            jobs.append((command, work / f"{mode}_{corner}.log", arguments.timeout, env))
+            liberty = [KIT_LIB / f"sky130_fd_sc_hd__{corner}.lib", SRAM_LIB]
+            jobs.append(session(arguments.timer, folder, liberty, layout, ROOT / sdc_files[0], spef, rules,
+                                propagated=propagated, timeout=arguments.timeout))
             parasitics = spef.name if spef else f"extracted, {rc} rules" if rules else "estimated"
             sessions.append((mode, corner, folder, clock_limit(sdc_files), parasitics))
     run_all(jobs, arguments.threads)
 
     rows = []
-    failures = []
+    misses = []
     for mode, corner, folder, limit, parasitics in sessions:
-        with open(need(folder / "pins.tsv", "clock pin table")) as table:
-            pins = list(csv.DictReader(table, delimiter="\t"))
+        found = figures(folder, propagated, f"{mode} {corner}")
         (folder / "extracted.spef").unlink(missing_ok=True)
-        registers = [row for row in pins if row["clock"] == CLOCK and row["kind"] == "register"]
-        macros = [row for row in pins if row["clock"] == CLOCK and row["kind"] == "macro"]
-        counted = re.search(rf"^clock {CLOCK} registers (\d+)$", (work / f"{mode}_{corner}.log").read_text(), re.M)
-        if not registers or not counted:
-            raise Failure(f"{mode} {corner}: no register clock pins of {CLOCK} found")
-        if len(registers) + len(macros) != int(counted.group(1)):
-            raise Failure(f"{mode} {corner}: the trace reached {len(registers) + len(macros)} of "
-                          f"{counted.group(1)} register clock pins of {CLOCK}")
-        if propagated:
-            # midway between early and late, which takes the SDC's derates out as sign-off's clock figures do
-            arrivals = [(float(row["early_rise"]) + float(row["late_rise"])) / 2 for row in registers]
-            insertion, skew = max(arrivals), max(arrivals) - min(arrivals)
-            late = max(float(row["late_rise"]) for row in registers)
-            macro_arrival = max(((float(row["early_rise"]) + float(row["late_rise"])) / 2 for row in macros), default=0.0)
-            slews = [(float(row["slew"]), row["pin"]) for row in pins if row["kind"] != "data"]
-            worst_slew = max(slews)
-        else:
-            insertion = skew = late = macro_arrival = 0.0
-            worst_slew = (None, "")
-        rows.append((mode, corner, len(registers), insertion, skew, late, macro_arrival, worst_slew, limit, parasitics))
-        if insertion > arguments.max_insertion:
-            failures.append(f"insertion {insertion:.3f} ns in {mode} at {corner}")
-        if skew > arguments.max_skew:
-            failures.append(f"skew {skew:.3f} ns in {mode} at {corner}")
-        if propagated and limit is not None:
-            over = [(slew, pin) for slew, pin in slews if slew > limit]
-            if over:
-                failures.append(f"{len(over)} clock pins over {limit} ns slew in {mode} at {corner}, worst {max(over)[1]}")
-                (folder / "slew_over.txt").write_text("".join(f"{slew:.4f} {pin}\n" for slew, pin in sorted(over, reverse=True)))
+        rows.append((mode, corner, found["registers"], found["insertion"], found["skew"], found["late"],
+                     found["macro_arrival"], found["worst_slew"], limit, parasitics))
+        missed, over = failures(found, limit, f"{mode} at {corner}", arguments.max_insertion, arguments.max_skew)
+        misses += missed
+        if over:
+            (folder / "slew_over.txt").write_text("".join(f"{slew:.4f} {pin}\n" for slew, pin in sorted(over, reverse=True)))
 
     lines = [f"database {layout.name}, {'routed' if routed else 'not routed'}, "
              f"clocks {'propagated' if propagated else 'ideal (no clock tree in the database)'}",
@@ -140,8 +171,8 @@ def measure(arguments):
     text = "\n".join(lines) + "\n"
     (work / "report.txt").write_text(text)
     print(text)
-    if failures:
-        raise Failure("; ".join(failures[:4]))
+    if misses:
+        raise Failure("; ".join(misses[:4]))
     worst_insertion = max(row[3] for row in rows)
     worst_skew = max(row[4] for row in rows)
     if not propagated:
@@ -174,8 +205,8 @@ def main():
     parser.add_argument("--spef-folder", action="append", default=[])
     parser.add_argument("--timer", default=os.environ.get("OWN_TIMER", ""))
     parser.add_argument("--work", default="build/scripts/clock")
-    parser.add_argument("--max-insertion", type=float, default=3.5)
-    parser.add_argument("--max-skew", type=float, default=0.7)
+    parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION)
+    parser.add_argument("--max-skew", type=float, default=MAX_SKEW)
     parser.add_argument("--propagated", action="store_true", help="propagate clocks even without a tree")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)

@@ -11,7 +11,7 @@ foreach liberty $::env(CLOCK_LIBERTY) {
 }
 read_def $::env(CLOCK_DEF)
 
-# parasitics: sign-off's or the flow's extraction, an extraction here, else placement estimates
+# parasitics: a given SPEF, an extraction here, else placement estimates from the given layer RC
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } elseif {$::env(CLOCK_RULES) ne ""} {
@@ -20,7 +20,7 @@ if {$::env(CLOCK_SPEF) ne ""} {
   write_spef $out/extracted.spef
   read_spef $out/extracted.spef
 } else {
-  source $platform_dir/setRC.tcl
+  source $::env(CLOCK_RC)
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement
 }

@@ -6,17 +6,35 @@ set_thread_count 1
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $::env(FLOW_SRAM_LEF)
+
+
+# extraction session, as sign-off extracts
+if {$::env(TIMING_EXTRACT) ne ""} {
+  read_def $::env(TIMING_DEF)
+  foreach {name ohms} $cut_resistance {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "no cut layer $name in the technology"
+    }
+    $layer setResistance $ohms
+    puts "cut $name $ohms ohm"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(TIMING_RULES)
+  write_spef $::env(TIMING_EXTRACT)
+  exit
+}
+
+# timer session
 foreach liberty $::env(TIMING_LIBERTY) {
   read_liberty $liberty
 }
 read_def $::env(TIMING_DEF)
 
-# extraction of a routed layout, else estimates from the layer RC
-if {$::env(TIMING_RULES) ne ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(TIMING_RULES)
-  write_spef $out/extracted.spef
-  read_spef $out/extracted.spef
+# parasitics of a routed layout from the extraction session, else estimates from the layer RC
+if {$::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 } else {
   source $::env(TIMING_RC)
   set_routing_layers -signal $signal_layers -clock $clock_layers

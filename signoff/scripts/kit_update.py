@@ -9,8 +9,9 @@ import time
 from collections import Counter
 from pathlib import Path
 
+import clock_check
 from common import (FLOW_RESULTS, KIT_LIB, PDK_ROOT, PHYSICAL_ONLY, PLATFORM, ROOT, SRAM_LEF, SRAM_LIB, TECH_LEF, Failure,
-                    def_components, def_is_routed, def_pin_nets, finish, has_tree, need, run_all, signoff_config)
+                    def_components, def_is_routed, def_pin_nets, finish, has_tree, need, run_all, signoff_config, unescape)
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 RULES = PDK_ROOT / "sky130A/libs.tech/openlane"
@@ -20,6 +21,12 @@ CAPACITANCE_SCALE = {"li1": 1.10, "met1": 1.10, "met2": 1.10, "met3": 1.06, "met
 FAMILIES = ["a2111", "o2111", "clock buffer, drive 1", "clock inverter, drive 1", "dlygate4sd1"]
 CHANGE_BUDGET = 0.05
 PREFIX = "sky130_fd_sc_hd__"
+SCRIPT = Path(__file__).resolve().parent / "kit_timing.tcl"
+EXTRACTOR = "openroad -no_splash -no_init -exit"
+RC_SETS = ["kit", "scaled"]
+TIMED = [("ss_100C_1v60", ["setup", "hold", "slew", "capacitance"]), ("ff_n40C_1v95", ["hold"])]
+CLOCK_CORNER = "ss_100C_1v60"
+HAND_RULES = "max"
 
 
 def family(cell):
@@ -184,6 +191,58 @@ def scale_rules(source, target, layers):
     return dict(scaled)
 
 
+def layer_capacitance(path):
+    """set_layer_rc -capacitance of each layer"""
+    values = {}
+    for line in need(path, "layer RC").read_text().splitlines():
+        match = re.match(r"\s*set_layer_rc\s+-layer\s+(\w+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    return values
+
+
+def first_row(path, heading):
+    """distance, coupling and fringe of the first row of one table of the rules"""
+    lines = need(path, "extraction rules").read_text().splitlines()
+    for number, line in enumerate(lines[:-2]):
+        if line.strip() == heading:
+            words = lines[number + 2].split()
+            if lines[number + 1].split()[:2] != ["DIST", "count"] or len(words) != 4:
+                raise Failure(f"{path}:{number + 1}: unreadable table {heading}")
+            return [float(word) for word in words[:3]]
+    raise Failure(f"{path}: no table {heading}")
+
+
+def hand_check(source_rc, derived_rc, source_rules, derived_rules):
+    """met1's layer capacitance and the first row of met3's table over the substrate, each source value times its
+    factor against the derived file"""
+    lines = []
+
+    def compare(what, source, factor, derived):
+        expected = source * factor
+        # the derived rules keep six digits
+        if abs(derived - expected) > 1e-5 * abs(expected):
+            raise Failure(f"{what}: derived {derived:.6g} is not {source:.6g} x {factor:.2f} = {expected:.6g}")
+        lines.append(f"  {what:<41} {source:>11.6g} x {factor:.2f} = {expected:<11.6g}  derived {derived:.6g}")
+
+    layer = "met1"
+    source, derived = layer_capacitance(source_rc).get(layer), layer_capacitance(derived_rc).get(layer)
+    if source is None or derived is None:
+        raise Failure(f"no set_layer_rc -capacitance of {layer} in {source_rc} or {derived_rc}")
+    compare(f"{layer} layer RC capacitance (pF/um)", source, CAPACITANCE_SCALE[layer], derived)
+
+    layer = "met3"
+    metal = [name for name, _ in routing_layers()].index(layer) + 1
+    heading = f"Metal {metal} OVER 0"
+    source, derived = first_row(source_rules, heading), first_row(derived_rules, heading)
+    if source[0] != derived[0]:
+        raise Failure(f"{derived_rules}: first distance of {heading} is {derived[0]}, not {source[0]}")
+    where = f"{layer} {heading} at {source[0]:g} um"
+    compare(f"{where}, coupling", source[1], CAPACITANCE_SCALE[layer], derived[1])
+    compare(f"{where}, fringe", source[2], CAPACITANCE_SCALE[layer], derived[2])
+    return lines
+
+
 def derive(arguments):
     kit = ROOT / arguments.kit
     if kit.exists():
@@ -292,19 +351,94 @@ def session_results(folder):
     return results, summary
 
 
+def extracted(path):
+    """the SPEF, where it holds a net"""
+    with open(need(path, "SPEF")) as text:
+        for line in text:
+            if line.startswith("*D_NET"):
+                return path
+    raise Failure(f"extraction found no routed net: {path}")
+
+
+def annotation(path, pin_nets, connections):
+    """fail where the SPEF left a loaded net without parasitics, from report_parasitic_annotation"""
+    counts = {}
+    listed = {}
+    section = None
+    for line in need(path, "annotation report").read_text().splitlines():
+        match = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip())
+        if match:
+            section = match.group(2)
+            counts[section] = int(match.group(1))
+            listed[section] = []
+        elif section and line.startswith(" ") and line.strip():
+            listed[section].append(unescape(line.strip()))
+        elif line.strip():
+            raise Failure(f"unparsed line in {path}: {line}")
+    if set(counts) != {"unannotated", "partially unannotated"}:
+        raise Failure(f"{path}: no count of unannotated drivers")
+    for section, count in counts.items():
+        if len(listed[section]) != count:
+            raise Failure(f"{path}: {count} {section} drivers counted, {len(listed[section])} listed")
+    # a driver without a net, or alone on its net, has nothing to annotate
+    loaded = [pin for pin in listed["unannotated"] if connections.get(pin_nets.get(pin), 0) > 1]
+    loaded += listed["partially unannotated"]
+    if loaded:
+        raise Failure(f"{path}: {len(loaded)} loaded nets without parasitics, first at {loaded[0]}")
+
+
+def timer_job(arguments, folder, liberty, layout, sdc, spef, layer_rc, propagated):
+    env = {
+        "FLOW_SETTINGS": str(ROOT / "flow/settings.tcl"),
+        "FLOW_SRAM_LEF": str(SRAM_LEF),
+        "TIMING_OUT": str(folder),
+        "TIMING_EXTRACT": "",
+        "TIMING_LIBERTY": " ".join(str(path) for path in liberty),
+        "TIMING_DEF": str(layout),
+        "TIMING_SDC": str(sdc),
+        "TIMING_SPEF": str(spef or ""),
+        "TIMING_RC": str(layer_rc),
+        "TIMING_PROPAGATED": "1" if propagated else "0",
+    }
+    return arguments.timer.split() + [str(SCRIPT)], folder.parent / f"{folder.name}.log", arguments.timeout, env
+
+
+def extraction_job(arguments, spef, layout, rules):
+    env = {
+        "FLOW_SETTINGS": str(ROOT / "flow/settings.tcl"),
+        "FLOW_SRAM_LEF": str(SRAM_LEF),
+        "TIMING_OUT": str(spef.parent),
+        "TIMING_EXTRACT": str(spef),
+        "TIMING_DEF": str(layout),
+        "TIMING_RULES": str(need(rules, "extraction rules")),
+    }
+    return arguments.extractor.split() + [str(SCRIPT)], spef.with_suffix(".log"), arguments.timeout, env
+
+
 def report(arguments):
     started = time.time()
     if not arguments.timer:
         raise Failure("no timer command given (--timer)")
     kit = ROOT / arguments.kit
     need(kit / "manifest.json", "derived kit (make kit-update)")
-    layout = need(ROOT / (arguments.layout or signoff_config(arguments.config)["files"]["def"]), "DEF")
+    config = signoff_config(arguments.config)
+    layout = need(ROOT / (arguments.layout or config["files"]["def"]), "DEF")
+    modes = []
+    for mode in config.get("mode", []):
+        if len(mode["sdc"]) != 1:
+            raise Failure(f"mode {mode['name']} has {len(mode['sdc'])} SDC files, one is read")
+        modes.append((mode["name"], need(ROOT / mode["sdc"][0], "SDC")))
+    if not modes:
+        raise Failure(f"{arguments.config} names no mode")
     if arguments.netlist is None and layout.with_suffix(".v").is_file():
         arguments.netlist = str(layout.with_suffix(".v"))
     work = ROOT / arguments.work
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
+
+    rules_name = f"rules.openrcx.sky130A.{HAND_RULES}.calibre"
+    hand = hand_check(LAYER_RC, kit / "setRC.tcl", RULES / rules_name, kit / "rules" / rules_name)
 
     # banned instances by family
     components = def_components(layout)
@@ -317,86 +451,130 @@ def report(arguments):
         if in_netlist != banned:
             raise Failure(f"banned counts differ: DEF {dict(banned)}, netlist {dict(in_netlist)}")
 
-    # four timer sessions: slow and fast corner, kit and scaled RC
     routed = def_is_routed(layout)
     propagated = routed or has_tree(layout)
+    pin_nets = def_pin_nets(layout)
+    connections = Counter(pin_nets.values())
+
+    def liberty(corner):
+        files = [kit / "lib" / f"{PREFIX}{corner}.lib", SRAM_LIB]
+        if banned:
+            files.append(kit / "lib" / f"{PREFIX}{corner}_banned.lib")
+        return files
+
+    def layer_rc(rc_set):
+        return kit / "setRC.tcl" if rc_set == "scaled" else LAYER_RC
+
+    # a routed layout is extracted as sign-off extracts, in a session of its own for each corner and RC set
+    spefs = {}
+    if routed:
+        jobs = []
+        for corner, _ in TIMED:
+            for rc_set in RC_SETS:
+                rules = f"rules.openrcx.sky130A.{RC_CORNERS[corner]}.calibre"
+                rules = (kit / "rules" if rc_set == "scaled" else RULES) / rules
+                spefs[corner, rc_set] = work / "parasitics" / f"{corner}_{rc_set}.spef"
+                jobs.append(extraction_job(arguments, spefs[corner, rc_set], layout, rules))
+        run_all(jobs, arguments.threads)
+        for spef in spefs.values():
+            extracted(spef)
+
+    # timer sessions for each mode at the slow and the fast corner, and clock sessions at the slow corner
     sessions = {}
+    clocks = {}
     jobs = []
-    for corner in ["ss_100C_1v60", "ff_n40C_1v95"]:
-        for scaled in [False, True]:
-            name = f"{corner}_{'scaled' if scaled else 'kit'}"
-            liberty = [kit / "lib" / f"{PREFIX}{corner}.lib", SRAM_LIB]
-            if banned:
-                liberty.append(kit / "lib" / f"{PREFIX}{corner}_banned.lib")
-            rules = f"rules.openrcx.sky130A.{RC_CORNERS[corner]}.calibre"
-            env = {
-                "FLOW_SETTINGS": str(ROOT / "flow/settings.tcl"),
-                "FLOW_SRAM_LEF": str(SRAM_LEF),
-                "TIMING_OUT": str(work / name),
-                "TIMING_LIBERTY": " ".join(str(path) for path in liberty),
-                "TIMING_DEF": str(layout),
-                "TIMING_SDC": str(ROOT / arguments.sdc),
-                "TIMING_RC": str(kit / "setRC.tcl" if scaled else LAYER_RC),
-                "TIMING_RULES": str((kit / "rules" if scaled else RULES) / rules) if routed else "",
-                "TIMING_PROPAGATED": "1" if propagated else "0",
-            }
-            sessions[name] = work / name
-            command = arguments.timer.split() + [str(Path(__file__).resolve().parent / "kit_timing.tcl")]
-            jobs.append((command, work / f"{name}.log", arguments.timeout, env))
+    for mode, sdc in modes:
+        for corner, _ in TIMED:
+            for rc_set in RC_SETS:
+                sessions[mode, corner, rc_set] = work / f"{mode}_{corner}_{rc_set}"
+                jobs.append(timer_job(arguments, sessions[mode, corner, rc_set], liberty(corner), layout, sdc,
+                                      spefs.get((corner, rc_set)), layer_rc(rc_set), propagated))
+        if not propagated:
+            continue
+        for rc_set in RC_SETS:
+            folder = work / f"clock_{mode}_{rc_set}"
+            clocks[mode, rc_set] = (folder, clock_check.clock_limit([sdc]))
+            jobs.append(clock_check.session(arguments.timer, folder, liberty(CLOCK_CORNER), layout, sdc,
+                                            spef=spefs.get((CLOCK_CORNER, rc_set)), layer_rc=layer_rc(rc_set),
+                                            timeout=arguments.timeout))
     run_all(jobs, arguments.threads)
     results = {}
     summaries = {}
-    for name, folder in sessions.items():
-        results[name], summaries[name] = session_results(folder)
-        (folder / "extracted.spef").unlink(missing_ok=True)
+    for key, folder in sessions.items():
+        results[key], summaries[key] = session_results(folder)
+        if routed:
+            annotation(folder / "annotation.rpt", pin_nets, connections)
+    if not arguments.keep_spef:
+        for spef in spefs.values():
+            spef.unlink()
 
     # failures with the scaled RC, and those that the scaling adds
-    pin_nets = def_pin_nets(layout)
     table = []
     added = {}
-    for corner, checks in [("ss_100C_1v60", ["setup", "hold", "slew", "capacitance"]), ("ff_n40C_1v95", ["hold"])]:
-        for check in checks:
-            before = results[f"{corner}_kit"][check]
-            after = results[f"{corner}_scaled"][check]
-            if check in ("slew", "capacitance"):
-                before = by_net(before, pin_nets)
-                after = by_net(after, pin_nets)
-            new = set(after) - set(before)
-            added[f"{corner} {check}"] = [(item, after[item], item in new)
-                                          for item in sorted(after, key=lambda item: after[item])]
-            if check in ("setup", "hold"):
-                worst = [summaries[f"{corner}_{rc}"][f"{check}_worst_slack"] for rc in ("kit", "scaled")]
-            else:
-                worst = [min(before.values(), default=None), min(after.values(), default=None)]
-            table.append((corner, check, "nets" if check in ("slew", "capacitance") else "endpoints",
-                          len(before), len(after), len(new), worst))
-
     touched_endpoints = set()
     touched_nets = set()
-    for corner, check, kind, _, _, _, _ in table:
-        failing = results[f"{corner}_scaled"][check]
-        if kind == "nets":
-            touched_nets |= set(by_net(failing, pin_nets))
-        else:
-            touched_endpoints |= set(failing)
+    for mode, _ in modes:
+        for corner, checks in TIMED:
+            for check in checks:
+                before = results[mode, corner, "kit"][check]
+                after = results[mode, corner, "scaled"][check]
+                if check in ("slew", "capacitance"):
+                    before = by_net(before, pin_nets)
+                    after = by_net(after, pin_nets)
+                    touched_nets |= set(after)
+                else:
+                    touched_endpoints |= set(after)
+                new = set(after) - set(before)
+                added[f"{mode} {corner} {check}"] = [(item, after[item], item in new)
+                                                     for item in sorted(after, key=lambda item: after[item])]
+                if check in ("setup", "hold"):
+                    worst = [summaries[mode, corner, rc_set][f"{check}_worst_slack"] for rc_set in RC_SETS]
+                else:
+                    worst = [min(before.values(), default=None), min(after.values(), default=None)]
+                table.append((mode, corner, check, "nets" if check in ("slew", "capacitance") else "endpoints",
+                              len(before), len(after), len(new), worst))
     estimate = sum(banned.values()) + len(touched_nets) + len(touched_endpoints)
     budget = int(CHANGE_BUDGET * len(counted))
 
+    # clock figures, and the clock check's limits with the scaled RC
+    clock_rows = []
+    clock_misses = []
+    for (mode, rc_set), (folder, limit) in clocks.items():
+        found = clock_check.figures(folder, True, f"clock {mode} {rc_set} RC")
+        clock_rows.append((mode, rc_set, found, limit))
+        if rc_set == "scaled":
+            missed, _ = clock_check.failures(found, limit, f"{mode} with the scaled RC")
+            clock_misses += missed
+
+    parasitics = "extracted with the max and min rules, sessions of their own" if routed else "estimated from the layer RC"
     lines = [f"database {layout.name}, netlist {Path(arguments.netlist).name if arguments.netlist else 'not given'}",
-             f"parasitics {'extracted with the min and max rules' if routed else 'estimated from the layer RC'}, "
-             f"clocks {'propagated' if propagated else 'ideal (no clock tree)'}",
+             f"parasitics {parasitics}, clocks {'propagated' if propagated else 'ideal (no clock tree)'}",
              f"instances {len(counted)} without fill, tap and decap cells",
-             "",
-             "banned family                     instances"]
+             "", f"scaled kit against a hand calculation, from {LAYER_RC.name} and {rules_name}", *hand,
+             "", "banned family                     instances"]
     for name in FAMILIES:
         lines.append(f"{name:<32}  {banned.get(name, 0):>9}")
     for cell, number in sorted(banned_cells.items()):
         lines.append(f"  {cell:<30}  {number:>9}")
-    lines += ["", "corner        check        failing    kit RC  scaled RC  added  worst kit  worst scaled"]
-    for corner, check, kind, before, after, new, worst in table:
+    lines += ["", "mode   corner        check        failing    kit RC  scaled RC  added  worst kit  worst scaled"]
+    for mode, corner, check, kind, before, after, new, worst in table:
         shown = ["met" if value is None else f"{value:.3f}" for value in worst]
-        lines.append(f"{corner:<13} {check:<12} {kind:<9} {before:>7} {after:>10} {new:>6} {shown[0]:>10} {shown[1]:>13}")
+        lines.append(f"{mode:<6} {corner:<13} {check:<12} {kind:<9} {before:>7} {after:>10} {new:>6} "
+                     f"{shown[0]:>10} {shown[1]:>13}")
     lines.append("worst slack in ns for setup and hold; for slew and capacitance the worst failing margin, in ns or pF")
+    lines.append("")
+    if clock_rows:
+        lines += [f"clock {clock_check.CLOCK} at {CLOCK_CORNER}",
+                  "mode   RC      registers  insertion   mean   skew  clock pin slew  network slew  limit"]
+        for mode, rc_set, found, limit in clock_rows:
+            lines.append(f"{mode:<6} {rc_set:<7} {found['registers']:>9} {found['insertion']:>10.3f} {found['mean']:>6.3f} "
+                         f"{found['skew']:>6.3f} {found['sink_slew'][0]:>15.3f} {found['worst_slew'][0]:>13.3f} "
+                         f"{'-' if limit is None else limit:>6}")
+        lines.append("times in ns; insertion at the latest register, mean and skew of the register clock pins, each midway "
+                     "between early and late arrival")
+        lines += [f"clock check missed with the scaled RC: {miss}" for miss in clock_misses]
+    else:
+        lines.append("no clock tree in the database: clock figures not measured")
     lines += ["", f"changes at least {estimate}: banned instances, plus endpoints and nets that fail with the scaled RC",
               f"change budget {budget} ({CHANGE_BUDGET:.0%} of the instances)"]
     for key, items in added.items():
@@ -410,8 +588,9 @@ def report(arguments):
 
     failing = len(touched_nets) + len(touched_endpoints)
     figure = (f"banned {sum(banned.values())}, failing with scaled RC {len(touched_endpoints)} endpoints and "
-              f"{len(touched_nets)} nets, changes at least {estimate} of budget {budget}")
-    if arguments.eco and (banned or failing):
+              f"{len(touched_nets)} nets, clock limits missed {len(clock_misses)}, "
+              f"changes at least {estimate} of budget {budget}")
+    if arguments.eco and (banned or failing or clock_misses):
         raise Failure(f"the update is not met: {figure}")
     if estimate > budget:
         raise Failure(f"over the change budget: {figure}")
@@ -438,6 +617,7 @@ def self_test(arguments):
             return
         raise Failure(f"{name} passed")
 
+    # derivation
     source = KIT_LIB / f"{PREFIX}tt_025C_1v80.lib"
     text = need(source, "Liberty").read_text()
     cut = work / "cut.lib"
@@ -453,18 +633,54 @@ def self_test(arguments):
                             (RULES / "rules.openrcx.sky130A.nom.calibre").read_text(), count=1))
     expect_failure("rules off the LEF's widths", "is not the LEF's", lambda: scale_rules(rules, work / "scaled.calibre", routing_layers()))
 
-    # a placed database with one banned cell, judged as an ECO result; in a routed one the swap would short wires
-    layout = need(ROOT / (arguments.layout or FLOW_RESULTS / "3_place.def"), "DEF")
+    source_rules = RULES / f"rules.openrcx.sky130A.{HAND_RULES}.calibre"
+    expect_failure("unscaled kit against the hand calculation", "is not",
+                   lambda: hand_check(LAYER_RC, LAYER_RC, source_rules, source_rules))
+
+    # extraction
+    empty = work / "empty.spef"
+    empty.write_text('*SPEF "ieee 1481-1999"\n*DESIGN "dpe"\n')
+    expect_failure("SPEF without nets", "no routed net", lambda: extracted(empty))
+
+    # a timer session on a SPEF without the first net of the routed layout
+    routed = need(ROOT / signoff_config(arguments.config)["files"]["def"], "DEF")
+    spef = work / "parasitics" / "max.spef"
+    run_all([extraction_job(arguments, spef, routed, RULES / "rules.openrcx.sky130A.max.calibre")], 1)
+    text = extracted(spef).read_text()
+    start = text.index("\n*D_NET") + 1
+    end = text.index("*END\n", start) + len("*END\n")
+    spef.write_text(text[:start] + text[end:])
+    folder = work / "without_net"
+    liberty = [KIT_LIB / f"{PREFIX}ss_100C_1v60.lib", SRAM_LIB]
+    run_all([timer_job(arguments, folder, liberty, routed, ROOT / "constraints/func.sdc", spef, LAYER_RC, True)], 1)
+    spef.unlink()
+    pin_nets = def_pin_nets(routed)
+    expect_failure("SPEF without one routed net", "loaded nets without parasitics",
+                   lambda: annotation(folder / "annotation.rpt", pin_nets, Counter(pin_nets.values())))
+
+    # placed databases with a clock tree, judged as ECO results; in a routed one a swap would short wires
+    layout = need(ROOT / (arguments.layout or FLOW_RESULTS / "4_2_repair.def"), "DEF")
+    if not has_tree(layout):
+        raise Failure(f"{layout.name} has no clock tree")
     text = layout.read_text()
-    swapped, count = re.subn(r"(\n\s*- \S+ )sky130_fd_sc_hd__buf_2( )", r"\1sky130_fd_sc_hd__clkbuf_1\2", text, count=1)
+    swapped, count = re.subn(r"(\n\s*- \S+ )sky130_fd_sc_hd__clkinv_4( )", r"\1sky130_fd_sc_hd__clkinv_1\2", text, count=1)
     if count != 1:
-        raise Failure("no buf_2 instance to swap in the self-test's database")
+        raise Failure(f"no clkinv_4 instance in the clock tree of {layout.name} to swap")
     broken = work / "banned.def"
     broken.write_text(swapped)
     copy = argparse.Namespace(**vars(arguments))
-    copy.layout, copy.netlist, copy.eco, copy.work = str(broken), "", True, str(work / "eco")
-    expect_failure("database with a clkbuf_1", "banned 1,", lambda: report(copy))
+    copy.layout, copy.netlist, copy.eco, copy.work = str(broken), "", True, str(work / "eco_banned")
+    expect_failure("clock tree with a clkinv_1", "banned 1,", lambda: report(copy))
     broken.unlink()
+
+    # the same database without banned cells, under a 50 ps transition limit that no net meets
+    strict = work / "strict.sdc"
+    strict.write_text((ROOT / "constraints/func.sdc").read_text() + "set_max_transition 0.05 [current_design]\n")
+    config = work / "strict.toml"
+    config.write_text(f'[files]\ndef = "{layout}"\n\n[[mode]]\nname = "func"\nsdc = ["{strict}"]\n')
+    copy = argparse.Namespace(**vars(arguments))
+    copy.layout, copy.netlist, copy.eco, copy.work, copy.config = None, "", True, str(work / "eco_strict"), str(config)
+    expect_failure("database failing slew alone", "banned 0, failing", lambda: report(copy))
     return f"{len(caught)} broken inputs caught ({', '.join(caught)})"
 
 
@@ -475,12 +691,13 @@ def main():
     parser.add_argument("--config", default="signoff/dpe.toml")
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--netlist", help="default: the DEF's name with .v, where it exists")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--timer", default=os.environ.get("OWN_TIMER", ""))
+    parser.add_argument("--extractor", default=EXTRACTOR)
     parser.add_argument("--work", default="build/scripts/eco")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=540)
     parser.add_argument("--eco", action="store_true", help="judge an ECO result: no banned cell, nothing failing")
+    parser.add_argument("--keep-spef", action="store_true", help="keep the extracted parasitics in the work folder")
     arguments = parser.parse_args()
     if arguments.action == "derive":
         finish("kit-update", lambda: derive(arguments))
