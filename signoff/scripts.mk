@@ -2,9 +2,11 @@
 OWN_SCRIPTS = signoff/scripts
 OWN_SIMULATOR ?= $(SIMULATE)
 OWN_TIMER = $(PNR)
-# a layout other than the one that signoff/dpe.toml names, e.g. OWN_DEF=build/dpe/results/3_place.def
+# the configuration whose layout is checked (signoff/dpe_eco.toml for the ECO), or another layout,
+# e.g. OWN_DEF=build/dpe/results/3_place.def
+OWN_CONFIG ?= signoff/dpe.toml
 OWN_DEF ?=
-OWN_LAYOUT = $(if $(OWN_DEF),--def $(OWN_DEF))
+OWN_LAYOUT = --config $(OWN_CONFIG) $(if $(OWN_DEF),--def $(OWN_DEF))
 # eco-dryrun derives the kit first
 OWN_CHECKS = xcheck eco-dryrun clock-check utilization scan-shift
 
@@ -15,19 +17,22 @@ export PYTHONDONTWRITEBYTECODE = 1
 
 # each target runs its check and then the check's self-test, and fails if either fails
 
-# no control output unknown after reset, in a four-state simulation of the RTL
+# no control output unknown after reset, in four-state simulations of the RTL and of the synthesized netlist
+# (another netlist with XCHECK_NETLIST, e.g. build/dpe/results/6_final.v)
 xcheck:
 	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR); status=$$?; \
-	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --self-test || status=1; \
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --netlist $(XCHECK_NETLIST) || status=1; \
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --synthesizer "$(SYNTHESIZE)" --self-test || status=1; \
 	exit $$status
 
 # Liberty without the banned cells, and the scaled layer RC and extraction rules, under build/scripts/kit
 kit-update:
 	python3 $(OWN_SCRIPTS)/kit_update.py derive
 
-# banned cells, and what fails with the scaled RC against the kit's
+# banned cells, clock figures, and what fails with the scaled RC against the kit's
+# OWN_ECO=1 judges the layout as an ECO result: no banned cell, and nothing failing with the scaled RC
 eco-dryrun: kit-update
-	python3 $(OWN_SCRIPTS)/kit_update.py report $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/kit_update.py report $(OWN_LAYOUT) $(if $(OWN_ECO),--eco); status=$$?; \
 	python3 $(OWN_SCRIPTS)/kit_update.py self-test || status=1; \
 	exit $$status
 

@@ -79,10 +79,15 @@ module dpe_xcheck;
   int core_cycles = 0;
   int reg_cycles = 0;
   int unknowns = 0;
+  int sram_monitors = 0;
+
+  // the first three reports of each signal
+  int reports[string];
 
   task automatic report(input string name, input string value);
     unknowns++;
-    if (unknowns <= 20) begin
+    reports[name] = reports.exists(name) ? reports[name] + 1 : 1;
+    if (reports[name] <= 3) begin
       $display("XCHECK UNKNOWN %s = %s at %t", name, value, $realtime);
     end
   endtask
@@ -115,7 +120,9 @@ module dpe_xcheck;
       if ($isunknown(cfar_valid)) report("cfar_valid", $sformatf("%b", cfar_valid));
       if ($isunknown(cfar_bin_start)) report("cfar_bin_start", $sformatf("%b", cfar_bin_start));
       if ($isunknown(cfar_frame_start)) report("cfar_frame_start", $sformatf("%b", cfar_frame_start));
+`ifndef SCAN_STITCHED
       if ($isunknown(scan_out)) report("scan_out", $sformatf("%b", scan_out));
+`endif
     end
   end
 
@@ -205,7 +212,8 @@ module dpe_xcheck;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     access(1'b0, 16'h0002, '0);
 
-    $display("XCHECK cycles core %0d reg %0d words in %0d cube %0d cfar %0d", core_cycles, reg_cycles, taken, cube_words, cfar_words);
+    $display("XCHECK cycles core %0d reg %0d words in %0d cube %0d cfar %0d sram %0d", core_cycles, reg_cycles, taken, cube_words,
+             cfar_words, sram_monitors);
     if (unknowns == 0 && core_cycles > 0 && reg_cycles > 0) begin
       $display("XCHECK DONE clean");
     end else begin
@@ -215,3 +223,70 @@ module dpe_xcheck;
   end
 
 endmodule
+
+// SRAM pins that decide a read or a write, at each clock edge of the macro once the core reset has acted
+// the macro's model skips a write on an unknown select, enable or mask, so an unknown there is reported here
+module dpe_xcheck_sram (
+  input logic       clk0,
+  input logic       csb0,
+  input logic       web0,
+  input logic [3:0] wmask0,
+  input logic [7:0] addr0,
+  input logic       clk1,
+  input logic       csb1,
+  input logic [7:0] addr1
+);
+
+  // inputs are taken mid-cycle, where they have settled for the next rising edge
+  logic       held_csb0;
+  logic       held_web0;
+  logic [3:0] held_wmask0;
+  logic [7:0] held_addr0;
+  logic       held_csb1;
+  logic [7:0] held_addr1;
+
+  initial dpe_xcheck.sram_monitors++;
+
+  always @(negedge clk0) begin
+    held_csb0 = csb0;
+    held_web0 = web0;
+    held_wmask0 = wmask0;
+    held_addr0 = addr0;
+  end
+
+  always @(negedge clk1) begin
+    held_csb1 = csb1;
+    held_addr1 = addr1;
+  end
+
+  always @(posedge clk0) begin
+    if (dpe_xcheck.core_armed) begin
+      if (clk0 !== 1'b1) begin
+        dpe_xcheck.report($sformatf("%m clk0"), $sformatf("%b", clk0));
+      end else if ($isunknown(held_csb0)) begin
+        dpe_xcheck.report($sformatf("%m csb0"), $sformatf("%b", held_csb0));
+      end else if (!held_csb0 && $isunknown(held_web0)) begin
+        dpe_xcheck.report($sformatf("%m web0"), $sformatf("%b", held_web0));
+      end else if (!held_csb0 && $isunknown(held_addr0)) begin
+        dpe_xcheck.report($sformatf("%m addr0"), $sformatf("%b", held_addr0));
+      end else if (!held_csb0 && !held_web0 && $isunknown(held_wmask0)) begin
+        dpe_xcheck.report($sformatf("%m wmask0"), $sformatf("%b", held_wmask0));
+      end
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (dpe_xcheck.core_armed) begin
+      if (clk1 !== 1'b1) begin
+        dpe_xcheck.report($sformatf("%m clk1"), $sformatf("%b", clk1));
+      end else if ($isunknown(held_csb1)) begin
+        dpe_xcheck.report($sformatf("%m csb1"), $sformatf("%b", held_csb1));
+      end else if (!held_csb1 && $isunknown(held_addr1)) begin
+        dpe_xcheck.report($sformatf("%m addr1"), $sformatf("%b", held_addr1));
+      end
+    end
+  end
+
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 dpe_xcheck_sram u_xcheck (.*);
