@@ -20,10 +20,11 @@ vectors:
 	$(PYTHON) model/gen_cases.py
 
 clean:
-	rm -rf build/dpe build/signoff
+	rm -rf build/dpe build/dpe_eco build/signoff
 
 include flow/flow.mk
 include signoff/scripts.mk
+include eco/eco.mk
 
 # the test command of continuous integration
 .PHONY: early
@@ -32,8 +33,15 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 ci: test ci-flow equiv early
 
-# the whole sign-off: every stage to GDS and the views, the sign-off command and the own checks
-signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+# the whole sign-off of both levels, the frozen design and the ECO: every stage to GDS and the views,
+# the sign-off command and the own checks; SIGNOFF_OPTIONS=--release for a release
+SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
+SIGNOFF_OPTIONS ?=
+signoff: handoff eco
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS); status=$$?; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
+	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
 	exit $$status

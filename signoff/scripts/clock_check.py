@@ -113,6 +113,8 @@ def measure(arguments):
     config = signoff_config(arguments.config)
     layout = need(ROOT / (arguments.layout or config["files"]["def"]), "DEF")
     corners = [(corner["name"], corner.get("rc", "nom")) for corner in config.get("corner", [])]
+    # an updated kit names its own Liberty and extraction rules for a corner
+    own_views = {corner["name"]: corner for corner in config.get("corner", [])}
     modes = [(mode["name"], mode["sdc"]) for mode in config.get("mode", [])]
     if not corners or not modes:
         raise Failure(f"{arguments.config} names no corners or no modes")
@@ -138,10 +140,13 @@ def measure(arguments):
         for corner, rc in corners:
             spef = find_spef(layout, spef_folders, corner, rc) if routed else None
             rules = RULES / f"rules.openrcx.sky130A.{rc}.calibre" if routed and not spef else None
+            if rules and "rcx" in own_views[corner]:
+                rules = ROOT / own_views[corner]["rcx"]
             if rules:
                 need(rules, "extraction rules")
             folder = work / f"{mode}_{corner}"
-            liberty = [KIT_LIB / f"sky130_fd_sc_hd__{corner}.lib", SRAM_LIB]
+            liberty = [ROOT / own_views[corner]["lib"] if "lib" in own_views[corner]
+                       else KIT_LIB / f"sky130_fd_sc_hd__{corner}.lib", SRAM_LIB]
             jobs.append(session(arguments.timer, folder, liberty, layout, ROOT / sdc_files[0], spef, rules,
                                 propagated=propagated, timeout=arguments.timeout))
             parasitics = spef.name if spef else f"extracted, {rc} rules" if rules else "estimated"

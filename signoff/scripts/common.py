@@ -94,6 +94,12 @@ def signoff_config(path):
                 config[key] = {**value, **config[key]}
             else:
                 config.setdefault(key, value)
+    # a second entry of a locked corner gives its Liberty or extraction rules
+    corners = {}
+    for corner in config.get("corner", []):
+        corners.setdefault(corner["name"], {}).update(corner)
+    if corners:
+        config["corner"] = list(corners.values())
     config.setdefault("name", path.stem)
     return config
 
