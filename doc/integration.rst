@@ -62,3 +62,36 @@ views are written once a corner, each in a session of its own, from an SDC
 without driving cells: ``ss_100C_1v60``, ``tt_025C_1v80`` and
 ``ff_n40C_1v95``. The SRAMs have a typical view only, so every figure that
 passes through them is an estimate.
+
+Hand-off sets
+=============
+
+``make handoff`` writes the frozen design's set under build/dpe/handoff, and
+``make eco`` the ECO's set under build/dpe_eco/handoff. Both hold the same
+files.
+
+=============================  ===============================================
+file                           contents
+=============================  ===============================================
+``dpe.odb``, ``dpe.def``       routed database, with fill
+``dpe.gds``                    layout with the cells' and SRAMs' own GDS
+``dpe.lef``                    abstract: signal pins, supply pins on met5, and
+                               one obstruction over the die on every layer
+                               that the block uses (li1 to met5)
+``dpe_<corner>.lib``           timing view of each corner
+``dpe.v``                      netlist
+``dpe_<corner>.spef``          parasitics of each corner (max, nom and min
+                               rules at ss, tt and ff)
+``dpe_func.sdc``,              constraints of each mode
+``dpe_shift.sdc``
+=============================  ===============================================
+
+The abstract is read back with the kit's technology LEF alone once it is
+written. The ECO's set differs in three ways. Its timing views are written
+with the updated Liberty, which lacks the banned cells, and its SPEF comes
+from the scaled extraction rules. Its database adds the ECO's few buffers and
+resized cells (the specification, section Kit update), and its set carries
+``dpe_changes.txt``, which counts the banned instances of each family and the
+cells added, removed, resized and moved against the frozen layout. Ports, pin
+shapes, the outline and the clock tree are the same in both, so the abstract
+is the same too.

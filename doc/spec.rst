@@ -456,3 +456,50 @@ nets. The frozen design is therefore repaired to 0.3 ns of setup slack on
 every path at the slow corner, with 10% margins on slew and capacitance and a
 clock insertion target of 3.35 ns, so that the update closes by sizing and
 buffering within its budget of 5% of instances.
+
+Kit update
+==========
+
+The late kit update bans the a2111 and o2111 families, every drive-1 clock
+buffer and clock inverter, and dlygate4sd1, and raises wire capacitance per
+unit length by 10% on li1 to met2 and by 6% on met3 and met4. It is taken as
+an ECO on the signed-off routed database, whose RTL, constraints and flow
+scripts stay as they are.
+
+Updated kit
+-----------
+
+A script derives the updated kit from the installed one: the Liberty files of
+the three corners without the 22 cells of the banned families, the layer RC
+that the flow's estimates use with the capacitance of each layer scaled, and
+the min, nom and max extraction rules with the coupling and fringe capacitance
+of every table of those layers scaled. The script fails on a kit file that
+does not read as it expects, and it prints one scaled figure of the layer RC
+and one of the rules beside its source value and factor.
+
+ECO stage
+---------
+
+The stage works on a copy of the frozen routed database. It extracts the
+layout with the scaled rules and times both modes at ss_100C_1v60 and
+ff_n40C_1v95 with the updated Liberty. Banned cells are swapped for legal cells
+of the same function and at least the same drive. Slew, load, setup and hold
+are then repaired by sizing and buffering, to the constraints' own limits with
+0.05 ns of setup and 0.03 ns of hold margin. Only new and resized cells are
+legalized, after fill and decap cells within 10 um of them are cleared, and the
+nets on them are routed again. Antennas are checked and repaired, the gaps are
+filled, and the flow's own last stages write the netlist, the scaled SPEF, the
+GDS and the views. Every step runs with a fixed thread count and saves a
+database.
+
+Change budget
+-------------
+
+The counting base is the frozen layout's placed standard cells, without fill,
+tap and decap cells and without the SRAMs (41,943 in run S3). A change is a
+cell added, removed, resized or moved, and at most 5% of the base may change
+(2,097 cells). The ECO must leave no cell of a banned family anywhere, clock
+tree included, and must meet every target of this specification on the scaled
+extraction with the updated Liberty. Ports, pins and their order, the outline,
+the logic apart from sizing and buffering, the clock tree and the place of
+every cell of the frozen layout are kept.
