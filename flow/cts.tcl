@@ -363,11 +363,13 @@ proc build_clock {clock} {
   }
   set hub [chain $clock trunk $port $trunk $trunk_count $::root_cell]
 
-  # centre: a gate, or a buffer in its place, then two inverters
+  # centre: the gates, then two inverters on every branch
+  # the free branch takes the clock straight from the trunk, because its tree carries the most sinks and would
+  # otherwise set the insertion, and the pads bring it level with the gated branches
   lassign $centre x y
   dict for {branch points} $branches {
     if {$branch eq "free"} {
-      set net [tree_stage $::match_cell $clock match $hub $x $y]
+      set net $hub
     } else {
       set gate [$block findInst $branch]
       [$gate findITerm CLK] connect $hub

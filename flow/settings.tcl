@@ -112,8 +112,6 @@ set enable_depth 6
 set tree_cell sky130_fd_sc_hd__clkinv_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set root_cell sky130_fd_sc_hd__clkbuf_16
-# stands in for a clock gate on the free branch
-set match_cell sky130_fd_sc_hd__clkbuf_4
 set follower_cell sky130_fd_sc_hd__clkinv_8
 set trunk_entry 20.0
 # longest wire that one inverter drives, in um
