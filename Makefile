@@ -44,4 +44,5 @@ signoff: handoff eco
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status

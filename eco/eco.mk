@@ -11,7 +11,7 @@ ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_RESULTS) FLOW_SETTINGS=$(ECO_SETT
   FLOW_REPORTS=$(ECO_REPORTS) FLOW_SRAM_LEF=$(FLOW_SRAM_LEF) FLOW_SRAM_LIB=$(FLOW_SRAM_LIB)
 ECO_HASHES = $(call flow_hash,eco/settings.tcl flow/settings.tcl flow/common.tcl $(ECO_KIT)/manifest.json)
 
-.PHONY: eco eco-kit eco-route eco-handoff eco-changes
+.PHONY: eco eco-kit eco-route eco-handoff eco-changes eco-equiv
 
 eco-kit: $(ECO_KIT)/manifest.json
 eco-route: $(ECO_RESULTS)/5_3_fill.odb
@@ -56,3 +56,7 @@ eco-changes:
 	  --netlist $(ECO_RESULTS)/6_final.v --out $(abspath $(ECO_BUILD))/handoff/$(FLOW_TOP)_changes.txt; status=$$?; \
 	python3 eco/changes.py --start $(FLOW_RESULTS)/6_final.def --self-test $(ECO_BUILD)/self_test || status=1; \
 	exit $$status
+
+# the ECO's netlist against the RTL, with the scan enable held low
+eco-equiv: $(ECO_RESULTS)/5_3_fill.odb
+	$(EQUIVALENCE) $(FLOW_TOP) $(ECO_RESULTS)/6_final.v $(abspath $(ECO_BUILD))/equivalence $(abspath $(FLOW_RTL))
