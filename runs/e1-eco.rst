@@ -56,3 +56,14 @@ hand-off set differs only in the Liberty and SPEF of the updated kit::
 
     changed        0 of 41070 (0.00%), budget 2053 (5%)
     PASS eco-changes banned 0, changed 0 of 41070 instances (0.00%, budget 2053)
+
+The dry run (``make eco-dryrun``) on the same frozen layout agrees: no banned
+cell, no endpoint or net failing with the scaled RC in either mode, and the
+clock tree at ss as below (both modes alike)::
+
+    mode   RC      registers  insertion   mean   skew  clock pin slew  network slew  limit
+    func   kit          7683      3.286  3.124  0.396           0.138         0.207   0.45
+    func   scaled       7683      3.348  3.182  0.407           0.142         0.214   0.45
+
+The scaled insertion at the latest register, 3.348 ns, is within the 3.5 ns
+limit and 2 ps inside the specification's 3.35 ns target.
