@@ -321,13 +321,16 @@ def pins(path):
     return found
 
 
-def by_net(failing, pin_nets):
+def by_net(failing, pin_nets, components):
     """worst margin of each net that has a failing pin"""
     nets = {}
     for pin, slack in failing.items():
         net = pin_nets.get(pin)
         if net is None:
-            raise Failure(f"pin {pin} is on no net of the DEF")
+            # an output left open, such as an adder's unused carry, still has a slew of its own
+            if "/" not in pin or pin.rsplit("/", 1)[0] not in components:
+                raise Failure(f"pin {pin} is on no net of the DEF and on no instance")
+            net = f"{pin} (open)"
         nets[net] = min(slack, nets.get(net, slack))
     return nets
 
@@ -519,8 +522,8 @@ def report(arguments):
                 before = results[mode, corner, "kit"][check]
                 after = results[mode, corner, "scaled"][check]
                 if check in ("slew", "capacitance"):
-                    before = by_net(before, pin_nets)
-                    after = by_net(after, pin_nets)
+                    before = by_net(before, pin_nets, components)
+                    after = by_net(after, pin_nets, components)
                     touched_nets |= set(after)
                 else:
                     touched_endpoints |= set(after)
