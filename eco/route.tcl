@@ -8,8 +8,20 @@ set_thread_count $eco_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $banned_cells $platform_dont_use $clock_cells]
 
-# the nets without wires, then antennas on what was rerouted
-detailed_route -output_drc $reports/2_route_drc.rpt -verbose 1
+# the nets without wires, then antennas on what was rerouted; with none the router is left out, since it
+# would still rework a few short nets of the frozen layout
+# repair drops the wires of nets on cells that it shifts, even where the cell goes back to its place
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "nets to route: $unrouted"
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/2_route_drc.rpt -verbose 1
+}
 if {[check_antennas -report_file $reports/2_antenna.rpt] > 0} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   detailed_route -output_drc $reports/2_route_drc.rpt -verbose 1
