@@ -13,7 +13,14 @@ P1   a4ee247  placement    0.00      0.00      +0.28      n/a       n/a    339,9
 S1   9d5af78  signoff      0.00      0.00      +0.080 ff  0         0      483,708
 S2   5ed88ba  signoff      0.00      0.00      +0.074 ff  0         0      501,729
 S3   eef4c13  signoff      0.00      0.00      +0.074 ff  0         0      501,729
+S4   43c7f1c  signoff      0.00      0.00      +0.088 ff  0         0      506,632
+E1   6ad0b79  ECO          0.00      0.00      +0.071 ff  0         n/a    501,751
+E2   43c7f1c  ECO          0.00      0.00      +0.089 ff  0         n/a    506,632
+S5   43c7f1c  ECO signoff  0.00      0.00      +0.089 ff  0         0      506,632
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
+
+ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
+on the S3 layout and E2 and S5 on the S4 layout.
 
 Records
 =======
@@ -25,6 +32,13 @@ Records
   (pictures: final-s2.png, clock-s2.png).
 - `D1 <d1-eco-dryrun.rst>`_: ECO dry run of the kit update on the S2 layout.
 - `S3 <s3-signoff.rst>`_: ``make signoff`` from a clean checkout, SIGNOFF PASS.
+- `D2 <d2-extraction.rst>`_: why the router's extraction and sign-off's
+  disagreed on slew, and the dry run on sign-off's extraction.
+- `E1 and E2 <e1-eco.rst>`_: the ECO of the kit update on the S3 layout
+  (7 changes) and on the S4 layout (none).
+- `S4 <s4-signoff.rst>`_: whole sign-off run after the closing changes, with
+  the shorter clock tree (pictures: final-s4.png, clock-s4.png); S5 is the
+  whole run of the ECO configuration on its ECO, SIGNOFF PASS.
 
-runs/signoff.csv holds the main figures of run S2, written by the sign-off
-command's ``--record`` option.
+runs/signoff.csv holds the main figures of runs S4 (``dpe``) and S5
+(``dpe_eco``), written by the sign-off command's ``--record`` option.

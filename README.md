@@ -8,43 +8,52 @@ spectra to cube memory in the input format and a four-channel magnitude sum to
 the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells.
 
-![routed dpe, run S2](runs/final-s2.png)
+![routed dpe, run S4](runs/final-s4.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst) and the integration notes in
-[doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst) and the integration notes, with
+both hand-off sets, in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is signed off: `make signoff` from a clean checkout of commit
-eef4c13 (run S3) printed SIGNOFF PASS, and the project's own checks passed.
-The RTL is frozen at commit 9d5af78, and the open list is empty. The ECO for
-the late kit update is not made yet. Runs are recorded in
+The whole sign-off run S4 of the frozen design (commit 43c7f1c) passed every
+check but the record of its own figures, which had moved with the closing
+changes and was renewed by the sign-off command's --record. The ECO of the
+late kit update (run S5, signoff/dpe_eco.toml) gave SIGNOFF PASS. The
+project's own checks passed on both layouts. The RTL is frozen at commit
+9d5af78 and the open list is empty. On the frozen layout the updated kit fails
+nothing, so the ECO changes no cell. Runs are recorded in
 [runs/](runs/runs.rst).
 
-| target | required | measured | run |
-| --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +0.848 ns (func), +9.84 ns (shift) | S2, S3 |
-| hold | 50 ps uncertainty, at ss and ff | hold slack +0.074 ns at ff, +0.258 ns at ss | S2, S3 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | S2, S3 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | S2, S3 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | S2, S3 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | S2, S3 |
-| starting utilization | 46% | 46.0% at the floorplan; 49.6% routed by the specification's count | S2, S3 |
-| clock insertion delay | at most 3.5 ns (plan 3.35) | 3.202 ns mean at ss; 3.374 ns at the latest register by the own clock check | S2, S3 |
-| clock skew | within 0.7 ns | 0.430 ns at ss | S2, S3 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | S2, S3 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | S2, S3 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | S2, S3 |
-| size | about 35,000 cells | 32,160 standard cells after synthesis | S2, S3 |
-| banned cells of the kit update | none after the ECO | 0 in the routed layout; the update needs at least 19 changes | D1 |
-| DRC, LVS | clean | 0 markers, LVS clean | S2, S3 |
+| target | required | frozen design | ECO, updated kit | runs |
+| --- | --- | --- | --- | --- |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.375 ns (func), +9.99 ns (shift) | +1.338 ns (func), +9.63 ns (shift) | S4, S5 |
+| hold | 50 ps uncertainty, at ss and ff | +0.088 ns at ff, +0.375 ns at ss | +0.089 ns at ff, +0.375 ns at ss | S4, S5 |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | S4, S5 |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | S4, S5 |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | S4, S5 |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | S4, S5 |
+| starting utilization | 46% | 46.0% at the floorplan; 49.7% routed by the specification's count | 49.7% | S4, S5 |
+| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.123 ns mean; 3.286 ns at the latest register (own check) | 3.182 ns mean; 3.348 ns at the latest register | S4, S5 |
+| clock skew | within 0.7 ns | 0.397 ns at ss | 0.407 ns at ss | S4, S5 |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | S4, S5 |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | S4, S5 |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | S4, S5 |
+| size | about 35,000 cells | 32,160 standard cells after synthesis | the same | S4, S5 |
+| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | S5, E2 |
+| ECO changes | at most 5% of instances | | 0 of 41,070 placed cells | S5, E2 |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | S4, S5 |
 
-Runs S2 and S3 give the same layout, of commit 5ed88ba and its documents' commit eef4c13. Power is 137.8 mW at tt_025C_1v80 on
-the workload, 60.1 mW of it in the SRAMs at 4 mW each as the specification
-states for analysis. SRAM timing and power rest on typical-only views and are
-estimates. The ECO for the kit update is not made yet.
+The frozen figures come from run S4 on commit 43c7f1c and the ECO's from run
+S5 on the ECO of that layout. Power is 138.2 mW at tt_025C_1v80 on the
+workload (139.6 mW with the updated kit). Of it, the power check gives the
+nine SRAMs 60.1 mW: 24.1 mW from their typical Liberty on the workload (2.6 to
+3.1 mW each) and the 4 mW each that the specification sets for IR analysis,
+which the check adds. The IR analysis used the same 6.6 to 7.1 mW per SRAM.
+SRAM timing and power rest on typical-only views and are estimates. The IR
+drop leaves out the SoC grid's share of the 3%, and metal density is not
+checked.
 
 ## Use
 
@@ -54,7 +63,8 @@ estimates. The ECO for the kit update is not made yet.
 | `make test` | model checks and the bench |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
-| `make signoff` | builds to the hand-off views, runs the whole sign-off and the own checks (about 45 minutes) |
+| `make eco` | the kit update: the updated kit, the ECO on the frozen routed database, and its hand-off set under build/dpe_eco |
+| `make signoff` | builds both levels to their hand-off views, runs the whole sign-off of signoff/dpe.toml and signoff/dpe_eco.toml and both sets of own checks (about 90 minutes); `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
@@ -73,6 +83,7 @@ be a link to a cache folder.
 | constraints/ | the SDC of each mode |
 | flow/ | the flow's stages, settings and checks |
 | tools/ | everything that names a tool |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| eco/ | the ECO stage of the kit update and its change count |
+| signoff/ | the sign-off configurations of both levels, the locked limits and the own checks |
 | doc/ | specification, interface, review and integration notes |
 | runs/ | run table, run records and pictures |
