@@ -38,7 +38,8 @@ Records
   (7 changes) and on the S4 layout (none).
 - `S4 <s4-signoff.rst>`_: whole sign-off run after the closing changes, with
   the shorter clock tree (pictures: final-s4.png, clock-s4.png); S5 is the
-  whole run of the ECO configuration on its ECO, SIGNOFF PASS.
+  whole run of the ECO configuration on its ECO, SIGNOFF PASS
+  (`S5 <s5-eco-signoff.rst>`_).
 
 runs/signoff.csv holds the main figures of runs S4 (``dpe``) and S5
 (``dpe_eco``), written by the sign-off command's ``--record`` option.
