@@ -17,6 +17,8 @@ S4   43c7f1c  signoff      0.00      0.00      +0.088 ff  0         0      506,6
 E1   6ad0b79  ECO          0.00      0.00      +0.071 ff  0         n/a    501,751
 E2   43c7f1c  ECO          0.00      0.00      +0.089 ff  0         n/a    506,632
 S5   43c7f1c  ECO signoff  0.00      0.00      +0.089 ff  0         0      506,632
+R1   5d35a63  release      0.00      0.00      +0.088 ff  0         0      506,632
+R1   5d35a63  ECO release  0.00      0.00      +0.089 ff  0         0      506,632
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -40,6 +42,8 @@ Records
   the shorter clock tree (pictures: final-s4.png, clock-s4.png); S5 is the
   whole run of the ECO configuration on its ECO, SIGNOFF PASS
   (`S5 <s5-eco-signoff.rst>`_).
+- `R1 <r1-release.rst>`_: release 1.0, ``make signoff`` with ``--release`` from
+  a clean checkout, SIGNOFF PASS for both configurations.
 
 runs/signoff.csv holds the main figures of runs S4 (``dpe``) and S5
 (``dpe_eco``), written by the sign-off command's ``--record`` option.

@@ -8,7 +8,7 @@ spectra to cube memory in the input format and a four-channel magnitude sum to
 the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells.
 
-![routed dpe, run S4](runs/final-s4.png)
+![routed dpe, runs S4 and R1](runs/final-s4.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,36 +17,36 @@ both hand-off sets, in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The whole sign-off run S4 of the frozen design (commit 43c7f1c) passed every
-check but the record of its own figures, which had moved with the closing
-changes and was renewed by the sign-off command's --record. The ECO of the
-late kit update (run S5, signoff/dpe_eco.toml) gave SIGNOFF PASS. The
-project's own checks passed on both layouts. The RTL is frozen at commit
-9d5af78 and the open list is empty. On the frozen layout the updated kit fails
-nothing, so the ECO changes no cell. Runs are recorded in
-[runs/](runs/runs.rst).
+Release 1.0 is commit 5d35a63. `make signoff SIGNOFF_OPTIONS=--release` from a
+clean checkout of it (run R1) rebuilt both levels, the frozen design and the
+ECO of the late kit update, and the sign-off command gave SIGNOFF PASS with
+`--release` for both configurations, signoff/dpe.toml and
+signoff/dpe_eco.toml. The project's own checks passed on both layouts. The
+RTL is frozen at commit 9d5af78 and the open list is empty. On the frozen
+layout the updated kit fails nothing, so the ECO changes no cell. Runs are
+recorded in [runs/](runs/runs.rst).
 
 | target | required | frozen design | ECO, updated kit | runs |
 | --- | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.375 ns (func), +9.99 ns (shift) | +1.338 ns (func), +9.63 ns (shift) | S4, S5 |
-| hold | 50 ps uncertainty, at ss and ff | +0.088 ns at ff, +0.375 ns at ss | +0.089 ns at ff, +0.375 ns at ss | S4, S5 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | S4, S5 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | S4, S5 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | S4, S5 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | S4, S5 |
-| starting utilization | 46% | 46.0% at the floorplan; 49.7% routed by the specification's count | 49.7% | S4, S5 |
-| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.123 ns mean; 3.286 ns at the latest register (own check) | 3.182 ns mean; 3.348 ns at the latest register | S4, S5 |
-| clock skew | within 0.7 ns | 0.397 ns at ss | 0.407 ns at ss | S4, S5 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | S4, S5 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | S4, S5 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | S4, S5 |
-| size | about 35,000 cells | 32,160 standard cells after synthesis | the same | S4, S5 |
-| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | S5, E2 |
-| ECO changes | at most 5% of instances | | 0 of 41,070 placed cells | S5, E2 |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | S4, S5 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.375 ns (func), +9.99 ns (shift) | +1.338 ns (func), +9.63 ns (shift) | R1 (S4, S5) |
+| hold | 50 ps uncertainty, at ss and ff | +0.088 ns at ff, +0.375 ns at ss | +0.089 ns at ff, +0.375 ns at ss | R1 (S4, S5) |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | R1 (S4, S5) |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | R1 (S4, S5) |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | R1 (S4, S5) |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | R1 (S4, S5) |
+| starting utilization | 46% | 46.0% at the floorplan; 49.7% routed by the specification's count | 49.7% | R1 (S4, S5) |
+| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.123 ns mean; 3.286 ns at the latest register (own check) | 3.182 ns mean; 3.348 ns at the latest register | R1 (S4, S5) |
+| clock skew | within 0.7 ns | 0.397 ns at ss | 0.407 ns at ss | R1 (S4, S5) |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | R1 (S4, S5) |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | R1 (S4, S5) |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | R1 (S4, S5) |
+| size | about 35,000 cells | 32,160 standard cells after synthesis | the same | R1 (S4, S5) |
+| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | R1 (S5, E2) |
+| ECO changes | at most 5% of instances | not applicable | 0 of 41,070 placed cells | R1 (S5, E2) |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | R1 (S4, S5) |
 
-The frozen figures come from run S4 on commit 43c7f1c and the ECO's from run
-S5 on the ECO of that layout. Power is 138.2 mW at tt_025C_1v80 on the
+The figures come from run R1, which repeated those of runs S4 (frozen design,
+commit 43c7f1c) and S5 (its ECO) exactly. Power is 138.2 mW at tt_025C_1v80 on the
 workload (139.6 mW with the updated kit). Of it, the power check gives the
 nine SRAMs 60.1 mW: 24.1 mW from their typical Liberty on the workload (2.6 to
 3.1 mW each) and the 4 mW each that the specification sets for IR analysis,
