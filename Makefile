@@ -2,11 +2,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dpe.toml
 
-.PHONY: all test ci vectors model-check bench signoff clean
+.PHONY: all test ci vectors model-check bench proofs signoff clean
 
 all: handoff
 
-test: model-check bench
+test: model-check bench proofs
 
 model-check:
 	$(PYTHON) model/check_mapping.py
@@ -15,6 +15,10 @@ model-check:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench
+
+# mutants that no legal input can show, proved equal to the design under the interface's input limits
+proofs:
+	$(PYTHON) tb/proofs/prove.py --out build/proofs
 
 vectors:
 	$(PYTHON) model/gen_cases.py

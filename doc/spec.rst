@@ -123,8 +123,19 @@ the pre-shift ``s = max(0, W - 14)``, so that every pre-shifted component lies
 in -8,192 to 8,191. The input block of pass 0 is the windowed channel, and the
 input block of pass ``p + 1`` is the output of pass ``p``.
 
-Each channel's block exponent is ``E = s0 + s1 + ... + s6``, at most 14. The
-output of pass 6, ``D``, then approximates the channel's DFT ``X`` as
+Each channel's block exponent is ``E = s0 + s1 + ... + s6``, and it is at
+most 12 for any input and table. Let ``m_p`` be the largest magnitude of a
+complex sample in the input block of pass ``p``, so that ``m_0 <= 2^15.5``
+after the window's clamp. Pre-shift and add or subtract give at most
+``2 m_p 2^-s_p + 2.83``, since each arithmetic shift lowers a component by
+less than 1. The twiddle multiply raises a magnitude by at most ``sqrt(2)``,
+since the twiddle components are at most ``2^15``, plus 0.71 for its rounding,
+so ``m_(p+1) <= 2 sqrt(2) m_p 2^-s_p + 4.71``. A pre-shift ``s_p >= 1``
+needs a component of at least ``2^(12 + s_p)``. Without the rounding terms
+this gives ``s0 + ... + s_p <= 3.5 + 1.5 p`` at every pass with a pre-shift,
+so ``E <= 12.5``. With them, the bound evaluated over all 3^7 sequences of
+pre-shifts admits none with ``E >= 13``. Block exponents 13 to 15 therefore
+never occur. The output of pass 6, ``D``, then approximates the channel's DFT ``X`` as
 ``X[k] = D[bitrev7(k)] * 2^E``, where ``bitrev7`` reverses the 7 bits of the
 index.
 

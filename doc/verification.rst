@@ -27,7 +27,9 @@ run                 what it covers
                     start, accesses in the first cycle after the reset
 ``reg_reset``       register reset alone in mid-traffic
 ``reset_min`` (2)   both resets at their minimum length, alone and together, from a
-                    random phase, and across every cycle of crossing accesses
+                    random phase, across every cycle of crossing accesses, and table
+                    reads while a bin loads with a four-cycle core reset in each
+                    cycle around the core's answer
 ``csr``             register map, acknowledge rules, sticky bits, table writes while
                     busy and at a bin's first word, table reads during a transform
 ``table_reset``     core reset during a burst of table writes, then a read-back of the
@@ -37,43 +39,56 @@ run                 what it covers
 Surviving mutants
 =================
 
-The mutation check draws 30 mutants over all modules and 20 in control logic.
-Three draws were run (the default and seeds 2 and 3). One survivor of seed 3
-(the reader's channel width) was visible at the ports and is now caught by the
-constant-chirp bins of ``cases``. Each mutant below was run side by side with
-the unmutated design on every bench run, comparing every output in every
-cycle. The reasons are derivations, not formal proofs.
+The mutation check draws 30 mutants over all modules and 20 in control logic,
+and three draws are run (the default and seeds 2 and 3). With the bench as it
+stands they catch 90%, 90% and 96.7% of all mutants and 90%, 90% and 95% of
+the control mutants. A survivor that a legal input sequence can show gets a
+test. One that no legal input can show is proved by tb/proofs (``make
+proofs``, about two minutes). Each proof compares the mutated unit with the
+unit, or proves a property of the unit that makes the two agree, from a start
+of zeros and under the limits that the interface sets on the unit's inputs.
+SRAMs are cut out: an access of one copy must be matched by the same access of
+the other, and both read the same unknown word. Clock gates become enables,
+and ``reg_clk`` edges fall on ``core_clk`` edges every three to five cycles.
+Each proof also has a check, a visible change of the same unit that it must
+find, so that a proof that cannot tell two designs apart fails. The sign-off
+command's check does not read these proofs, so the proved mutants still count
+as survivors there.
 
-=====================================  ====================================================
-mutant                                 why no legal test shows it
-=====================================  ====================================================
-aligner ``length[1]`` stuck at 0       acts only for a block exponent of 13 or more; the
-                                       pre-shift rule bounds it at 12, and searches over
-                                       inputs and tables reached 10
-table ``port0_reading`` stuck at 1     both users of the read data take it exactly one
-                                       cycle after a real read
-sequencer ``credit_ok`` stuck at 1     moves the cycles in which ``cube_rd_ready`` is
-                                       high, which the interface leaves free; a bank queue
-                                       peaks at its depth of four, so no data changes
-``withdrawn`` condition stuck at 0     needs a request to fall and rise within one core
-                                       access of about 10 cycles; after a register reset
-                                       the request stays low for at least 20 cycles
-``respond`` stuck at 1 on response     the extra load is overwritten on the edge that
-                                       raises the acknowledge
-table ``csb0`` always selected         an idle SRAM repeats its last read or write with
-                                       unchanged pins; shows only when a table write is
-                                       cut by both resets, where the interface allows the
-                                       write to be performed or not
-``next_shift[0]`` inverted (seed 2)    toggles each idle cycle and is read after an even
-                                       number of cycles
-bank 7 clock gate on (seed 2)          the gate's enable covers every register update; a
-                                       free clock changes only idle SRAM outputs
-operand bank select (seed 2)           equivalent: in passes 2 to 6 the bank depends on the
-                                       same position bits in both formulas
-bank ``port0_reading`` reset (seed 2)  the SRAM-off term clears it before the logic reset
-``transform_pointer[1]`` (seed 2)      toggles an even number of times before it is read
-engine ``input_valid`` reset (seed 3)  its input is held at 0 in reset and its clock runs
-                                       while it is 1
-test-mode SRAM-off (seed 3)            acts only with ``test_mode`` at 1
-aligner pair load (seed 3)             the extra load writes the value already held
-=====================================  ====================================================
+======================================  ==========  ==========================================================
+mutant                                  draws       outcome
+======================================  ==========  ==========================================================
+aligner ``length[1]`` stuck at 0        all         proved (``aligner_length``) for block exponents up to 12,
+                                                    which the specification shows to be the largest
+table ``port0_reading`` stuck at 1      all         proved (``table_read``): both users take the read data in
+                                                    the cycle after each load
+sequencer ``credit_ok`` stuck at 1      all         open: moves only the cycles in which ``cube_rd_ready`` is
+                                                    high, which the interface leaves free; no load queue
+                                                    holds more than 3 of its 4 entries in any run, and a
+                                                    proof that none overflows was undecided after 900 s
+``withdrawn`` condition stuck at 0      control     proved (``withdrawn``)
+``respond`` stuck at 1 on response      control     caught by ``reset_min`` (seed 3): a table read answered
+                                                    just before a minimum core reset returned a window word
+table ``csb0`` always selected          control     open: differs only for a table write that reaches the
+                                                    SRAM pins between the deselect and the logic reset, which
+                                                    the interface allows to be performed or not
+``next_shift[0]`` inverted              seed 2      proved (``next_shift``): the engines take the shift an
+                                                    odd number of cycles after each load
+bank 7 clock gate test enable           seed 2      proved (``bank_clock``)
+bank ``port0_reading`` not reset        seed 2      proved for banks 7 and 4 (``bank7_port0_reading``,
+                                                    ``bank4_port0_reading``)
+``transform_pointer[1]`` inverted       seed 2      proved (``transform_pointer``)
+engine ``input_valid`` not reset        seed 3      proved (``engine_input_valid``)
+test-mode SRAM-off term                 seed 3      never selected with ``test_mode`` at 0; proved for each
+                                                    unit that reads it (``test_mode_bank``, ``_table``,
+                                                    ``_reader``, ``_unload``)
+aligner pair load                       seed 3      open: its proof was undecided after 1,500 s, although its
+                                                    check found a difference; the extra load writes a bubble
+                                                    that repeats the even bin's field, which is reasoned only
+======================================  ==========  ==========================================================
+
+The new step of ``reset_min`` depends on the phase of ``reg_clk``: it caught
+the ``respond`` mutant with 9 of 10 seeds, among them seed 3 of the bench's
+two ``reset_min`` runs, but not with seed 1. The proofs cover a start of zeros at cycle granularity, with resets
+that span a clock edge, and abstract the SRAMs and, in the engine's proof,
+the multiplier products, which can only widen what the proof allows.

@@ -1328,10 +1328,47 @@ module dpe_tb;
       sweep_access(kind, 1'b0);
       sweep_access(kind, 1'b1);
     end
+    table_read_resets(id);
 
     push_stream(id, 2, 1);
     wait_done(20000);
     check_status(IDLE, "STATUS after the minimum resets");
+  endtask
+
+  // a table read while a bin loads, with a core reset of minimum length in each cycle around the core's answer
+  task automatic table_read_resets(input int id);
+    int          serial;
+    int          index;
+    logic [31:0] data;
+    logic        completed;
+    for (int round = 0; round < 192; round++) begin
+      stop_input();
+      input_queue.delete();
+      input_enable = 1'b1;
+      push_stream(id, 2, 1);
+      wait_words(4 + random_below(40), 120, 20000);
+      index = random_below(128);
+      @(negedge reg_clk);
+      serial = csr_present(1'b0, ADDR_TABLE + 16'(index), 32'b0);
+      fork
+        begin
+          wait_core(8 + round % 16);
+          core_reset_pulse(4);
+        end
+        wait_serial(serial, data, completed);
+      join
+      if (!completed || data !== table_shadow[index])
+        fail($sformatf("table word %0d read %h, expected %h, with a core reset %0d cycles after the request",
+                       index, data, table_shadow[index], 8 + round % 16));
+      wait_core_ready();
+    end
+
+    // the bins cut by the last reset are dropped
+    stop_input();
+    input_queue.delete();
+    input_enable = 1'b1;
+    core_reset_pulse(8);
+    wait_core_ready();
   endtask
 
   task automatic reset_after_traffic(input int id, input int kind);
