@@ -23,7 +23,9 @@ ECO of the late kit update, and the sign-off command gave SIGNOFF PASS with
 `--release` for both configurations, signoff/dpe.toml and
 signoff/dpe_eco.toml. The project's own checks passed on both layouts. The
 RTL is frozen at commit 9d5af78 and the open list is empty. On the frozen
-layout the updated kit fails nothing, so the ECO changes no cell. Runs are
+layout the updated kit fails nothing, so the ECO changes no cell. Commits
+after the release add a bench step and the proofs of surviving mutants
+(doc/verification.rst) and change no design, flow or constraint file. Runs are
 recorded in [runs/](runs/runs.rst).
 
 | target | required | frozen design | ECO, updated kit | runs |
