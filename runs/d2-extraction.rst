@@ -1,6 +1,6 @@
-==============================================================
+==================================================================
 D2: two extractions of one layout, and the dry run on the true one
-==============================================================
+==================================================================
 
 The flow's final report listed 11 data and scan nets with a transition of
 1.35 to 1.42 ns, over the SDC's 1.35 ns, and the dry run D1 found 3 such nets

@@ -1,6 +1,6 @@
-=====================================
+======================================
 R1: release 1.0, from a clean checkout
-=====================================
+======================================
 
 ``make signoff SIGNOFF_OPTIONS=--release`` was run in a fresh clone of
 commit 5d35a63. It rebuilt the frozen design from synthesis to its hand-off

@@ -62,7 +62,7 @@ checked.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run |
-| `make test` | model checks and the bench |
+| `make test` | model checks, the bench and the proofs of surviving mutants |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
 | `make eco` | the kit update: the updated kit, the ECO on the frozen routed database, and its hand-off set under build/dpe_eco |
