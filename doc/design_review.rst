@@ -72,3 +72,41 @@ S5    a fixed 1/128 scale rounds weak      serious   spectra scaled by 1/4, expo
       targets to 0 and clips a legal                 15; CFAR fields as mantissa and         ``clipped_tone``
       clipped tone                                   exponent
 ====  ===================================  ========  ======================================  ==============================
+
+Spare-cell review
+=================
+
+The spare-cell plan (specification, section Spare cells) was reviewed before
+the flow was changed, by a reviewer who had no part in it and worked cases on
+the kit's views and on the layout of release 1.0.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+T1    a spare register with every pin on   serious   sign-off's constraint check passes      run S6 (constrained); the
+      the tie net is an unclocked                    with the clocks tied off; the flow's    flow's constraint check in
+      register for check_setup                       own check accepts exactly the 184       ``make ci-flow``; run P3
+                                                     spare clock pins; spare registers on
+                                                     the clock were tried and dropped (P3)
+T2    "a leaf lies near every module" is   serious   plan corrected; the hand-off list       hand-off lists of runs S6 and
+      false: 43 module centres lie over              gives each module's nearest leaf of     S7
+      150 um from any core_clk leaf                  the free core_clk branch and of
+      (worst 507 um), and for 135 the                reg_clk, with its distance
+      nearest leaf is behind a unit's
+      clock gate
+T3    51 modules in row ends and gaps      minor     kept, since port 0 fixes land in the    spacing figure of the floorplan
+      serve 1.6% of the cells; the plan              gaps; the reg_clk domain is placed in   check (``make ci-flow``)
+      put the reg_clk domain in the row              the spine's east end, which the spine
+      east ends                                      east modules cover
+T4    detour delays given as 0.3 ns are    minor     Liberty figures by cell in the plan;    the floorplan check holds the
+      0.7 ns on nor2, a21oi and o21ai;               ``sdfrtp_2`` in place of ``sdfrtp_1``   module mix (``make ci-flow``)
+      the register had drive 1
+T5    constant spare outputs fail the      minor     no entry needed: sign-off's structure   run S6 (structure)
+      structure check unless listed                  check passes on the spares unlisted
+T6    no spare clock gate; a leaf split    minor     no gate added (an enable fix changes    the plan
+      with clkbuf_4 delays its sinks by              an existing gate's enable); a split
+      0.3 to 0.5 ns, beyond the port                 leaf must not feed a port register
+      registers' skew rule                           unless rebalanced
+T7    spares in the ECO's change base add  minor     the change count also gives the share   ECO change counts, runs S7
+      92 changes to the allowance                    without the spares, held within 5%      and E3
+====  ===================================  ========  ======================================  ==============================

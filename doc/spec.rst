@@ -468,6 +468,148 @@ every path at the slow corner, with 10% margins on slew and capacitance and a
 clock insertion target of 3.35 ns, so that the update closes by sizing and
 buffering within its budget of 5% of instances.
 
+Spare cells
+===========
+
+Spare cells let a functional fix after the base layers are made be done in
+metal alone. They are placed in modules of ten cells, spread over every
+standard-cell region of the floorplan, fixed before the global placement of
+the logic and tied off. A fix cuts a module's input from its tie net and wires
+the cells into the design on met1 to met4. The RTL is unchanged by them.
+
+Module
+------
+
+The mix follows the fixes that a metal-only change is likely to need in this
+design: a missing term in a control path or an enable, a 2:1 mux on a data
+bit, a status or pipeline register, a repeater for a long net, and a clock
+buffer for a branch of the tree. Every cell but the tie has drive 2 or more,
+so that a spare can drive the route back to a path that lies up to twice the
+module spacing away. No cell is of a family that the kit update bans.
+
+=================================  =====  =============================================
+cell                               count  use
+=================================  =====  =============================================
+``sky130_fd_sc_hd__sdfrtp_2``      1      status or pipeline register, with scan input
+                                          and asynchronous reset like the block's own
+``sky130_fd_sc_hd__mux2_2``        1      2:1 mux on a data bit
+``sky130_fd_sc_hd__nand2_2``       1      control gate, and with the inverter any
+``sky130_fd_sc_hd__nor2_2``        1      two-input function
+``sky130_fd_sc_hd__a21oi_2``       1      a term added to or taken from an enable in one
+``sky130_fd_sc_hd__o21ai_2``       1      cell
+``sky130_fd_sc_hd__inv_4``         1      inverter and buffer for a long net
+``sky130_fd_sc_hd__buf_4``         1
+``sky130_fd_sc_hd__clkbuf_4``      1      clock buffer for a gated branch or a split leaf
+``sky130_fd_sc_hd__conb_1``        1      the module's tie pair (``HI`` and ``LO``)
+=================================  =====  =============================================
+
+A module is 36.34 um of cells, 98.8 um2, placed as two strips in adjacent
+rows between taps around its centre. The tie cell keeps one free site on each
+side, because ``conb_1`` beside some cells breaks a poly rule (npc.2).
+
+The mix has no clock gate. A fix to when a unit's clock runs changes the
+enable of that unit's existing gate with the module's gates, and a new gated
+branch would need a new gate in the base layers. A leaf split with the
+module's ``clkbuf_4`` delays its sinks by 0.3 to 0.5 ns at ss_100C_1v60, so a
+split leaf must not feed a register of a port path unless the fix rebalances
+it.
+
+Ties
+----
+
+Every input of the module's cells is on the ``LO`` output of its own tie
+cell, so that a fix cuts one input free without touching another module.
+``HI`` is left open for a fix that needs a constant 1. Outputs are left open.
+The register's clock, reset, scan enable, scan input and data are all on
+``LO``: it is held in reset with ``Q`` at 0, receives no clock and is in no
+scan chain.
+
+The register is kept out of the clock tree and the chains on purpose. The
+tree was built to an insertion target of 3.35 ns. With the spare registers
+on the clock before the tree was built, the tree grew branches into the edge
+channels, where no other register lies. Its latest register arrived at
+3.62 ns against 3.50 ns with the registers tied off (late arrival with the
+derate), and setup slack fell from 1.43 to 0.94 ns (runs P2 and P3 in
+runs/). A fix that uses a spare register
+connects its clock in metal to a leaf net of the right clock and gating group
+(the free branch of ``core_clk`` for a status register, a unit's gated branch
+for a register of that unit), and its reset to the domain's reset net. Leaves
+lie where registers are, so a module in an edge channel, a row end or a gap
+can be 300 to 500 um from a leaf of the free branch, and that clock route is
+then the cost of the fix. The hand-off list of spares gives the nearest leaf
+of the free ``core_clk`` branch and of ``reg_clk`` for every module, with its
+distance. The added sink is checked by the fix's own sign-off for skew and
+slew. A spare register used by a fix stays out of the chains unless the fix
+also splices it into one in metal, so such a register is not tested by scan,
+and the fix's record says so.
+
+Number and spacing
+------------------
+
+The standard-cell regions are the rectangles in which consecutive rows have
+the same free spans, found from the rows, which stop at the macro halos. With
+this floorplan they are the two edge channels, the spine between the SRAM
+rows, the west and east ends of each SRAM row, and the gaps between SRAMs,
+four in the north row and three in the south row. The ``reg_clk`` domain lies
+in the east end of the spine, which the modules of the spine east of bank 2
+cover. The row ends and gaps hold few cells (port 0 registers and bank queues
+in the gaps), but a fix to a bank's port 0 lands there, so they keep the same
+distance.
+
+The figure held is the distance, along x plus y, from any point of any
+standard-cell row to the centre of the nearest module. It is at most 150 um,
+and at most 100 um in the spine between the west edge of bank 1 and the east
+edge of bank 2, where the engines, the exponent unit, the crossbar, the gather
+and the aligner lie and most fixes will land. A region of width ``w`` and
+height ``h`` gets ``ny = ceil(h / D)`` rows of modules and
+``nx = ceil(w / (2 D - h / ny))`` columns, with a module at the centre of each
+of the ``nx`` by ``ny`` cells, so that no point is further than
+``(w / nx + h / ny) / 2 <= D`` from one. At 150 um a fix may add up to 300 um
+of met2 and met3 route, about 58 fF with a pin. By the slow Liberty at an
+input slew of 0.22 ns that costs about 0.3 ns more than a short load on
+``nand2_2``, ``mux2_2`` and ``sdfrtp_2``, and about 0.7 ns on ``nor2_2``,
+``a21oi_2`` and ``o21ai_2``. The worst setup slack of the frozen layout is
+about 1.4 ns at ss_100C_1v60, so most paths take such a detour. A fix on a
+path with less slack splits the return route with the module's ``buf_4`` or
+``inv_4``, and its own timing run decides.
+
+===============================  ===================  ====  =======  ===============
+region                           size (um)            D     modules  worst distance
+===============================  ===================  ====  =======  ===============
+north edge channel               3,341.9 x 59.8       150   14       149 um
+south edge channel               3,341.9 x 54.4       150   14       147 um
+spine, west of bank 1            794.0 x 405.3        150   15       147 um
+spine, bank 1 to bank 2          1,753.5 x 405.3      100   75       99 um
+spine, east of bank 2            794.4 x 405.3        150   15       147 um
+west and east ends, both rows    151.8 x 408 to 411   150   12       145 um
+gaps, north row (4)              147.2 x 408.0        150   12       142 um
+gaps, south row (3)              344 to 391 x 410.7   150   27       134 um
+total                                                       184      149 um
+===============================  ===================  ====  =======  ===============
+
+The 184 modules add 1,840 cells and 18,187 um2, 0.41 points of utilization
+inside the frozen outline. The outline and its die area are unchanged. The
+sign-off goal of the kit update's change budget counts the spares in its base
+like every other placed cell, which adds 92 changes to the allowance for cells
+that never change, so the ECO's change count also gives the share of the
+placed cells without the spares, and both must stay within 5%.
+
+Flow
+----
+
+A stage after the power grid finds the regions, places every module's cells
+at the free sites nearest its centre, avoiding taps, and fixes them. Every
+spare instance and tie net is named ``spare_`` followed by the module number
+and the cell's role (``spare_m017_nand2``, ``spare_m017_lo``), so that checks,
+the ECO stage and the hand-off list find them. Global placement then places the logic around
+them. Spares are marked do-not-touch, so that repair never resizes, buffers,
+moves or removes them. They have no clock pin on a clock net, so the tree
+does not see them, and the chain stitching leaves them out by their prefix.
+Fill and decap cells fill around them, and the router routes their tie nets
+like any other. The ECO stage of the kit update keeps them as they are.
+Timing reports list the 184 spare clock pins as unclocked, and the flow's
+constraint check accepts exactly those.
+
 Kit update
 ==========
 
