@@ -41,7 +41,7 @@ $(FLOW_HASHES)/%.sha256: /% flow_force
 flow_force:
 
 synth: $(FLOW_NETLIST)
-floorplan: $(FLOW_RESULTS)/2_4_power.odb
+floorplan: $(FLOW_RESULTS)/2_5_spares.odb
 place: $(FLOW_RESULTS)/3_place.odb
 stitch: $(FLOW_RESULTS)/3_2_stitch.odb
 cts: $(FLOW_RESULTS)/4_1_cts.odb
@@ -90,8 +90,13 @@ $(FLOW_RESULTS)/2_3_taps.odb: $(call flow_hash,$(FLOW_RESULTS)/2_2_scan.odb flow
 $(FLOW_RESULTS)/2_4_power.odb: $(call flow_hash,$(FLOW_RESULTS)/2_3_taps.odb flow/power.tcl) $(FLOW_COMMON)
 	$(PNR) flow/power.tcl > $(FLOW_LOGS)/2_4_power.log 2>&1
 
+# spare cell modules, fixed and tied off
+$(FLOW_RESULTS)/2_5_spares.odb: $(call flow_hash,$(FLOW_RESULTS)/2_4_power.odb flow/spares.tcl) $(FLOW_COMMON)
+	$(PNR) flow/spares.tcl > $(FLOW_LOGS)/2_5_spares.log 2>&1 || { tail $(FLOW_LOGS)/2_5_spares.log; exit 1; }
+	grep '^spares:' $(FLOW_LOGS)/2_5_spares.log
+
 # global placement, then legal sites
-$(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_4_power.odb flow/place.tcl $(FLOW_SDC)) $(FLOW_COMMON)
+$(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_5_spares.odb flow/place.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1
 
 # scan chains stitched by location
@@ -139,7 +144,7 @@ $(FLOW_RESULTS)/6_final.gds: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/g
 	  -r flow/gds.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { cat $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
 	tail -1 $(FLOW_LOGS)/6_gds.log
 
-# hand-off views: layout, abstract, netlist, constraints, and timing and parasitics by corner
+# hand-off views: layout, abstract, netlist, constraints, timing and parasitics by corner, and the spare cells
 FLOW_HANDOFF = $(abspath $(FLOW_BUILD))/handoff
 FLOW_VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 FLOW_VIEW_SDC = $(FLOW_HANDOFF)/views.sdc
@@ -164,6 +169,9 @@ handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summa
 	FLOW_ABSTRACT=$(FLOW_HANDOFF)/$(FLOW_TOP).lef $(FLOW_EXTRACT) flow/read_abstract.tcl > $(FLOW_LOGS)/7_abstract.log 2>&1 \
 	  || { tail $(FLOW_LOGS)/7_abstract.log; exit 1; }
 	tail -1 $(FLOW_LOGS)/7_abstract.log
+	FLOW_HANDOFF=$(FLOW_HANDOFF) $(PNR) flow/spare_list.tcl > $(FLOW_LOGS)/7_spares.log 2>&1 \
+	  || { tail $(FLOW_LOGS)/7_spares.log; exit 1; }
+	tail -1 $(FLOW_LOGS)/7_spares.log
 	ls -l $(FLOW_HANDOFF)
 
 # checks on the placed design, one session a mode

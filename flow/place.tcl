@@ -1,6 +1,6 @@
 source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/common.tcl
-open_stage 2_4_power
+open_stage 2_5_spares
 read_sdc $::env(FLOW_SDC_FILE)
 source $layer_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -36,13 +36,51 @@ set hold_slack [worst_slack -min]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/timing_setup_$mode.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/timing_hold_$mode.rpt
 
-# unconstrained endpoints and other gaps
+# unconstrained endpoints and other gaps; spare registers have their clock tied off by plan, and only they
+# may stand unclocked
 check_setup -verbose > $reports/check_setup_$mode.rpt
-set gaps [string trim [read [set channel [open $reports/check_setup_$mode.rpt]]]]
-close $channel
-if {$gaps ne ""} {
-  lappend failures "constraints leave gaps: $gaps"
+set channel [open $reports/check_setup_$mode.rpt]
+set groups {}
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![string match " *" $line]} {
+    lappend groups [list $line]
+  } elseif {[llength $groups] == 0} {
+    lappend failures "check_setup line outside a warning: $line"
+  } else {
+    lset groups end [concat [lindex $groups end] [list [string trim $line]]]
+  }
 }
+close $channel
+set gaps {}
+set spare_clocks 0
+foreach group $groups {
+  set members [lrange $group 1 end]
+  if {[string match "*unclocked register/latch pins*" [lindex $group 0]]} {
+    set others {}
+    foreach pin $members {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      set net [expr {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+      if {[string match $spare_prefix* $pin] && [string match */CLK $pin] && $net ne "NULL"
+          && [string match $spare_prefix* [$net getName]]} {
+        incr spare_clocks
+      } else {
+        lappend others $pin
+      }
+    }
+    if {[llength $others] == 0} {
+      continue
+    }
+    set group [list [lindex $group 0] {*}$others]
+  }
+  lappend gaps [join $group "; "]
+}
+if {[llength $gaps]} {
+  lappend failures "constraints leave gaps: [join $gaps { | }]"
+}
+puts "check_setup: $spare_clocks spare register clocks tied off"
 
 # macros
 set core [$block getCoreArea]
@@ -127,6 +165,7 @@ puts $summary "setup_tns_ns [format %.3f $setup_tns]"
 puts $summary "setup_worst_slack_ns [format %.3f $setup_slack]"
 puts $summary "hold_worst_slack_ns [format %.3f $hold_slack]"
 puts $summary "cells $count"
+puts $summary "spare_register_clocks_tied $spare_clocks"
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 puts $summary "banned_cells [tcl::mathop::+ 0 {*}[dict values $banned]]"

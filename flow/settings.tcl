@@ -86,6 +86,22 @@ set tap_distance 14
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# spare cells, in modules fixed before global placement; a gap is one free site, kept on both sides of the tie
+# cell because conb_1 beside some cells breaks npc.2
+set spare_prefix spare_
+set spare_strips {
+  {dff sky130_fd_sc_hd__sdfrtp_2 mux2 sky130_fd_sc_hd__mux2_2 nand2 sky130_fd_sc_hd__nand2_2
+   nor2 sky130_fd_sc_hd__nor2_2 a21oi sky130_fd_sc_hd__a21oi_2}
+  {o21ai sky130_fd_sc_hd__o21ai_2 inv sky130_fd_sc_hd__inv_4 gap - tie sky130_fd_sc_hd__conb_1 gap -
+   buf sky130_fd_sc_hd__buf_4 clkbuf sky130_fd_sc_hd__clkbuf_4}
+}
+# furthest distance along x plus y from a row to a module centre, in um, and the shorter one in the spine
+# between the outer edges of these macros, where the engines, gather and aligner lie
+set spare_distance 150.0
+set spare_dense_distance 100.0
+set spare_dense_macros {bank1 bank2}
+set spare_modules 184
+
 # placement
 set place_density 0.55
 set place_seed 1

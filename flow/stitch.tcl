@@ -31,7 +31,7 @@ proc clock_root {net} {
 set domains {}
 set registers 0
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
