@@ -85,8 +85,8 @@ id    failing case                         severity  fix                        
 ====  ===================================  ========  ======================================  ==============================
 T1    a spare register with every pin on   serious   sign-off's constraint check passes      run S6 (constrained); the
       the tie net is an unclocked                    with the clocks tied off; the flow's    flow's constraint check in
-      register for check_setup                       own check accepts exactly the 184       ``make ci-flow``; run P3
-                                                     spare clock pins; spare registers on
+      register for check_setup                       own check accepts exactly the spare     ``make ci-flow``; run P3
+                                                     clock pins; spare registers on
                                                      the clock were tried and dropped (P3)
 T2    "a leaf lies near every module" is   serious   plan corrected; the hand-off list       hand-off lists of runs S6 and
       false: 43 module centres lie over              gives each module's nearest leaf of     S7

@@ -84,6 +84,13 @@ file                           contents
                                rules at ss, tt and ff)
 ``dpe_func.sdc``,              constraints of each mode
 ``dpe_shift.sdc``
+``dpe_spares.tsv``             every spare cell: instance, cell, module,
+                               origin in um and orientation
+``dpe_spare_modules.tsv``      every spare module: its register's clock pin,
+                               and the nearest leaf net of the free
+                               ``core_clk`` branch, of the free ``reg_clk``
+                               branch and of any ``core_clk`` branch, each
+                               with its branch and distance in um
 =============================  ===============================================
 
 The abstract is read back with the kit's technology LEF alone once it is
@@ -95,3 +102,27 @@ resized cells (the specification, section Kit update), and its set carries
 cells added, removed, resized and moved against the frozen layout. Ports, pin
 shapes, the outline and the clock tree are the same in both, so the abstract
 is the same too.
+
+Release 1.1 adds the spare cells to the base layers. Its abstract has the
+same outline, the same pin shapes and the same obstructions as release 1.0's.
+Only the antenna figures that the abstract gives for 266 of the 277 pins
+differ, because the routes and port buffers behind the pins moved.
+
+Spare cells
+===========
+
+The layout carries 184 modules of spare cells for fixes in metal alone
+(specification, section Spare cells). Every spare instance is named
+``spare_m<module>_<role>`` and every module's tie net ``spare_m<module>_lo``,
+so ``dpe_spares.tsv`` or a search for the prefix finds them in the database,
+the DEF and the netlist. All are fixed, and their inputs are on their
+module's tie net.
+
+A fix cuts the inputs that it needs from the tie net and wires them and the
+outputs on met1 to met4, leaving the cells, fill and taps where they are. A
+spare register also needs its clock and reset. Its clock joins a leaf net of
+the right clock and branch, which ``dpe_spare_modules.tsv`` lists for each
+module with its distance, and its reset joins the domain's reset net. After
+the fix, the layout is signed off again with a configuration whose [frozen]
+table holds the base layers of this database, and the ECO's own timing run
+decides whether a long route needs the module's buffer.

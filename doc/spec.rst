@@ -560,37 +560,41 @@ The figure held is the distance, along x plus y, from any point of any
 standard-cell row to the centre of the nearest module. It is at most 150 um,
 and at most 100 um in the spine between the west edge of bank 1 and the east
 edge of bank 2, where the engines, the exponent unit, the crossbar, the gather
-and the aligner lie and most fixes will land. A region of width ``w`` and
-height ``h`` gets ``ny = ceil(h / D)`` rows of modules and
+and the aligner lie and most fixes will land. Taps and the tie cell's free
+sites move a module's cells off its planned centre, so the grid is planned
+for ``D`` 3 um shorter than those figures, and the stage fails if any
+module's centre lands more than 3 um from its planned place. A region of
+width ``w`` and height ``h`` gets ``ny = ceil(h / D)`` rows of modules and
 ``nx = ceil(w / (2 D - h / ny))`` columns, with a module at the centre of each
 of the ``nx`` by ``ny`` cells, so that no point is further than
-``(w / nx + h / ny) / 2 <= D`` from one. At 150 um a fix may add up to 300 um
-of met2 and met3 route, about 58 fF with a pin. By the slow Liberty at an
-input slew of 0.22 ns that costs about 0.3 ns more than a short load on
-``nand2_2``, ``mux2_2`` and ``sdfrtp_2``, and about 0.7 ns on ``nor2_2``,
-``a21oi_2`` and ``o21ai_2``. The worst setup slack of the frozen layout is
-about 1.4 ns at ss_100C_1v60, so most paths take such a detour. A fix on a
-path with less slack splits the return route with the module's ``buf_4`` or
-``inv_4``, and its own timing run decides.
+``(w / nx + h / ny) / 2 <= D`` from a planned centre. At 150 um a fix may add
+up to 300 um of met2 and met3 route, about 58 fF with a pin. By the slow
+Liberty at an input slew of 0.22 ns that costs about 0.3 ns more than a short
+load on ``nand2_2``, ``mux2_2`` and ``sdfrtp_2``, and about 0.7 ns on
+``nor2_2``, ``a21oi_2`` and ``o21ai_2``. The worst setup slack of the frozen
+layout is about 0.9 ns at ss_100C_1v60, on the core reset's recovery path, so
+most paths take such a detour. A fix on a path with less slack splits the
+return route with the module's ``buf_4`` or ``inv_4``, and its own timing run
+decides.
 
 ===============================  ===================  ====  =======  ===============
-region                           size (um)            D     modules  worst distance
+region                           size (um)            D     modules  planned reach
 ===============================  ===================  ====  =======  ===============
-north edge channel               3,341.9 x 59.8       150   14       149 um
-south edge channel               3,341.9 x 54.4       150   14       147 um
-spine, west of bank 1            794.0 x 405.3        150   15       147 um
-spine, bank 1 to bank 2          1,753.5 x 405.3      100   75       99 um
-spine, east of bank 2            794.4 x 405.3        150   15       147 um
-west and east ends, both rows    151.8 x 408 to 411   150   12       145 um
-gaps, north row (4)              147.2 x 408.0        150   12       142 um
-gaps, south row (3)              344 to 391 x 410.7   150   27       134 um
-total                                                       184      149 um
+north edge channel               3,341.9 x 59.8       147   15       141.3 um
+south edge channel               3,341.9 x 54.4       147   14       146.6 um
+spine, west of bank 1            794.0 x 405.3        147   15       146.9 um
+spine, bank 1 to bank 2          1,753.5 x 405.3      97    80       95.3 um
+spine, east of bank 2            794.4 x 405.3        147   15       147.0 um
+west and east ends, both rows    151.8 x 408 to 411   147   12       144.6 um
+gaps, north row (4)              147.2 x 408.0        147   12       141.6 um
+gaps, south row (3)              344 to 391 x 410.7   147   27       133.5 um
+total                                                       190      147.0 um
 ===============================  ===================  ====  =======  ===============
 
-The 184 modules add 1,840 cells and 18,187 um2, 0.41 points of utilization
+The 190 modules add 1,900 cells and 18,781 um2, 0.42 points of utilization
 inside the frozen outline. The outline and its die area are unchanged. The
 sign-off goal of the kit update's change budget counts the spares in its base
-like every other placed cell, which adds 92 changes to the allowance for cells
+like every other placed cell, which adds 95 changes to the allowance for cells
 that never change, so the ECO's change count also gives the share of the
 placed cells without the spares, and both must stay within 5%.
 
@@ -607,7 +611,7 @@ moves or removes them. They have no clock pin on a clock net, so the tree
 does not see them, and the chain stitching leaves them out by their prefix.
 Fill and decap cells fill around them, and the router routes their tie nets
 like any other. The ECO stage of the kit update keeps them as they are.
-Timing reports list the 184 spare clock pins as unclocked, and the flow's
+Timing reports list the 190 spare clock pins as unclocked, and the flow's
 constraint check accepts exactly those.
 
 Kit update

@@ -100,7 +100,10 @@ set spare_strips {
 set spare_distance 150.0
 set spare_dense_distance 100.0
 set spare_dense_macros {bank1 bank2}
-set spare_modules 184
+# the grid is planned this much short of those distances, and no module's centre may land further than this
+# from its planned place, in um
+set spare_allowance 3.0
+set spare_modules 190
 
 # placement
 set place_density 0.55

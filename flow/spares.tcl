@@ -100,12 +100,13 @@ foreach part $parts {
   lassign $part name x0 x1 y0 y1 limit
   set width [expr {($x1 - $x0) / double([ord::microns_to_dbu 1])}]
   set height [expr {($y1 - $y0) / double([ord::microns_to_dbu 1])}]
+  set limit [expr {$limit - $spare_allowance}]
   set ny [expr {int(ceil($height / $limit))}]
   set nx [expr {int(ceil($width / (2 * $limit - $height / $ny)))}]
   set reach [expr {($width / $nx + $height / $ny) / 2}]
   set worst [expr {max($worst, $reach)}]
   puts [format "spares: %-16s %8.1f x %6.1f um  D %5.1f  %2d x %d modules  reach %5.1f um" \
-    $name $width $height $limit $nx $ny $reach]
+    $name $width $height [expr {$limit + $spare_allowance}] $nx $ny $reach]
   for {set j 0} {$j < $ny} {incr j} {
     for {set i 0} {$i < $nx} {incr i} {
       lappend centres [list $name \
@@ -159,51 +160,82 @@ proc free_spans {y x0 x1} {
   return $free
 }
 
-# one strip at the free sites nearest the centre, inside the module's region
-proc place_strip {strip cx cy x0 x1 y0 y1} {
-  global db spans site_width row_height core
+# a module's strips: the first at the free sites nearest the centre, each later one in a row beside those
+# already used, where it brings the centre of the module's box nearest the planned one
+proc strip_length {strip} {
+  global db site_width
   set length 0
   foreach {role master} $strip {
     incr length [expr {$role eq "gap" ? $site_width : [[$db findMaster $master] getWidth]}]
   }
-  set best ""
-  foreach y [dict keys $spans] {
-    if {$y < $y0 || $y + $row_height > $y1} {
-      continue
-    }
-    foreach span [free_spans $y $x0 $x1] {
-      lassign $span start end
-      if {$end - $start < $length} {
-        continue
-      }
-      set x [expr {min(max($cx - $length / 2, $start), $end - $length)}]
-      set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-      if {$x + $length > $end} {
-        continue
-      }
-      set cost [expr {abs($x + $length / 2 - $cx) + abs($y + $row_height / 2 - $cy)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $x $y]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no free span of $length for a spare strip near $cx $cy"
-  }
-  lassign $best cost x y
-  dict lappend ::taken $y [list $x [expr {$x + $length}]]
+  return $length
+}
+
+proc place_module {strips cx cy x0 x1 y0 y1} {
+  global spans site_width row_height core
+  set window [ord::microns_to_dbu 40]
+  set box {}
+  set used {}
   set places {}
-  foreach {role master} $strip {
-    if {$role ne "gap"} {
-      lappend places $role $master $x $y
+  foreach strip $strips {
+    set length [strip_length $strip]
+    set best ""
+    foreach y [dict keys $spans] {
+      if {$y < $y0 || $y + $row_height > $y1 || [lsearch $used $y] >= 0} {
+        continue
+      }
+      if {[llength $used] && [lsearch $used [expr {$y - $row_height}]] < 0 && [lsearch $used [expr {$y + $row_height}]] < 0} {
+        continue
+      }
+      if {![llength $used] && abs($y + $row_height / 2 - $cy) > $window} {
+        continue
+      }
+      foreach span [free_spans $y [expr {max($x0, $cx - $window - $length)}] [expr {min($x1, $cx + $window + $length)}]] {
+        lassign $span start end
+        set first [expr {[$core xMin] + (($start - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        for {set x $first} {$x + $length <= $end} {incr x $site_width} {
+          if {[llength $box]} {
+            lassign $box bx0 by0 bx1 by1
+            set ux [expr {(min($bx0, $x) + max($bx1, $x + $length)) / 2.0}]
+            set uy [expr {(min($by0, $y) + max($by1, $y + $row_height)) / 2.0}]
+          } else {
+            set ux [expr {$x + $length / 2.0}]
+            set uy [expr {$y + $row_height / 2.0}]
+          }
+          set cost [expr {abs($ux - $cx) + abs($uy - $cy)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y]
+          }
+        }
+      }
     }
-    incr x [expr {$role eq "gap" ? $site_width : [[$db findMaster $master] getWidth]}]
+    if {$best eq ""} {
+      error "no free span of [strip_length $strip] for a spare strip near $cx $cy"
+    }
+    lassign $best cost x y
+    dict lappend ::taken $y [list $x [expr {$x + $length}]]
+    lappend used $y
+    if {[llength $box]} {
+      lassign $box bx0 by0 bx1 by1
+      set box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x + $length)}] [expr {max($by1, $y + $row_height)}]]
+    } else {
+      set box [list $x $y [expr {$x + $length}] [expr {$y + $row_height}]]
+    }
+    foreach {role master} $strip {
+      if {$role ne "gap"} {
+        lappend places $role $master $x $y
+      }
+      incr x [expr {$role eq "gap" ? $site_width : [[$::db findMaster $master] getWidth]}]
+    }
   }
-  return $places
+  lassign $box bx0 by0 bx1 by1
+  set offset [expr {abs(($bx0 + $bx1) / 2.0 - $cx) + abs(($by0 + $by1) / 2.0 - $cy)}]
+  return [list $offset $places]
 }
 
 # modules: every input on the tie cell's low output, outputs and the high output open
 set module 0
+set worst_offset 0.0
 set report [open $::env(FLOW_RESULTS)/2_5_spares.tsv w]
 puts $report "instance\tcell\tmodule\tregion\tx_um\ty_um"
 foreach centre $centres {
@@ -212,25 +244,25 @@ foreach centre $centres {
   set low [odb::dbNet_create $block ${tag}_lo]
   $low setSigType SIGNAL
   set members {}
-  foreach strip $spare_strips {
-    foreach {role master x y} [place_strip $strip $cx $cy $x0 $x1 $y0 $y1] {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${tag}_$role]
-      $inst setOrient [dict get $orients $y]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend members $inst
-      foreach iterm [$inst getITerms] {
-        if {$role eq "tie"} {
-          if {[[$iterm getMTerm] getName] eq "LO"} {
-            $iterm connect $low
-          }
-        } elseif {[$iterm isInputSignal]} {
+  lassign [place_module $spare_strips $cx $cy $x0 $x1 $y0 $y1] offset places
+  set worst_offset [expr {max($worst_offset, $offset)}]
+  foreach {role master x y} $places {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${tag}_$role]
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend members $inst
+    foreach iterm [$inst getITerms] {
+      if {$role eq "tie"} {
+        if {[[$iterm getMTerm] getName] eq "LO"} {
           $iterm connect $low
         }
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $low
       }
-      puts $report [format "%s\t%s\t%d\t%s\t%.2f\t%.2f" [$inst getName] $master $module $region \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
+    puts $report [format "%s\t%s\t%d\t%s\t%.2f\t%.2f" [$inst getName] $master $module $region \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 
   # repair must never resize, buffer or remove a spare
@@ -243,6 +275,11 @@ foreach centre $centres {
 close $report
 global_connect
 set cells [llength [lsearch -all -inline -not -exact [lmap {role master} [concat {*}$spare_strips] { set role }] gap]]
-puts [format "spares: %d modules, %d cells, worst reach %.1f um" $module [expr {$module * $cells}] $worst]
+set worst_offset [expr {$worst_offset / [ord::microns_to_dbu 1]}]
+puts [format "spares: %d modules, %d cells, planned reach %.1f um, module centres at most %.2f um off plan" \
+  $module [expr {$module * $cells}] $worst $worst_offset]
+if {$worst_offset > $spare_allowance} {
+  error "a spare module lies [format %.2f $worst_offset] um off its planned centre, over the allowance of $spare_allowance um"
+}
 
 save_stage 2_5_spares
