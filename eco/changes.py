@@ -9,6 +9,7 @@ PREFIX = "sky130_fd_sc_hd__"
 PHYSICAL_ONLY = re.compile(r"__(fill|tapvpwrvgnd|decap|lpflow_decapkapwr)_")
 FAMILIES = ["a2111", "o2111", "clock buffer, drive 1", "clock inverter, drive 1", "dlygate4sd1"]
 CHANGE_BUDGET = 0.05
+SPARE_PREFIX = "spare_"
 
 
 class Failure(Exception):
@@ -84,23 +85,30 @@ def count(start_path, eco_path, netlist_path):
     changed = len(added) + len(removed) + len(resized) + len(moved)
     base = len(start_cells)
     budget = int(CHANGE_BUDGET * base)
+    # the spares never change, so the budget is also held on the cells without them
+    spares = [name for name in start_cells if name.startswith(SPARE_PREFIX)]
+    spares_changed = [name for name in removed + resized + moved if name.startswith(SPARE_PREFIX)]
+    logic_base = base - len(spares)
+    logic_budget = int(CHANGE_BUDGET * logic_base)
 
     lines = [f"frozen layout {start_path}", f"ECO layout {eco_path}",
              f"counting base: {base} standard cells of the frozen layout without fill, tap and decap cells", ""]
     lines += [f"banned {name:<26} {banned.get(name, 0):>6}" for name in FAMILIES]
     lines += ["", f"added     {len(added):>6}", f"removed   {len(removed):>6}", f"resized   {len(resized):>6}",
               f"moved     {len(moved):>6}",
-              f"changed   {changed:>6} of {base} ({100.0 * changed / base:.2f}%), budget {budget} ({CHANGE_BUDGET:.0%})"]
+              f"changed   {changed:>6} of {base} ({100.0 * changed / base:.2f}%), budget {budget} ({CHANGE_BUDGET:.0%})",
+              f"changed   {changed:>6} of {logic_base} without the {len(spares)} spare cells "
+              f"({100.0 * changed / logic_base:.2f}%), budget {logic_budget}",
+              f"spare cells changed {len(spares_changed):>6}"]
     physical = Counter(entry[0] for name, entry in eco.items() if PHYSICAL_ONLY.search(entry[0]) and name not in start)
     lines.append(f"fill, tap and decap cells placed anew: {sum(physical.values())} (not counted)")
     for title, names in [("added", added), ("removed", removed), ("resized", resized), ("moved", moved)]:
         lines += [f"{title}: {name} {start_cells.get(name, eco_cells.get(name))[0]}"
                   + (f" -> {eco_cells[name][0]}" if title == "resized" else "") for name in names]
     summary = (f"banned {sum(banned.values())}, changed {changed} of {base} instances "
-               f"({100.0 * changed / base:.2f}%, budget {budget})")
-    if banned:
-        raise Failure(summary, lines)
-    if changed > budget:
+               f"({100.0 * changed / base:.2f}%, budget {budget}; {100.0 * changed / logic_base:.2f}% "
+               f"without the {len(spares)} spares, budget {logic_budget}), spares changed {len(spares_changed)}")
+    if banned or changed > logic_budget or spares_changed:
         raise Failure(summary, lines)
     return summary, lines
 
@@ -114,8 +122,13 @@ def self_test(start_path, work):
     moved_text, moved = re.subn(r"\+ PLACED \( (-?\d+) ", lambda match: f"+ PLACED ( {int(match.group(1)) + 460} ", text)
     if number != 1:
         raise Failure("self-test: no buf_2 instance to swap")
-    for name, broken, reason in [("banned clkbuf_1", banned_text, "banned 1,"),
-                                 (f"{moved} cells moved by one site", moved_text, "changed")]:
+    spare_text, spare = re.subn(r"(\n\s*- spare_\S+ \S+ \+ (?:PLACED|FIXED) \( )(-?\d+) ",
+                                lambda match: f"{match.group(1)}{int(match.group(2)) + 460} ", text, count=1)
+    cases = [("banned clkbuf_1", banned_text, "banned 1,"),
+             (f"{moved} cells moved by one site", moved_text, "changed")]
+    if spare:
+        cases.append(("a spare cell moved by one site", spare_text, "spares changed 1"))
+    for name, broken, reason in cases:
         path = work / "broken.def"
         path.write_text(broken)
         try:

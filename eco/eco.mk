@@ -60,3 +60,25 @@ eco-changes:
 # the ECO's netlist against the RTL, with the scan enable held low
 eco-equiv: $(ECO_RESULTS)/5_3_fill.odb
 	$(EQUIVALENCE) $(FLOW_TOP) $(ECO_RESULTS)/6_final.v $(abspath $(ECO_BUILD))/equivalence $(abspath $(FLOW_RTL))
+
+# a copy of the frozen layout with instances of the banned families planted, and the ECO on that copy;
+# a record of the swap, never part of the release
+PLANT_BUILD ?= build/dpe_planted
+PLANT_DIR = $(abspath $(PLANT_BUILD))/frozen
+PLANT_ENV = FLOW_RESULTS=$(PLANT_DIR)/results FLOW_REPORTS=$(PLANT_DIR)/reports PLANT_FROZEN=$(FLOW_RESULTS) \
+  FLOW_SRAM_LEF=$(PLANT_DIR)/results/sram.lef FLOW_SRAM_LIB=$(PLANT_DIR)/results/sram.lib
+
+.PHONY: eco-plant eco-planted
+eco-plant: $(PLANT_DIR)/results/6_final.def
+
+$(PLANT_DIR)/results/6_final.def: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb eco/plant.tcl flow/settings.tcl flow/common.tcl)
+	@mkdir -p $(PLANT_DIR)/results $(PLANT_DIR)/reports $(PLANT_DIR)/logs
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(PLANT_DIR)/results/
+	$(PLANT_ENV) $(PNR) eco/plant.tcl > $(PLANT_DIR)/logs/plant.log 2>&1 || { tail $(PLANT_DIR)/logs/plant.log; exit 1; }
+	grep -h "^planted\|^cells changed" $(PLANT_DIR)/logs/plant.log
+	cat $(PLANT_DIR)/reports/0_frozen_summary.txt $(PLANT_DIR)/reports/0_planted_summary.txt
+
+# the planted copy stands in for the frozen layout, which its own folder must not rebuild
+eco-planted: eco-plant
+	$(MAKE) --no-print-directory FLOW_BUILD=$(PLANT_BUILD)/frozen ECO_BUILD=$(PLANT_BUILD)/eco \
+	  -o $(PLANT_DIR)/results/6_final.odb -o $(PLANT_DIR)/results/6_final.def eco-route

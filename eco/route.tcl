@@ -10,7 +10,6 @@ set_dont_use [concat $banned_cells $platform_dont_use $clock_cells]
 
 # the nets without wires, then antennas on what was rerouted; with none the router is left out, since it
 # would still rework a few short nets of the frozen layout
-# repair drops the wires of nets on cells that it shifts, even where the cell goes back to its place
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"

@@ -27,6 +27,14 @@ set replacements {
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
   sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
 }
+# the four-input families become a cell of their first three inputs and a three-input gate that takes its
+# output with C1 and D1, for example a2111oi = nor3(a21o(A1, A2, B1), C1, D1); repair sizes both
+set splits {
+  sky130_fd_sc_hd__a2111oi {sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__nor3_1}
+  sky130_fd_sc_hd__a2111o {sky130_fd_sc_hd__a21o_1 sky130_fd_sc_hd__or3_1}
+  sky130_fd_sc_hd__o2111ai {sky130_fd_sc_hd__o21a_1 sky130_fd_sc_hd__nand3_1}
+  sky130_fd_sc_hd__o2111a {sky130_fd_sc_hd__o21a_1 sky130_fd_sc_hd__and3_1}
+}
 
 # repair on the scaled extraction: the constraints' own limits, small setup and hold margins
 set eco_slew_margin 0
