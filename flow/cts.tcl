@@ -456,7 +456,7 @@ proc pad_tree {clock net owed} {
     if {$output eq ""} {
       continue
     }
-    set pairs [expr {[is_gate_cell $inst] ? 0 : int(floor(([dict get $::lateness $iterm] - $owed) / $pad_delay))}]
+    set pairs [expr {[is_gate_cell $inst] ? 0 : int(floor(([dict get $::lateness $iterm] - $owed - $::pad_margin) / $pad_delay))}]
     if {$pairs > 0} {
       lassign [centre $inst] x y
       set feed $net

@@ -190,9 +190,11 @@ ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt) $(FLO
 equiv: $(FLOW_RESULTS)/3_2_stitch.odb
 	$(EQUIVALENCE) $(FLOW_TOP) $(FLOW_RESULTS)/3_2_stitch.v $(abspath $(FLOW_BUILD))/equivalence $(abspath $(FLOW_RTL))
 
-# pictures of the placed and the routed design, the latter also with the clock tree alone
+# pictures of the placed and the routed design, the latter also with the clock tree and the spares alone, and
+# copies 1200 pixels wide for runs/
 place-picture: $(FLOW_RESULTS)/3_place.odb
 	FLOW_PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/3_picture.log 2>&1
 
 route-picture: $(FLOW_RESULTS)/6_final.odb
 	FLOW_PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl < /dev/null > $(FLOW_LOGS)/6_picture.log 2>&1
+	$(foreach view,6_final 6_final_clock 6_final_spares,convert $(FLOW_REPORTS)/$(view).png -resize 1200x -colors 256 $(FLOW_REPORTS)/$(view)_small.png;)

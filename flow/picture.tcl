@@ -5,7 +5,8 @@ read_lef $::env(FLOW_SRAM_LEF)
 set stage $::env(FLOW_PICTURE_STAGE)
 read_def $::env(FLOW_RESULTS)/$stage.def
 
-# placed: cells, macros and pins alone; routed: the wires without the grid and fillers, then the clock nets alone
+# placed: cells, macros and pins alone; routed: the wires without the grid and fillers, the clock nets alone,
+# and the spare cells
 proc save_views {} {
   global stage
   set reports $::env(FLOW_REPORTS)
@@ -27,5 +28,14 @@ proc save_views {} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Nets/Clock" visible true
   save_image -width 2400 $reports/${stage}_clock.png
+
+  # spare modules alone, highlighted over the macros
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  select -type Inst -name ${::spare_prefix}* -highlight 0
+  save_image -width 2400 $reports/${stage}_spares.png
 }
 gui::show save_views false

@@ -124,6 +124,9 @@ set enable_buffer sky130_fd_sc_hd__buf_16
 set enable_leaf_buffer sky130_fd_sc_hd__buf_8
 set enable_leaf 24
 set enable_depth 6
+# longest way between two buffers of that tree, and the largest span of a leaf's pins, in um
+set enable_span 500.0
+set enable_leaf_span 200.0
 
 # clock tree
 # inverters drive the levels and long wires and a buffer drives each cluster of sinks, with buffers at the pin
@@ -146,6 +149,9 @@ set first_pad_cell sky130_fd_sc_hd__clkinv_4
 set second_pad_cell sky130_fd_sc_hd__clkinv_8
 set pad_delay 0.24
 set pad_rounds 3
+# a branch is padded only to this much short of the latest sink, in ns, since after routing the padded branches
+# came out up to 0.19 ns later than the latest sink without pads
+set pad_margin 0.1
 
 # repair after the tree, in every mode at both corners
 set modes {func constraints/func.sdc shift constraints/shift.sdc}

@@ -251,9 +251,57 @@ proc enable_loads {net inversions} {
   }
 }
 
+# buffers along the way from a tree buffer to one of its branches where they lie further apart than the span,
+# because such a net kept a slew of 1.29 ns after routing, beyond the frozen design's 10% margin, and the
+# tree's cells are kept from repair
+proc enable_feed {net parent child name} {
+  global block enable_buffer enable_cells enable_span
+  lassign $parent px py
+  lassign $child cx cy
+  set across [expr {abs($cx - $px)}]
+  set length [expr {$across + abs($cy - $py)}]
+  set count [expr {int(ceil($length / double([microns $enable_span]))) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / double($count + 1)}]
+    if {$along <= $across} {
+      set x [expr {$px + ($cx > $px ? $along : -$along)}]
+      set y $py
+    } else {
+      set x $cx
+      set y [expr {$py + ($cy > $py ? $along - $across : $across - $along)}]
+    }
+    set feed [odb::dbNet_create $block ${name}_feed_$step]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] [$feed getName]_buffer]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $feed
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend enable_cells $inst
+    set net $feed
+  }
+  return $net
+}
+
+# leaf groups are halved again until none spans more than the leaf span, along x plus y, because registers of
+# one unit can lie far apart and a leaf's wire is kept from repair too
+proc compact_groups {groups} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > 1 && $span > [microns $::enable_leaf_span]} {
+      set result [concat $result [compact_groups [split_points $group 2]]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 # buffers at the centres of their groups; those of the first level stand halfway from the pin, so that no
 # wire from the pin's buffer crosses the die
-proc enable_tree {net points depth {source ""}} {
+proc enable_tree {net points depth parent {source ""}} {
   global block enable_leaf enable_buffer enable_leaf_buffer enable_cells
   foreach point $points {
     [lindex $point 0] disconnect
@@ -266,24 +314,28 @@ proc enable_tree {net points depth {source ""}} {
   }
   set parts [expr {max(1, int(ceil(pow([llength $points] / double($enable_leaf), 1.0 / $depth))))}]
   set index 0
-  foreach group [split_points $points $parts] {
+  set groups [split_points $points $parts]
+  if {$depth == 1} {
+    set groups [compact_groups $groups]
+  }
+  foreach group $groups {
     if {![llength $group]} {
       continue
     }
     set branch [odb::dbNet_create $block [$net getName]_$index]
     set master [[ord::get_db] findMaster [expr {$depth == 1 ? $enable_leaf_buffer : $enable_buffer}]]
     set inst [odb::dbInst_create $block $master [$branch getName]_buffer]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $branch
     lassign [centroid $group] x y
     if {$source ne ""} {
       set x [expr {($x + [lindex $source 0]) / 2}]
       set y [expr {($y + [lindex $source 1]) / 2}]
     }
+    [$inst findITerm A] connect [enable_feed $net $parent [list $x $y] [$branch getName]]
+    [$inst findITerm X] connect $branch
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     lappend enable_cells $inst
-    enable_tree $branch $group [expr {$depth - 1}]
+    enable_tree $branch $group [expr {$depth - 1}] [list $x $y]
     incr index
   }
 }
@@ -307,7 +359,7 @@ set inst [odb::dbInst_create $block [$db findMaster $enable_buffer] ${scan_enabl
 $inst setLocation [$pin xMin] [$pin yMin]
 $inst setPlacementStatus PLACED
 lappend enable_cells $inst
-enable_tree $root $enable_points $enable_depth [list [$pin xMin] [$pin yMin]]
+enable_tree $root $enable_points $enable_depth [list [$pin xMin] [$pin yMin]] [list [$pin xMin] [$pin yMin]]
 puts "scan: scan_en drives [llength $enable_points] pins through [llength $enable_cells] buffers, in place of $removed"
 
 # new scan wires, then legal sites
