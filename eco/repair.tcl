@@ -84,11 +84,15 @@ proc split_cell {inst cells} {
     $cell setPlacementStatus PLACED
   }
 
-  # fill gives way at once, since repair legalizes what it changes and, with no free site near, takes the
-  # new cells far away
+  odb::dbInst_destroy $inst
+}
+
+# fill gives way round a banned cell before its swap, since repair legalizes what it changes and, with no free
+# site near, takes the new cells far away (600 um for a delay cell at the core's edge)
+proc clear_fill {inst} {
   set window [microns $::eco_fill_window]
   set box [$inst getBBox]
-  foreach other [$block getInsts] {
+  foreach other [[ord::get_db_block] getInsts] {
     if {[[$other getMaster] getName] ni $::fill_cells} {
       continue
     }
@@ -98,7 +102,6 @@ proc split_cell {inst cells} {
       odb::dbInst_destroy $other
     }
   }
-  odb::dbInst_destroy $inst
 }
 
 # the global router follows the swaps too, so that repair sees the new nets' routes
@@ -116,6 +119,7 @@ set swapped 0
 foreach inst $banned {
   set master [[$inst getMaster] getName]
   set family [regsub {_[0-9]+$} $master ""]
+  clear_fill $inst
   # the clock tree's cells are dont_touch, which is lifted for the swap alone
   if {[dict exists $replacements $master]} {
     set kept [$inst isDoNotTouch]
