@@ -16,6 +16,7 @@ HALF_PERIOD_NS = 25
 EXTRA_CYCLES = 256
 SCAN_CELL = re.compile(r"^\s*sky130_fd_sc_hd__(sdf\w+|dlxtn_\d+)\s+(\\\S+|\w+)\s*\(", re.M)
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+SPARE = re.compile(r"(spare_m\d+)_dff")
 SHIFT_LINE = re.compile(r"^SHIFT (core|reg) (\d+) ([01xzXZ]+) ([01xzXZ]+)\s*$", re.M)
 
 # self-test: the scan inputs of these two flops change places, and this chain's lockup latches are counted as stages
@@ -64,9 +65,28 @@ def netlist_name(name):
     return name if SIMPLE_NAME.match(name) else f"\\{name} "
 
 
+def tied_spares(netlist_text, cells):
+    """the spare registers, which stand in no chain by plan: named after their module, with clock, scan enable
+    and scan input on the module's tie net"""
+    spares = set()
+    for name in cells:
+        match = SPARE.fullmatch(name)
+        if not match:
+            continue
+        block = re.search(r"\b" + re.escape(name) + r"\s*\((.*?)\);", netlist_text, re.S)
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", block.group(1))) if block else {}
+        tie = f"{match.group(1)}_lo"
+        if any(pins.get(pin) != tie for pin in ("CLK", "SCE", "SCD")):
+            raise Failure(f"spare register {name} is not tied off: {pins}")
+        spares.add(name)
+    return spares
+
+
 def check_instances(netlist_text, chains):
-    """every scan flop and lockup latch of the netlist is in the list, and the other way round"""
+    """every scan flop and lockup latch of the netlist but the tied spare registers is in the list, and the other
+    way round"""
     cells = {name.lstrip("\\") for _, name in SCAN_CELL.findall(netlist_text)}
+    cells -= tied_spares(netlist_text, cells)
     listed = {instance for rows in chains.values() for _, _, instance in rows}
     missing = sorted(listed - cells)
     unlisted = sorted(cells - listed)
@@ -342,8 +362,22 @@ def self_test(arguments):
     reason = judge_chains(log, bits, cycles, lengths(miscounted))[MISCOUNTED]
     if not reason:
         raise Failure(f"chain {MISCOUNTED} passed with its {latches} lockup latches counted as stages")
+
+    # a spare register on the clock stands outside the chains without the plan's ties
+    spare = SPARE.search(text)
+    if not spare:
+        raise Failure("the netlist has no spare register to clock")
+    clocked = re.sub(r"(\b" + re.escape(spare.group(0)) + r"\s*\(.*?\.CLK\()\s*\S+?\s*\)", r"\1core_clk)", text,
+                     count=1, flags=re.S)
+    try:
+        check_instances(clocked, chains)
+    except Failure as failure:
+        untied = str(failure)
+    else:
+        raise Failure(f"{spare.group(0)} on core_clk passed the chain listing")
     return (f"swapped scan inputs caught on chains {swapped[0]} and {swapped[1]} ({example}), "
-            f"{latches} lockup latches counted as stages caught on chain {MISCOUNTED} ({reason})")
+            f"{latches} lockup latches counted as stages caught on chain {MISCOUNTED} ({reason}), "
+            f"a clocked spare register caught ({untied[:60]})")
 
 
 def main():
