@@ -390,7 +390,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 9d5af78. Its synthesis at ss_100C_1v60 gives
-32,160 standard cells with 340,776 um2 of cell area and the nine SRAMs. After
+32,169 standard cells with 340,776 um2 of cell area and the nine SRAMs
+(32,158 without the buffers and tie cells that sign-off's size check leaves
+out). After
 freeze, every RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -534,11 +536,14 @@ runs/). A fix that uses a spare register
 connects its clock in metal to a leaf net of the right clock and gating group
 (the free branch of ``core_clk`` for a status register, a unit's gated branch
 for a register of that unit), and its reset to the domain's reset net. Leaves
-lie where registers are, so a module in an edge channel, a row end or a gap
-can be 300 to 500 um from a leaf of the free branch, and that clock route is
-then the cost of the fix. The hand-off list of spares gives the nearest leaf
-of the free ``core_clk`` branch and of ``reg_clk`` for every module, with its
-distance. The added sink is checked by the fix's own sign-off for skew and
+lie where registers are, and the free branch of ``core_clk`` lies mostly in
+the spine. In the layout of run S6 a leaf of that branch lies within 150 um
+of 115 of the 190 modules and up to 1,155 um from the others, a leaf of any
+``core_clk`` branch within 150 um of 154 modules and at most 494 um away, and
+a ``reg_clk`` leaf within 150 um of 7 modules only. That clock route is the
+cost of a fix far from its clock. The hand-off list of spares gives, for
+every module, the nearest leaf of the free ``core_clk`` branch, of the free
+``reg_clk`` branch and of any ``core_clk`` branch, with its distance. The added sink is checked by the fix's own sign-off for skew and
 slew. A spare register used by a fix stays out of the chains unless the fix
 also splices it into one in metal, so such a register is not tested by scan,
 and the fix's record says so.
@@ -572,8 +577,8 @@ up to 300 um of met2 and met3 route, about 58 fF with a pin. By the slow
 Liberty at an input slew of 0.22 ns that costs about 0.3 ns more than a short
 load on ``nand2_2``, ``mux2_2`` and ``sdfrtp_2``, and about 0.7 ns on
 ``nor2_2``, ``a21oi_2`` and ``o21ai_2``. The worst setup slack of the frozen
-layout is about 0.9 ns at ss_100C_1v60, on the core reset's recovery path, so
-most paths take such a detour. A fix on a path with less slack splits the
+layout is 1.44 ns at ss_100C_1v60 (run S6), so most paths take such a
+detour. A fix on a path with less slack splits the
 return route with the module's ``buf_4`` or ``inv_4``, and its own timing run
 decides.
 

@@ -19,10 +19,20 @@ E2   43c7f1c  ECO          0.00      0.00      +0.089 ff  0         n/a    506,6
 S5   43c7f1c  ECO signoff  0.00      0.00      +0.089 ff  0         0      506,632
 R1   5d35a63  release      0.00      0.00      +0.088 ff  0         0      506,632
 R1   5d35a63  ECO release  0.00      0.00      +0.089 ff  0         0      506,632
+P2   (trial)  route        0.00      0.00      +0.035 ff  0         n/a    n/a
+P3   (trial)  route        0.00      0.00      +0.088 ff  0         n/a    n/a
+P4   7a2d07d  route        0.00      0.00      +0.103 ff  0         n/a    n/a
+P5   c509f94  signoff      0.00      0.00      +0.086 ff  0         0      ~525,600
+S6   092a5d8  signoff      0.00      0.00      +0.066 ff  0         0      523,057
+S7   9671dea  ECO signoff  0.00      0.00      +0.073 ff  0         0      523,057
+E3   0b3a2ff  ECO planted  0.00      0.00      +0.073 ff  0         n/a    n/a
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
-on the S3 layout and E2 and S5 on the S4 layout.
+on the S3 layout and E2 and S5 on the S4 layout, S7 on the S6 layout and E3 on
+a copy of it with banned cells planted. Rows P2 to P4 give the flow's own
+final report, since no whole sign-off ran on them; P2 and P3 ran from
+uncommitted trials of the spare stage (record P2 to P5).
 
 Records
 =======
@@ -44,6 +54,14 @@ Records
   (`S5 <s5-eco-signoff.rst>`_).
 - `R1 <r1-release.rst>`_: release 1.0, ``make signoff`` with ``--release`` from
   a clean checkout, SIGNOFF PASS for both configurations.
+- `P2 to P5 <p2-spares.rst>`_: the spare cells at placement and route, what
+  they cost against R1, and the scan enable tree and clock pad fixes that
+  followed (picture: spares-s6.png).
+- `S6 and S7 <s6-signoff.rst>`_: whole sign-off runs of the release 1.1
+  frozen design and its ECO, SIGNOFF PASS (pictures: final-s6.png,
+  clock-s6.png).
+- `E3 <e3-planted.rst>`_: the ECO's wires of unchanged nets, and the
+  banned-cell swap on a copy with one cell of each banned family planted.
 
-runs/signoff.csv holds the main figures of runs S4 (``dpe``) and S5
+runs/signoff.csv holds the main figures of runs S6 (``dpe``) and S7
 (``dpe_eco``), written by the sign-off command's ``--record`` option.

@@ -17,18 +17,18 @@ dpe,timed_endpoints,33534
 dpe,wire_length_um,3.3959e+06
 dpe_eco,bench_bin_cycles,1135
 dpe_eco,bench_frame_cycles,291741
-dpe_eco,cell_area_um2,506632
+dpe_eco,cell_area_um2,523057
 dpe_eco,core_area_um2,4.47226e+06
 dpe_eco,die_area_um2,4.57251e+06
 dpe_eco,eco_changed_pct,0
 dpe_eco,excepted_endpoints,3284
 dpe_eco,exceptions,14
 dpe_eco,frame_ms,3.64676
-dpe_eco,hold_slack_ns,0.088709
+dpe_eco,hold_slack_ns,0.073401
 dpe_eco,max_delays_ns,42.5
 dpe_eco,period_ns,12.5
-dpe_eco,power_mw,139.567
-dpe_eco,setup_slack_ns,1.3381
+dpe_eco,power_mw,139.862
+dpe_eco,setup_slack_ns,1.3865
 dpe_eco,synth_cells,32169
 dpe_eco,timed_endpoints,33534
-dpe_eco,wire_length_um,3.39304e+06
+dpe_eco,wire_length_um,3.3959e+06

@@ -23,10 +23,15 @@ ECO of the late kit update, and the sign-off command gave SIGNOFF PASS with
 `--release` for both configurations, signoff/dpe.toml and
 signoff/dpe_eco.toml. The project's own checks passed on both layouts. The
 RTL is frozen at commit 9d5af78 and the open list is empty. On the frozen
-layout the updated kit fails nothing, so the ECO changes no cell. Commits
-after the release add a bench step and the proofs of surviving mutants
-(doc/verification.rst) and change no design, flow or constraint file. Runs are
+layout the updated kit fails nothing, so the ECO changes no cell. Runs are
 recorded in [runs/](runs/runs.rst).
+
+Main holds release 1.1 as it is being signed off: spare cells in the frozen
+design's base layers (specification, section Spare cells), with the RTL
+unchanged, and the kit update taken again on the new database. Whole sign-off
+runs of both configurations passed on it (runs S6 and S7), and the
+clean-checkout release run is still to come, so 1.0 remains the signed-off
+release until then.
 
 | target | required | frozen design | ECO, updated kit | runs |
 | --- | --- | --- | --- | --- |
