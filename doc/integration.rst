@@ -105,7 +105,7 @@ is the same too.
 
 Release 1.1 adds the spare cells to the base layers. Its abstract has the
 same outline, the same pin shapes and the same obstructions as release 1.0's.
-Only the antenna figures that the abstract gives for 266 of the 277 pins
+Only the antenna figures that the abstract gives for 97 of the 277 pins
 differ, because the routes and port buffers behind the pins moved.
 
 Spare cells

@@ -49,4 +49,4 @@ Insertion at the latest register comes from the project's clock check, the
 other clock figures from sign-off. Not judged: metal density, the SoC grid's
 share of the IR drop, and SRAM timing and power beyond their typical-only
 views. The abstract's pin shapes and obstructions equal release 1.0's, and
-its antenna figures differ on 266 of 277 pins (integration notes).
+its antenna figures differ on 97 of 277 pins (integration notes).
