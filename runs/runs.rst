@@ -26,6 +26,8 @@ P5   c509f94  signoff      0.00      0.00      +0.086 ff  0         0      ~525,
 S6   092a5d8  signoff      0.00      0.00      +0.066 ff  0         0      523,057
 S7   9671dea  ECO signoff  0.00      0.00      +0.073 ff  0         0      523,057
 E3   0b3a2ff  ECO planted  0.00      0.00      +0.073 ff  0         n/a    n/a
+R2   7c3f72d  release      0.00      0.00      +0.066 ff  0         0      523,057
+R2   7c3f72d  ECO release  0.00      0.00      +0.073 ff  0         0      523,057
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -62,6 +64,8 @@ Records
   clock-s6.png).
 - `E3 <e3-planted.rst>`_: the ECO's wires of unchanged nets, and the
   banned-cell swap on a copy with one cell of each banned family planted.
+- `R2 <r2-release.rst>`_: release 1.1, ``make signoff`` with ``--release``
+  from a clean checkout, SIGNOFF PASS for both configurations.
 
 runs/signoff.csv holds the main figures of runs S6 (``dpe``) and S7
 (``dpe_eco``), written by the sign-off command's ``--record`` option.
