@@ -92,7 +92,8 @@ Registers
 ==============  ============  ======  =================================================
 address         name          domain  access
 ==============  ============  ======  =================================================
-0x0000          ``ID``        reg     read only, 0x44504501
+0x0000          ``ID``        reg     read only, 0x44504501 (revision 1),
+                                      0x44504502 (revision 2)
 0x0001          ``CTRL``      reg     read/write, reset 0
 0x0002          ``STATUS``    core    read; write 1 to clear a sticky bit
 0x1000-0x107F   ``TABLE``     core    read/write, table words 0 to 127
@@ -120,11 +121,43 @@ bit   name              function
                         dropped
 4     ``MARKER_ERR``    sticky: a bin's first word lacked bit 60, or a later
                         word had it
-31:5                    0
+5     ``INPUT_HELD``    revision 2, sticky: a cube word was offered while the
+                        load slot was not open; 0 in revision 1
+31:6                    0
 ====  ================  ========================================================
 
 Sticky bits are set by the core and cleared by a core reset or by writing 1
 to them. Where a set and a clear of one bit meet in one cycle, the set wins.
+
+``INPUT_HELD`` is set at every ``core_clk`` edge at which ``cube_rd_valid``
+is high and the load slot is not open. The load slot is the slot of the ring
+that the reader fills next. It is open while it is free or being loaded, and
+not open while it holds a bin that is loaded, in transform, transformed or
+being unloaded. The bin that is being loaded keeps the slot open until its
+last sample has been written, a few cycles after its last word is taken, and
+the next slot in ring order is the load slot from then on. A slot is freed
+when the last Doppler bin of its bin has been read for unload, which can be
+before the last output words have left the block.
+
+Nothing else enters the rule. ``cube_rd_ready``, ``CTRL.TABLES_READY`` and
+the hold of a table write do not: in a cycle in which ``TABLES_READY`` is 0 or
+a table write holds the stream, a word offered sets the bit exactly when the
+load slot is not open. A word offered while the core domain is in reset does
+not set it. A ``STATUS`` write with bit 5 set clears it in the cycle in which
+the write is performed in the core domain, unless the rule sets it in that
+same cycle.
+
+At the ports this means the following. A bin is in the block from the cycle
+in which its first word is taken until its last word has been taken on both
+output streams. The bit is never set by a word offered while three bins or
+fewer are in the block. It is set when the source offers a word while four
+bins are in the block, all 128 words of the newest have been taken, and the
+oldest has not yet offered its first word on either output stream, as happens
+when both output streams are held long enough. Because the transform takes
+longer than loading, a source that offers words back to back also fills all
+four slots, so the bit is then set with free output streams as well. It shows
+output back-pressure only for a source that offers a bin no faster than the
+transform takes one (see Throughput in the specification).
 
 ``TABLE`` words are described in the specification. A table read is served at
 any time, in a cycle when the reader does not read a window word. A table
