@@ -665,3 +665,151 @@ tree included, and must meet every target of this specification on the scaled
 extraction with the updated Liberty. Ports, pins and their order, the outline,
 the logic apart from sizing and buffering, the clock tree and the place of
 every cell of the frozen layout are kept.
+
+Revision 2
+==========
+
+Revision 2 reads ``ID`` as 0x44504502 and adds the sticky status bit
+``INPUT_HELD`` (``STATUS`` bit 5), as the interface description states. It
+is made in metal alone on the routed layout of the kit update (run S7):
+spare cells are wired into the design, and every cell, fill included, keeps
+its place. The RTL of revision 2 is the frozen RTL with a patch
+(eco/revision2/rtl.patch). The sequencer's ``load_open`` output carries the
+load slot's state, and ``dpe_csr_core`` takes it with ``cube_rd_valid`` and
+widens its sticky bits to five. The edit list (eco/revision2/edits.tcl) maps
+that change onto the netlist. It finds every cell and net from a named
+register or port, and the stage stops if a cell it finds is not of the
+expected type. Equivalence with the patched RTL is proved on the result.
+
+Function in the netlist
+-----------------------
+
+``ID`` bit 0 of revision 1 is the OR of the ``ID`` read term and the ``CTRL``
+read term, made by an ``o21ai_0`` whose ``B1`` input carries the inverted
+``ID`` decode. That input moves to a constant 1, so the ``ID`` term drops out.
+Bit 1 becomes a ``mux2`` that passes the response term of revision 1 while
+the inverted ``ID`` read net (shared by the eight bits of revision 1 that
+read 1) is high and a constant 1 otherwise, which is their OR.
+
+``INPUT_HELD`` is one register with this next state, where a set wins over a
+clear:
+
+::
+
+   set_n  = o21ai(slot_a, slot_b, valid)         not (valid and load slot not open)
+   clear_n = nand2(strobe, data5)                 not (STATUS write with bit 5 set)
+   keep_n = a21oi(held, clear_n, 0)               not (held and not cleared)
+   next   = o21ai(set_n, 0, keep_n)               set or (held and not cleared)
+
+The ``STATUS`` response of the crossing takes it in bit 5 through a ``mux2``
+whose select, a ``nor2`` of the inverted response enable and the table-access
+flag, is high when a ``STATUS`` read is answered. The response bit of
+revision 1 passes otherwise, so table reads and the hold of the response
+register are unchanged.
+
+============================  ==========================  ==================================================
+signal                        net in run S7               found from
+============================  ==========================  ==================================================
+``ID`` decode, inverted       ``_22810_``                 ``B1`` of the ``o21ai_0`` on ``A1`` of the cell
+                                                          that drives ``u_csr.csr_rdata[0]/D``
+``ID`` read, inverted         ``_22828_``                 ``B1`` of the cell that drives
+                                                          ``u_csr.csr_rdata[8]/D``
+bit 1 response term           ``_22820_``                 ``D`` of ``u_csr.csr_rdata[1]``
+load slot not open            ``_26058_``, ``_26059_``    by name; an ``o31ai_1`` and an ``o22ai_1`` whose
+                                                          OR is exactly that state (all 2^14 values of the
+                                                          slot states and the load pointer enumerated)
+``cube_rd_valid``             ``net8768``                 by name; the stage checks that it is the port
+                                                          after buffers only
+``STATUS`` write strobe       ``_22896_``                 the clear term of ``u_csr_core.sticky[1]``
+write data bit 5              ``u_csr_core.command_data   ``Q`` of that register
+                              [5]``
+response enable, inverted     ``net4133``                 ``B1`` of the ``a32o_1`` that drives
+                                                          ``u_csr_core.cross_rdata[5]/D``
+table access                  ``net8162``                 ``A2`` of that ``a32o_1``
+bit 5 response term           ``_22869_``                 ``D`` of ``u_csr_core.cross_rdata[5]``
+clock                         ``core_clk_leaf_800``       ``CLK`` of ``u_csr_core.sticky[4]``
+reset                         ``net5291``                 ``RESET_B`` of ``u_csr_core.sticky[4]``
+scan enable                   ``scan_en_tree_2_2_0_1_1_1``  ``SCE`` of ``u_csr_core.sticky[4]``
+============================  ==========================  ==================================================
+
+Spare cells
+-----------
+
+Each cell comes from the module nearest to the signals that it joins. Module
+139 lies 15 um from the sticky bits and their clock leaf, so it takes the
+register and its logic. The set term sits in module 97, 50 um from the
+sequencer's gates and on the route of ``cube_rd_valid``, and reaches the
+register over 1.1 mm through two ``buf_4`` repeaters. A single ``o21ai_2``
+on that route gave 6.1 ns of slew and 0.35 pF against its 0.08 pF limit (run
+F1). Write data bit 5 drives three loads already, and a branch of 280 um to
+module 139 put its slew at 1.387 ns against the 1.35 ns limit of the
+constraints (run F1), so a ``buf_4`` beside its register takes that branch.
+
+======  =================  ==============================================  ==========================
+module  centre (um)        cells                                           function
+======  =================  ==============================================  ==========================
+152     (2640, 812)        ``mux2_2``; ``conb_1`` ``HI``                   ``ID`` bits 1 and 0
+97      (1191, 676)        ``o21ai_2``, ``buf_4``                          set term, first repeater
+117     (1629, 758)        ``buf_4``                                       second repeater
+141     (2500, 839)        ``buf_4``                                       write data bit 5
+139     (2281, 839)        ``sdfrtp_2``, ``nand2_2``, ``a21oi_2``,         ``INPUT_HELD`` register,
+                           ``o21ai_2``, ``nor2_2``, ``mux2_2``             its next state and read
+======  =================  ==============================================  ==========================
+
+Eleven cells and one ``HI`` output are used. 25 inputs are cut from their
+module's ``LO`` net. ``B1`` of the ``a21oi_2`` and ``A2`` of the ``o21ai_2``
+in module 139 stay on it as the constant 0 of the equations above. The used
+cells are taken off the hand-off list of spares.
+
+Clock, reset and scan
+---------------------
+
+The register is clocked by ``core_clk_leaf_800``, the leaf of the free
+``core_clk`` branch that clocks sticky bits 1 to 4. The leaf gets a sixth sink
+and 20 um of wire. Its reset is ``net5291``, the core domain's reset after the
+synchronizer that also resets those bits and the crossing's state machine, so
+a core reset clears ``INPUT_HELD`` like the other sticky bits.
+
+The register joins scan chain 3 between ``u_fft.u_xbar.read_data[235]`` and
+``u_fft.u_xbar.read_data[224]``, both on the free ``core_clk`` branch, about
+235 um away. Chain 2, which holds the other sticky bits, has 961 registers
+already. Chain 3 grows from 960 to 961, so chains 0 to 7 stay within one
+register of each other. The shift path's hold slack at ff_n40C_1v95 is
+0.477 ns into the register and 0.289 ns out of it (run F2), so the splice
+needs no delay. The register, its next-state logic and its read mux are then
+tested by scan like the rest of the core. The scan shift check and the fix's
+chain table include it.
+
+Routing
+-------
+
+32 nets change: 12 are new, 7 lose a pin (five tie nets, ``_22810_``,
+``_22820_``, ``_22869_`` and the chain 3 link), and 13 only gain a pin. A net
+that loses a pin is routed again whole. One that only gains a pin keeps its
+wires, and the router adds a branch. The routing runs in a scratch database
+read from the start DEF, in which every other net is held as special wiring,
+and the changed nets are then spliced into the start DEF. New wires stay on
+met1 to met3. The router sees met4 only where the two nets that gain a pin
+and have met4 wires (``net8768`` and ``net5291``) keep 16 met4 shapes, and
+obstructions cover the rest of met4, so met4, via4 and met5 keep their shapes.
+
+The fix adds 3.0 mm of wire: 1.5 mm on the set term (612 um and 892 um behind
+the repeaters), 282 um for write data bit 5, 244 um on the register's output,
+213 um on the chain 3 link and under 100 um on each other net (run F2).
+
+Timing at ss_100C_1v60 with the updated kit, on the extraction of run F2:
+
+===========================================  ============  ==============
+path                                          setup slack   hold slack at
+                                              (ns)          ff (ns)
+===========================================  ============  ==============
+``cube_rd_valid`` to ``INPUT_HELD``           2.130         (port path)
+``INPUT_HELD`` to its next state and read     9.577         0.289
+``u_csr_core.cross_rdata[5]`` response        5.059         0.369
+``ID`` bit 1                                  9.729         0.772
+worst of the block                            1.383         0.073
+===========================================  ============  ==============
+
+The worst paths of the block are those of the kit update. The set term
+reaches the register with a slew of 1.03 ns against the 1.35 ns limit, from
+the second repeater at 0.22 pF against its 0.35 pF limit.
