@@ -110,3 +110,63 @@ T6    no spare clock gate; a leaf split    minor     no gate added (an enable fi
 T7    spares in the ECO's change base add  minor     the change count also gives the share   ECO change counts, runs S7
       92 changes to the allowance                    without the spares, held within 5%      and E3
 ====  ===================================  ========  ======================================  ==============================
+
+Revision 2 review
+=================
+
+The plan of revision 2 (specification, section Revision 2, with the interface
+description's rule for ``INPUT_HELD``) was reviewed by a reviewer who had no
+part in it, with the requirements, the interface and that section. The
+reviewer proved the changed netlist logic against the patched RTL (each proof
+also run once with a wrong expectation, which failed), worked the rule cycle
+by cycle with a monitor on the bench's traffic, and read the trial layout of
+run F2.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+V1    the fix's scan chain table gave      serious   the stage keeps the start's positions   own scan shift check of run S8
+      each lockup latch a position of                and moves only the later positions of   (960 to 961 stages), and its
+      its own: chains read 962 to 964                the spliced chain up by one             self-test
+      stages, and the scan shift check
+      failed on 7 of 9 chains
+V2    no bench or model for revision 2:    serious   bench and model patches in              bench runs of run S8 and of CI
+      10 of 11 bench runs fail on the                eco/revision2/; the frozen bench's      (``make fix-bench``)
+      new ID and on ``STATUS`` = 0x21                runs pass with only the two registers'
+      after a back-to-back source, and               expectations changed
+      power and IR fail with them
+V3    "set when four bins are in and the   minor     the interface gives the lag: the slot   the patched bench's port-level
+      newest is fully taken" is false                closes 9 to 12 cycles after the last    bounds (run S8)
+      for 9 to 12 cycles: in the                     word, later while the load queues are
+      workload 2,991 of 19,160 such                  full, and leaves the cycles between
+      edges had the bit clear                        undecided at the ports; "either output
+                                                     stream" for "both"
+V4    the plan counted 7 nets losing a     minor     corrected to 9 and 11                   the fix's net table
+      pin and 13 gaining one; the net                                                        (``1_fix_nets.tsv``, run F2)
+      table has 9 and 11
+V5    "a net that gains a pin keeps its    minor     the plan states that the router may     run F2 (net8162: 69 of 112
+      wires": net8162 kept 43 of 112                 rework part of such a net; timing is    statements new); S8 timing
+      route statements and lost its                  on the new extraction
+      met3
+V6    the plan's clock leaf "clocks        minor     corrected: bits 1 and 4 and the         the plan
+      sticky bits 1 to 4": bits 2 and 3              crossing's state; the register's clock
+      are on core_clk_leaf_801                       arrives within 30 ps of the mean
+V7    the inverted ID read net drives      minor     corrected                               the plan
+      seven bits, not eight
+V8    the timing table put the scan        minor     table corrected, and the port's worst   run F2 timing; run S8 slack
+      link's 0.289 ns against the                    path into the reader (1.995 ns, 38 ps
+      register's own next state (0.378)              worse than S7) added
+      and gave no figure for the port's
+      worst path
+V9    the two "load slot not open" nets    minor     the stage proves their OR equal to the  ``eco/revision2/check_slot.py``
+      are taken by generated names with              load slot state over all 2^14 slot      in ``make fix``, with its
+      only a cell-type check                         states and pointers before it edits,    self-test (each net alone is
+                                                     and stops otherwise                     refused)
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the netlist logic of both registers, the set term's
+independence of ``TABLES_READY``, the table-write hold and ``cube_rd_ready``,
+the register's branch, reset (recovery slack 8.25 ns) and scan enable, the
+unchanged met4, via4, met5 and via3, and the added wire figures. DRC, LVS,
+power, IR, the typical corner, mutants and coverage were not part of the
+review; run S8 covers them.

@@ -150,14 +150,18 @@ same cycle.
 At the ports this means the following. A bin is in the block from the cycle
 in which its first word is taken until its last word has been taken on both
 output streams. The bit is never set by a word offered while three bins or
-fewer are in the block. It is set when the source offers a word while four
-bins are in the block, all 128 words of the newest have been taken, and the
-oldest has not yet offered its first word on either output stream, as happens
-when both output streams are held long enough. Because the transform takes
-longer than loading, a source that offers words back to back also fills all
-four slots, so the bit is then set with free output streams as well. It shows
-output back-pressure only for a source that offers a bin no faster than the
-transform takes one (see Throughput in the specification).
+fewer are in the block. When four bins are in the block, all 128 words of the
+newest have been taken and the oldest has offered no word on either output
+stream, the load slot closes once the newest bin's last sample has been
+written. That is 9 to 12 cycles after its last word is taken, and longer while
+the load queues are full. A word offered from then on sets the bit. Between
+these two cases the ports do not decide it. Back-pressure on either output
+stream stalls both, so holding either one long enough fills the four slots.
+Because the transform takes longer than loading, a source that offers words
+back to back also fills all four slots, so the bit is then set with free
+output streams as well. It shows output back-pressure only for a source that
+offers a bin no faster than the transform takes one (see Throughput in the
+specification).
 
 ``TABLE`` words are described in the specification. A table read is served at
 any time, in a cycle when the reader does not read a window word. A table

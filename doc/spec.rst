@@ -688,8 +688,8 @@ Function in the netlist
 read term, made by an ``o21ai_0`` whose ``B1`` input carries the inverted
 ``ID`` decode. That input moves to a constant 1, so the ``ID`` term drops out.
 Bit 1 becomes a ``mux2`` that passes the response term of revision 1 while
-the inverted ``ID`` read net (shared by the eight bits of revision 1 that
-read 1) is high and a constant 1 otherwise, which is their OR.
+the inverted ``ID`` read net (which drives the seven other bits of revision 1
+that read 1) is high and a constant 1 otherwise, which is their OR.
 
 ``INPUT_HELD`` is one register with this next state, where a set wins over a
 clear:
@@ -707,38 +707,38 @@ flag, is high when a ``STATUS`` read is answered. The response bit of
 revision 1 passes otherwise, so table reads and the hold of the response
 register are unchanged.
 
-============================  ==========================  ==================================================
-signal                        net in run S7               found from
-============================  ==========================  ==================================================
-``ID`` decode, inverted       ``_22810_``                 ``B1`` of the ``o21ai_0`` on ``A1`` of the cell
-                                                          that drives ``u_csr.csr_rdata[0]/D``
-``ID`` read, inverted         ``_22828_``                 ``B1`` of the cell that drives
-                                                          ``u_csr.csr_rdata[8]/D``
-bit 1 response term           ``_22820_``                 ``D`` of ``u_csr.csr_rdata[1]``
-load slot not open            ``_26058_``, ``_26059_``    by name; an ``o31ai_1`` and an ``o22ai_1`` whose
-                                                          OR is exactly that state (all 2^14 values of the
-                                                          slot states and the load pointer enumerated)
-``cube_rd_valid``             ``net8768``                 by name; the stage checks that it is the port
-                                                          after buffers only
-``STATUS`` write strobe       ``_22896_``                 the clear term of ``u_csr_core.sticky[1]``
-write data bit 5              ``u_csr_core.command_data   ``Q`` of that register
-                              [5]``
-response enable, inverted     ``net4133``                 ``B1`` of the ``a32o_1`` that drives
-                                                          ``u_csr_core.cross_rdata[5]/D``
-table access                  ``net8162``                 ``A2`` of that ``a32o_1``
-bit 5 response term           ``_22869_``                 ``D`` of ``u_csr_core.cross_rdata[5]``
-clock                         ``core_clk_leaf_800``       ``CLK`` of ``u_csr_core.sticky[4]``
-reset                         ``net5291``                 ``RESET_B`` of ``u_csr_core.sticky[4]``
-scan enable                   ``scan_en_tree_2_2_0_1_1_1``  ``SCE`` of ``u_csr_core.sticky[4]``
-============================  ==========================  ==================================================
+============================  ==============================  ==================================================
+signal                        net in run S7                   found from
+============================  ==============================  ==================================================
+``ID`` decode, inverted       ``_22810_``                     ``B1`` of the ``o21ai_0`` on ``A1`` of the cell
+                                                              that drives ``u_csr.csr_rdata[0]/D``
+``ID`` read, inverted         ``_22828_``                     ``B1`` of the cell that drives
+                                                              ``u_csr.csr_rdata[8]/D``
+bit 1 response term           ``_22820_``                     ``D`` of ``u_csr.csr_rdata[1]``
+load slot not open            ``_26058_``, ``_26059_``        by name; an ``o31ai_1`` and an ``o22ai_1`` whose
+                                                              OR the stage proves equal to that state for all
+                                                              2^14 values of the slot states and the load
+                                                              pointer before it edits
+``cube_rd_valid``             ``net8768``                     by name; the stage checks that it is the port
+                                                              after buffers only
+``STATUS`` write strobe       ``_22896_``                     the clear term of ``u_csr_core.sticky[1]``
+write data bit 5              ``u_csr_core.command_data[5]``  ``Q`` of that register
+response enable, inverted     ``net4133``                     ``B1`` of the ``a32o_1`` that drives
+                                                              ``u_csr_core.cross_rdata[5]/D``
+table access                  ``net8162``                     ``A2`` of that ``a32o_1``
+bit 5 response term           ``_22869_``                     ``D`` of ``u_csr_core.cross_rdata[5]``
+clock                         ``core_clk_leaf_800``           ``CLK`` of ``u_csr_core.sticky[4]``
+reset                         ``net5291``                     ``RESET_B`` of ``u_csr_core.sticky[4]``
+scan enable                   ``scan_en_tree_2_2_0_1_1_1``    ``SCE`` of ``u_csr_core.sticky[4]``
+============================  ==============================  ==================================================
 
 Spare cells
 -----------
 
-Each cell comes from the module nearest to the signals that it joins. Module
-139 lies 15 um from the sticky bits and their clock leaf, so it takes the
-register and its logic. The set term sits in module 97, 50 um from the
-sequencer's gates and on the route of ``cube_rd_valid``, and reaches the
+Each cell comes from the module nearest to the signals that it joins. The
+register of module 139 lies 10 to 30 um from the sticky bits and their clock
+leaf, so that module takes the register and its logic. The set term sits in
+module 97, 50 um from the sequencer's gates and on the route of ``cube_rd_valid``, and reaches the
 register over 1.1 mm through two ``buf_4`` repeaters. A single ``o21ai_2``
 on that route gave 6.1 ns of slew and 0.35 pF against its 0.08 pF limit (run
 F1). Write data bit 5 drives three loads already, and a branch of 280 um to
@@ -765,8 +765,10 @@ Clock, reset and scan
 ---------------------
 
 The register is clocked by ``core_clk_leaf_800``, the leaf of the free
-``core_clk`` branch that clocks sticky bits 1 to 4. The leaf gets a sixth sink
-and 20 um of wire. Its reset is ``net5291``, the core domain's reset after the
+``core_clk`` branch that clocks sticky bits 1 and 4 and the crossing's state
+register (bits 2 and 3 are on its neighbour ``core_clk_leaf_801``). The leaf
+gets a sixth sink and 20 um of wire, and the register's clock arrives within
+30 ps of the mean at both corners. Its reset is ``net5291``, the core domain's reset after the
 synchronizer that also resets those bits and the crossing's state machine, so
 a core reset clears ``INPUT_HELD`` like the other sticky bits.
 
@@ -783,10 +785,12 @@ chain table include it.
 Routing
 -------
 
-32 nets change: 12 are new, 7 lose a pin (five tie nets, ``_22810_``,
-``_22820_``, ``_22869_`` and the chain 3 link), and 13 only gain a pin. A net
-that loses a pin is routed again whole. One that only gains a pin keeps its
-wires, and the router adds a branch. The routing runs in a scratch database
+32 nets change: 12 are new, 9 lose a pin (the five modules' tie nets,
+``_22810_``, ``_22820_``, ``_22869_`` and the chain 3 link), and 11 only gain
+a pin. A net that loses a pin is routed again whole. One that only gains a pin
+keeps its wires, and the router adds a branch, but it may still rework part
+of such a net: in run F2 it laid 69 of the 112 route statements of ``net8162``
+(the table-access flag, which has no met4) anew. The routing runs in a scratch database
 read from the start DEF, in which every other net is held as special wiring,
 and the changed nets are then spliced into the start DEF. New wires stay on
 met1 to met3. The router sees met4 only where the two nets that gain a pin
@@ -799,17 +803,20 @@ the repeaters), 282 um for write data bit 5, 244 um on the register's output,
 
 Timing at ss_100C_1v60 with the updated kit, on the extraction of run F2:
 
-===========================================  ============  ==============
-path                                          setup slack   hold slack at
-                                              (ns)          ff (ns)
-===========================================  ============  ==============
-``cube_rd_valid`` to ``INPUT_HELD``           2.130         (port path)
-``INPUT_HELD`` to its next state and read     9.577         0.289
-``u_csr_core.cross_rdata[5]`` response        5.059         0.369
-``ID`` bit 1                                  9.729         0.772
-worst of the block                            1.383         0.073
-===========================================  ============  ==============
+===============================================  ============  ==============
+path                                              setup slack   hold slack at
+                                                  (ns)          ff (ns)
+===============================================  ============  ==============
+``cube_rd_valid`` to ``INPUT_HELD``               2.130
+worst ``cube_rd_valid`` path (S7: 2.033)          1.995
+``INPUT_HELD`` to its own next state              9.577         0.378
+``INPUT_HELD`` to the ``STATUS`` response         5.059         0.369
+scan link out of ``INPUT_HELD`` (shift)                         0.289
+``ID`` bit 1                                      9.729         0.772
+worst of the block                                1.383         0.073
+===============================================  ============  ==============
 
-The worst paths of the block are those of the kit update. The set term
+The worst paths of the block are those of the kit update. The new load on
+``cube_rd_valid`` costs its worst path, into ``u_reader.chirp[6]``, 38 ps. The set term
 reaches the register with a slew of 1.03 ns against the 1.35 ns limit, from
 the second repeater at 0.22 pF against its 0.35 pF limit.
