@@ -29,24 +29,32 @@ clean:
 include flow/flow.mk
 include signoff/scripts.mk
 include eco/eco.mk
+include eco/fix.mk
 
 # the test command of continuous integration
 .PHONY: early
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: test ci-flow equiv early
+ci: test fix-bench ci-flow equiv early
 
-# the whole sign-off of both levels, the frozen design and the ECO: every stage to GDS and the views,
-# the sign-off command and the own checks; SIGNOFF_OPTIONS=--release for a release
+# the whole sign-off of the three configurations, the frozen design, the kit update's ECO and revision 2's
+# metal-only fix: every stage to GDS and the views, the sign-off command and the own checks;
+# SIGNOFF_OPTIONS=--release for a release
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
+SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
-signoff: handoff eco
+signoff: handoff eco fix
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS); status=$$?; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_FIX_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_FIX_CONFIG) OWN_ECO=1 \
+	  OWN_DESIGN=$(FIX_SOURCE)/design.json XCHECK_NETLIST=$(FIX_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory fix-equiv || status=1; \
+	$(MAKE) --no-print-directory fix-masks || status=1; \
 	exit $$status

@@ -44,3 +44,10 @@ set eco_hold_margin 0.03
 set eco_threads 8
 # fill and decap cells are removed this far around each new or resized cell, in um
 set eco_fill_window 10.0
+
+# metal-only fix of revision 2: new wires stay below met4, so that met4, via4 and met5 keep their shapes;
+# the router still sees met4, where nets that gain a pin keep their wires, and obstructions cover the rest
+set fix_signal_layers met1-met4
+set fix_kept_layer met4
+set fix_hole_margin 1.0
+set fix_threads 8

@@ -1,0 +1,293 @@
+source $::env(FLOW_SETTINGS)
+set start $::env(FIX_START)
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+# a scratch database from the DEF, since nets are held as special wiring here
+set_thread_count $fix_threads
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $::env(FLOW_SRAM_LEF)
+read_def $start
+set block [ord::get_db_block]
+
+# queries and edits; every net whose connections change is recorded, and one that loses a pin is routed again
+set changed [dict create]
+set edits {}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "fix: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "fix: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [[find_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "fix: $inst/$pin is not connected"
+  }
+  return [[$iterm getNet] getName]
+}
+
+proc driver_of {name} {
+  foreach iterm [[find_net $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "fix: net $name has no driving cell"
+}
+
+proc expect_master {inst masters} {
+  set master [[[find_inst $inst] getMaster] getName]
+  if {$master ni $masters} {
+    error "fix: $inst is a $master, not one of $masters"
+  }
+}
+
+proc mark {name kind} {
+  global changed
+  if {![dict exists $changed $name] || $kind in {loss new}} {
+    dict set changed $name $kind
+  }
+}
+
+proc new_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "fix: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+  mark $name new
+  return $name
+}
+
+# an open pin, such as a spare's output, joins a net
+proc attach {inst pin name} {
+  global edits
+  set iterm [[find_inst $inst] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "fix: $inst/$pin is connected already"
+  }
+  $iterm connect [find_net $name]
+  mark $name gain
+  lappend edits [list $inst $pin - $name]
+}
+
+# a pin leaves its net for another; on a spare that net must be the module's tie
+proc move {inst pin name} {
+  global edits spare_prefix
+  set iterm [[find_inst $inst] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL"} {
+    error "fix: $inst/$pin is open"
+  }
+  set old [$old getName]
+  if {[string match ${spare_prefix}* $inst] && ![regexp "^${spare_prefix}m\[0-9\]+_lo\$" $old]} {
+    error "fix: spare pin $inst/$pin is on $old, not on its tie"
+  }
+  $iterm disconnect
+  $iterm connect [find_net $name]
+  mark $old loss
+  mark $name gain
+  lappend edits [list $inst $pin $old $name]
+}
+
+# a port's net after its input buffer and repeaters, checked back to the port
+proc buffered_port {port name} {
+  set net $name
+  while {[[find_net $net] getBTerms] eq ""} {
+    set driver [find_inst [driver_of $net]]
+    if {![string match *buf* [[$driver getMaster] getName]]} {
+      error "fix: $name does not reach $port through buffers"
+    }
+    set net [[[$driver findITerm A] getNet] getName]
+  }
+  if {$net ne $port} {
+    error "fix: $name comes from $net, not from $port"
+  }
+  return $name
+}
+
+# a register spliced into a scan chain after another, for the chain table
+set chain_inserts {}
+proc chain_insert {before inst} {
+  global chain_inserts
+  lappend chain_inserts $before $inst
+}
+
+proc expect_chain_link {before after} {
+  if {[pin_net $after SCD] ne [pin_net $before Q]} {
+    error "fix: $after does not follow $before in its scan chain"
+  }
+}
+
+source $::env(FIX_EDITS)
+
+set report [open $reports/1_fix_edits.tsv w]
+puts $report "instance\tpin\tstart_net\tfix_net"
+foreach edit $edits {
+  puts $report [join $edit \t]
+}
+close $report
+set report [open $results/1_fix_nets.tsv w]
+puts $report "net\tchange"
+dict for {name kind} $changed {
+  puts $report "$name\t$kind"
+}
+close $report
+puts "fix: [llength $edits] pins changed on [dict size $changed] nets"
+
+# the chain table of the start with the spliced registers; later positions of their chain move up by one, and
+# a lockup latch keeps the position of the register after it
+set stream [open $::env(FIX_CHAINS)]
+set header [gets $stream]
+set rows {}
+while {[gets $stream line] >= 0} {
+  lappend rows [split $line \t]
+}
+close $stream
+foreach {before inst} $chain_inserts {
+  set index [lsearch -exact -index 3 $rows $before]
+  if {$index < 0} {
+    error "fix: $before is in no scan chain"
+  }
+  lassign [lindex $rows $index] chain position
+  set rows [lmap row $rows {
+    if {[lindex $row 0] == $chain && [lindex $row 1] > $position} {
+      lset row 1 [expr {[lindex $row 1] + 1}]
+    }
+    set row
+  }]
+  set rows [linsert $rows [expr {$index + 1}] [list $chain [expr {$position + 1}] flop $inst [lindex $rows $index 4]]]
+}
+set stream [open $results/scan_chains.tsv w]
+puts $stream $header
+foreach row $rows {
+  puts $stream [join $row \t]
+}
+close $stream
+puts "fix: scan chain registers spliced in: [expr {[llength $chain_inserts] / 2}]"
+
+# a net that lost a pin is routed again whole; one that only gained pins keeps its wires and gets a branch
+dict for {name kind} $changed {
+  set wire [[find_net $name] getWire]
+  if {$kind eq "loss" && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# every other net is held as special wiring, which the router leaves alone
+proc via_origin {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set x_min 1e12
+  set y_min 1e12
+  foreach box [$via getBoxes] {
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+  }
+  list $via [expr {[$shape xMin] - $x_min}] [expr {[$shape yMin] - $y_min}]
+}
+
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [via_origin $shape] via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  lappend held $net
+}
+puts "fix: [llength $held] nets held"
+
+# met4 keeps its shapes: the router may keep the met4 wires of nets that gained a pin, and obstructions
+# keep every new wire off met4, with a hole around each kept met4 shape
+set top_layer [[ord::get_db] getTech]
+set top_layer [$top_layer findLayer $fix_kept_layer]
+set margin [expr {round($fix_hole_margin * [$block getDefUnits])}]
+set holes {}
+dict for {name kind} $changed {
+  set wire [[find_net $name] getWire]
+  if {$kind ne "gain" || $wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [$shape getTechLayer] eq $top_layer} {
+      lappend holes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+  }
+}
+set die [$block getDieArea]
+set edges [list [$die xMin] [$die xMax]]
+foreach hole $holes {
+  lappend edges [lindex $hole 0] [lindex $hole 2]
+}
+set edges [lsort -integer -unique $edges]
+set obstructions 0
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set bottom [$die yMin]
+  foreach hole [lsort -integer -index 1 $holes] {
+    lassign $hole x_min y_min x_max y_max
+    if {$x_min >= $right || $x_max <= $left} {
+      continue
+    }
+    if {$y_min > $bottom} {
+      odb::dbObstruction_create $block $top_layer $left $bottom $right $y_min
+      incr obstructions
+    }
+    set bottom [expr {max($bottom, $y_max)}]
+  }
+  if {$bottom < [$die yMax]} {
+    odb::dbObstruction_create $block $top_layer $left $bottom $right [$die yMax]
+    incr obstructions
+  }
+}
+puts "fix: [llength $holes] kept $fix_kept_layer shapes, $obstructions obstructions"
+
+# the changed nets alone
+set_routing_layers -signal $fix_signal_layers
+global_route -verbose
+detailed_route -output_drc $reports/1_fix_route_drc.rpt -verbose 1
+set violations [check_antennas -report_file $reports/1_fix_antenna.rpt]
+puts "fix: antenna violations $violations"
+
+# obstructions and held nets go back; the held nets' start wiring is put back from the start DEF
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
+write_def $results/1_fix_route.def
