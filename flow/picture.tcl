@@ -37,5 +37,18 @@ proc save_views {} {
   gui::set_display_controls "Instances/StdCells/*" visible false
   select -type Inst -name ${::spare_prefix}* -highlight 0
   save_image -width 2400 $reports/${stage}_spares.png
+
+  # a fix's changed nets, from the table that its edit stage writes
+  if {[info exists ::env(FLOW_PICTURE_NETS)]} {
+    gui::clear_highlights -1
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    set stream [open $::env(FLOW_PICTURE_NETS)]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+      select -type Net -name [string map {\\ {}} [lindex [split $line \t] 0]] -highlight 1
+    }
+    close $stream
+    save_image -width 2400 $reports/${stage}_fix.png
+  }
 }
 gui::show save_views false

@@ -65,13 +65,32 @@ foreach group [list $core_clock/free $register_clock/free $core_clock] {
   }
 }
 
-# every spare cell, and each module's register clock pin
+# every free spare cell, and each module's free register clock pin; a cell that a fix has wired in has a pin
+# off its module's tie net and is no longer offered, while the tie cell stays for the module's other cells
 set cells [open $handoff/${top}_spares.tsv w]
 puts $cells "instance\tcell\tmodule\tx_um\ty_um\torientation"
 set registers [dict create]
+set modules_seen [dict create]
+set used 0
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
   set name [$inst getName]
   if {![regexp "^${spare_prefix}m(\\d+)_(\\w+)\$" $name -> module role]} {
+    continue
+  }
+  dict set modules_seen $module 1
+  set tie ${spare_prefix}m${module}_lo
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ne $tie && [$iterm isInputSignal]} {
+      set wired 1
+    }
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getName] ne $tie && $role ne "tie"} {
+      set wired 1
+    }
+  }
+  if {$wired} {
+    incr used
     continue
   }
   set origin [$inst getLocation]
@@ -110,7 +129,8 @@ foreach module [lsort -integer [dict keys $registers]] {
   puts $modules $line
 }
 close $modules
-puts "spares: [dict size $registers] modules listed in ${top}_spares.tsv and ${top}_spare_modules.tsv"
-if {[dict size $registers] != $spare_modules} {
-  error "[dict size $registers] spare modules in the layout, the plan $spare_modules"
+puts "spares: [dict size $modules_seen] modules, $used cells used by a fix, [dict size $registers] free registers\
+  listed in ${top}_spares.tsv and ${top}_spare_modules.tsv"
+if {[dict size $modules_seen] != $spare_modules} {
+  error "[dict size $modules_seen] spare modules in the layout, the plan $spare_modules"
 }

@@ -5,6 +5,8 @@ OWN_TIMER = $(PNR)
 # the configuration whose layout is checked (signoff/dpe_eco.toml for the ECO), or another layout,
 # e.g. OWN_DEF=build/dpe/results/3_place.def
 OWN_CONFIG ?= signoff/dpe.toml
+# the design description whose RTL the four-state check simulates (the patched copy for revision 2)
+OWN_DESIGN ?= design.json
 OWN_DEF ?=
 OWN_LAYOUT = --config $(OWN_CONFIG) $(if $(OWN_DEF),--def $(OWN_DEF))
 # eco-dryrun derives the kit first
@@ -20,8 +22,8 @@ export PYTHONDONTWRITEBYTECODE = 1
 # no control output unknown after reset, in four-state simulations of the RTL and of the synthesized netlist
 # (another netlist with XCHECK_NETLIST, e.g. build/dpe/results/6_final.v)
 xcheck:
-	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR); status=$$?; \
-	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --netlist $(XCHECK_NETLIST) || status=1; \
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --design $(OWN_DESIGN); status=$$?; \
+	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --design $(OWN_DESIGN) --netlist $(XCHECK_NETLIST) || status=1; \
 	python3 $(OWN_SCRIPTS)/xcheck.py --simulator $(OWN_SIMULATOR) --synthesizer "$(SYNTHESIZE)" --self-test || status=1; \
 	exit $$status
 

@@ -65,13 +65,14 @@ def netlist_name(name):
     return name if SIMPLE_NAME.match(name) else f"\\{name} "
 
 
-def tied_spares(netlist_text, cells):
+def tied_spares(netlist_text, cells, listed):
     """the spare registers, which stand in no chain by plan: named after their module, with clock, scan enable
-    and scan input on the module's tie net"""
+    and scan input on the module's tie net; one that a fix has spliced into a chain is listed, and checked as
+    any other register of its chain"""
     spares = set()
     for name in cells:
         match = SPARE.fullmatch(name)
-        if not match:
+        if not match or name in listed:
             continue
         block = re.search(r"\b" + re.escape(name) + r"\s*\((.*?)\);", netlist_text, re.S)
         pins = dict(re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", block.group(1))) if block else {}
@@ -86,8 +87,8 @@ def check_instances(netlist_text, chains):
     """every scan flop and lockup latch of the netlist but the tied spare registers is in the list, and the other
     way round"""
     cells = {name.lstrip("\\") for _, name in SCAN_CELL.findall(netlist_text)}
-    cells -= tied_spares(netlist_text, cells)
     listed = {instance for rows in chains.values() for _, _, instance in rows}
+    cells -= tied_spares(netlist_text, cells, listed)
     missing = sorted(listed - cells)
     unlisted = sorted(cells - listed)
     if missing:
