@@ -92,3 +92,84 @@ the ``respond`` mutant with 9 of 10 seeds, among them seed 3 of the bench's
 two ``reset_min`` runs, but not with seed 1. The proofs cover a start of zeros at cycle granularity, with resets
 that span a clock edge, and abstract the SRAMs and, in the engine's proof,
 the multiplier products, which can only widen what the proof allows.
+
+Revision 2
+==========
+
+Revision 2 is verified by the same bench and model, patched and applied to a
+copy of the sources together with the RTL of the revision. The bench expects
+``ID`` = 0x44504502 and checks ``STATUS`` bit 5 (``INPUT_HELD``) in every
+``STATUS`` read of every run against the bounds that the interface
+description gives at the ports (section Registers). For this it counts the
+bins in the block at the ports and tracks, edge by edge, whether the bit is
+surely set, possibly set or surely clear. A clear is taken to act at some
+edge between the write's request and its acknowledge. A read must return 0
+when no word has been offered with four bins or more in the block since the
+request of the last clear, or since the last core reset. It must return 1
+when, since the last clear, a word has waited for 32 cycles with four whole
+bins in the block and no word of the oldest offered on either output. The
+interface gives 9 to 12 cycles for the newest bin's last samples, and more
+while the load queues are full, which the ports do not show. Any other read
+may return either value. The reference model gives the rule itself, cycle by
+cycle, with unit tests for set, hold, clear, a set against a clear, and core
+reset.
+
+==========================  ============================================================
+run or check                what it covers
+==========================  ============================================================
+every run                   ``ID`` reads 0x44504502, and bit 5 of every ``STATUS`` read
+                            stays within the bounds above
+``input_held``, held        Both outputs are held until input stops. The bit is set,
+outputs                     set again at once by the waiting word after a clear, kept
+                            after the bins leave and after a write of the other sticky
+                            bits, and cleared by a write of 1.
+``input_held``, open slot   The bit is not set by words offered while ``TABLES_READY``
+                            is 0 with an empty block or three bins in, nor during the
+                            hold of table writes that are dropped while three bins load
+                            or performed while the reader drops words ahead of a frame
+                            start. With four bins in it is set although
+                            ``TABLES_READY`` is 0.
+``input_held``, clear       A clear meets the last cycle in which the held word sets the
+sweep                       bit (below).
+``input_held``, core reset  A core reset with four bins held clears the bit.
+proof ``input_held``        The rule holds at every ``core_clk`` edge, with a set
+                            winning over a clear (below).
+==========================  ============================================================
+
+The edge in which a clear is performed depends on the crossing, so the
+ports cannot put a set and a clear into one edge. The clear sweep therefore
+holds four bins, requests a clear at a fixed cycle and lets the outputs
+resume at a cycle that moves in steps of four, and then of one around the
+turn. Each point reads the bit once the waiting word has been taken. The run
+requires 0 for every point whose word was taken up to some cycle and 1 for
+every later one. The bit reads 0 for words taken up to 12 cycles after the
+clear's request and 1 from 15 cycles on, over 18 points. Words are taken on a
+coarse rhythm, so the turn is not found to the cycle, and the sweep does not
+show by itself which of set and clear wins.
+
+The proof ``input_held`` shows that, and runs from the patched copy of
+tb/proofs (about 40 s). Its harness computes the bit from the rule of the
+interface, with the load slot open while its slot state is free or loading
+and the clear in the cycle in which the core performs the write, and
+requires every ``STATUS`` answer of the core to carry that bit. The slot
+states and the load pointer are cut loose, so that any sequence of open and
+closed load slots is covered, which can only widen what the proof allows.
+Its check, the same rule with the clear winning, fails in 15 cycles, and the
+proof fails on the frozen RTL. The other proofs pass on revision 2 as well.
+
+With the frozen RTL the patched bench fails in eight runs: on ``ID`` in
+``core_reset`` (both), ``reset_min`` (both), ``csr`` and ``input_held``, on a
+bit 5 bound to 1 in ``workload`` and ``reg_reset``, and in every step of
+``input_held`` that expects the bit set. By the sign-off command's count the
+twelve runs take 28 s together, of which ``input_held`` takes 2 s.
+
+On revision 2 the three draws of the mutation check (the default and seeds 2
+and 3) catch 90%, 86.7% and 96.7% of all mutants and 90%, 90% and 95% of the
+control mutants, and the runs reach 99.3% of the RTL's lines and 98.4% of its
+branches. No draw places a mutant in the logic of ``INPUT_HELD``. The
+survivors in the register crossing and the sequencer are those of release 1.
+``withdrawn`` and ``transform_pointer`` are proved again on revision 2, and
+``credit_ok`` stays open. Two mutants of seed 2 that the sign-off command proved
+equivalent in release 1 (the crossbar's ``operand_info[7]`` and the gather's
+``returned``) now count as survivors, since its proofs of them gave no
+answer within their time limit.
