@@ -36,18 +36,22 @@ include eco/fix.mk
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: test fix-bench ci-flow equiv early
+ci: test fix-bench fix-proofs ci-flow equiv early
 
 # the whole sign-off of the three configurations, the frozen design, the kit update's ECO and revision 2's
-# metal-only fix: every stage to GDS and the views, the sign-off command and the own checks;
-# SIGNOFF_OPTIONS=--release for a release
+# metal-only fix: every stage to GDS and the views, the sign-off command on the three side by side, and the
+# own checks; SIGNOFF_OPTIONS=--release for a release
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
 SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS = build/signoff_logs
 signoff: handoff eco fix
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS); status=$$?; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(SIGNOFF_FIX_CONFIG) -j 8 $(SIGNOFF_OPTIONS) || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
+	signoff run $(SIGNOFF_FIX_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
+	wait $$frozen; status=$$?; wait $$kit || status=1; wait $$fix || status=1; \
+	cat $(SIGNOFF_LOGS)/dpe.log $(SIGNOFF_LOGS)/dpe_eco.log $(SIGNOFF_LOGS)/dpe_fix.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \

@@ -12,7 +12,7 @@ FIX_LIBERTY = sky130_fd_sc_hd__tt_025C_1v80.lib
 FIX_ENV = FLOW_SETTINGS=$(ECO_SETTINGS) ECO_KIT=$(ECO_KIT) FLOW_RESULTS=$(FIX_RESULTS) FLOW_REPORTS=$(FIX_REPORTS) \
   FLOW_SRAM_LEF=$(FIX_RESULTS)/sram.lef
 
-.PHONY: fix fix-sources fix-synth fix-route fix-handoff fix-equiv fix-bench fix-masks fix-picture
+.PHONY: fix fix-sources fix-synth fix-route fix-handoff fix-equiv fix-bench fix-masks fix-picture fix-proofs
 
 fix-sources: $(FIX_SOURCE)/design.json
 fix-synth: $(FIX_RESULTS)/1_synth.v
@@ -27,9 +27,15 @@ $(FIX_SOURCE)/design.json: $(call flow_hash,$(FLOW_RTL) $(wildcard tb/*.sv tb/pr
     $(FIX_PATCHES) eco/revision2/sources.py)
 	python3 eco/revision2/sources.py --out $(FIX_SOURCE) $(FIX_PATCHES)
 
-# the patched bench on the patched RTL; the configuration's Liberty is the updated kit's
+# the patched model's tests, and the patched bench on the patched RTL; the configuration's Liberty is the
+# updated kit's
 fix-bench: $(FIX_SOURCE)/design.json eco-kit
+	$(PYTHON) -m pytest -q $(FIX_SOURCE)/model
 	signoff run signoff/dpe_fix.toml --only design,bench -j 8 --out build/signoff/fix_bench
+
+# the proofs of the patched copy: surviving mutants of release 1 and the INPUT_HELD rule
+fix-proofs: $(FIX_SOURCE)/design.json
+	$(PYTHON) $(FIX_SOURCE)/tb/proofs/prove.py --out $(FIX_BUILD)/proofs
 
 # synthesis of the patched RTL: the reference of the fix's equivalence
 $(FIX_RESULTS)/1_synth.v: $(FIX_SOURCE)/design.json
