@@ -19,6 +19,7 @@ eco: eco-handoff
 
 # the updated kit: Liberty without the banned families, scaled layer RC and extraction rules
 $(ECO_KIT)/manifest.json: $(call flow_hash,signoff/scripts/kit_update.py)
+	@mkdir -p $(ECO_BUILD)
 	python3 signoff/scripts/kit_update.py derive --kit $(ECO_BUILD)/kit > $(ECO_BUILD)/kit_update.log 2>&1 \
 	  || { cat $(ECO_BUILD)/kit_update.log; exit 1; }
 	tail -1 $(ECO_BUILD)/kit_update.log
