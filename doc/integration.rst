@@ -66,9 +66,9 @@ passes through them is an estimate.
 Hand-off sets
 =============
 
-``make handoff`` writes the frozen design's set under build/dpe/handoff, and
-``make eco`` the ECO's set under build/dpe_eco/handoff. Both hold the same
-files.
+``make handoff`` writes the frozen design's set under build/dpe/handoff,
+``make eco`` the ECO's set under build/dpe_eco/handoff, and ``make fix`` the
+set of revision 2 under build/dpe_fix/handoff. All three hold the same files.
 
 =============================  ===============================================
 file                           contents
@@ -111,7 +111,7 @@ differ, because the routes and port buffers behind the pins moved.
 Spare cells
 ===========
 
-The layout carries 184 modules of spare cells for fixes in metal alone
+The layout carries 190 modules of spare cells for fixes in metal alone
 (specification, section Spare cells). Every spare instance is named
 ``spare_m<module>_<role>`` and every module's tie net ``spare_m<module>_lo``,
 so ``dpe_spares.tsv`` or a search for the prefix finds them in the database,
@@ -126,3 +126,61 @@ module with its distance, and its reset joins the domain's reset net. After
 the fix, the layout is signed off again with a configuration whose [frozen]
 table holds the base layers of this database, and the ECO's own timing run
 decides whether a long route needs the module's buffer.
+
+Revision 2
+==========
+
+Revision 2 is a metal-only fix on the kit update's routed database
+(specification, section Revision 2). ``make fix`` writes its hand-off set
+under build/dpe_fix/handoff, with the same files as the other two sets. For
+the SoC it changes the following.
+
+Registers
+---------
+
+``ID`` reads 0x44504502, and ``STATUS`` bit 5 is the sticky bit
+``INPUT_HELD`` (interface description, section Registers). Software that
+clears sticky bits by writing ``STATUS`` with bits 4 to 1 set leaves
+``INPUT_HELD`` set until it also writes bit 5. Revision 1 reads 0x44504501 and
+0 in bit 5.
+
+Masks
+-----
+
+The fix changes six masks, mcon, met1, via, met2, via2 and met3, and no
+other. The base layers, li1, via3, met4, via4 and met5 are the same as the
+kit update's, shape for shape (``make fix-masks``, run F2).
+
+Abstract and timing views
+-------------------------
+
+The abstract has the same outline, pin shapes, supply pins and obstructions
+as release 1.1's. Only the order in which the supply pins are written
+differs, since the fix's database is read back from its DEF. The timing views
+have the same 1,087 arcs. Against the kit update's views, 46 arcs of the
+ss_100C_1v60 view change by more than 5 ps (24 at tt_025C_1v80 and 6 at
+ff_n40C_1v95), all of them setup arcs of register-port inputs,
+``cube_rd_valid`` and the ``reg_clk`` minimum period, which take the new
+logic (run F2, ``eco/view_changes.py``):
+
+==================================  ================  ===============
+arc at ss_100C_1v60                 release 1.1 (ns)  revision 2 (ns)
+==================================  ================  ===============
+``csr_write`` setup to ``reg_clk``  1.671             2.393
+``reg_clk`` minimum period          4.690             5.103
+``csr_req`` setup to ``reg_clk``    3.028             3.300
+``csr_addr[4]`` setup               4.260             4.447
+``cube_rd_valid`` setup             1.434             1.648
+==================================  ================  ===============
+
+Every arc stays far inside the port budgets of the specification (20 ns on
+the register port, 5.6 ns on the cube stream).
+
+Spare cells
+-----------
+
+Eleven spare cells of five modules (97, 117, 139, 141 and 152) and the
+``HI`` output of module 152's tie cell are used. ``dpe_spares.tsv`` of the
+revision 2 set lists the 1,889 cells that are still free, and
+``dpe_spare_modules.tsv`` the 189 modules whose register is free. Module
+139's register is now ``INPUT_HELD``.

@@ -28,6 +28,9 @@ S7   9671dea  ECO signoff  0.00      0.00      +0.073 ff  0         0      523,0
 E3   0b3a2ff  ECO planted  0.00      0.00      +0.073 ff  0         n/a    n/a
 R2   7c3f72d  release      0.00      0.00      +0.066 ff  0         0      523,057
 R2   7c3f72d  ECO release  0.00      0.00      +0.073 ff  0         0      523,057
+F1   (trial)  fix route    0.00      0.00      +0.073 ff  n/a       0      523,057
+F2   89e6221  fix route    0.00      0.00      +0.073 ff  n/a       0      523,057
+S8   9a2e459  fix signoff  0.00      0.00      +0.073 ff  0         0      523,057
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -67,5 +70,12 @@ Records
 - `R2 <r2-release.rst>`_: release 1.1, ``make signoff`` with ``--release``
   from a clean checkout, SIGNOFF PASS for both configurations.
 
-runs/signoff.csv holds the main figures of runs S6 (``dpe``) and S7
-(``dpe_eco``), written by the sign-off command's ``--record`` option.
+- `F1 and F2 <f1-fix.rst>`_: revision 2 on spare cells, the routing of the
+  changed nets with every other net held, and the repeaters that F1 showed
+  were needed (picture: fix-f2.png).
+- `S8 <s8-fix-signoff.rst>`_: whole sign-off of revision 2's fix, SIGNOFF
+  PASS.
+
+runs/signoff.csv holds the main figures of runs S6 (``dpe``), S7
+(``dpe_eco``) and S8 (``dpe_fix``), written by the sign-off command's
+``--record`` option.

@@ -7,91 +7,103 @@ chirps of every range bin with two radix-2 butterfly engines, and returns the
 spectra to cube memory in the input format and a four-channel magnitude sum to
 the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells, and it carries spare cells
-for fixes in metal alone.
+for fixes in metal alone. Revision 2 of the block, which adds a status bit and
+a new ID, is made as such a fix.
 
 ![routed dpe, runs S6 and R2](runs/final-s6.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes, with
-both hand-off sets, in [doc/integration.rst](doc/integration.rst).
+the three hand-off sets, in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 is commit 7c3f72d. It adds 190 modules of spare cells to the
-frozen design's base layers, so that a functional fix after the chip's base
-layers are made can be done in metal alone (specification, section Spare
-cells), and takes the late kit update again on the new database. The RTL is
-unchanged, frozen at commit 9d5af78. `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of it (run R2) rebuilt both levels, the frozen design
-and the ECO of the kit update, and the sign-off command gave SIGNOFF PASS with
-`--release` for both configurations, signoff/dpe.toml and
-signoff/dpe_eco.toml. The project's own checks passed on both layouts. On the
-frozen layout the updated kit fails nothing, so the ECO changes no cell and
-reroutes no net. The open list is empty. Runs are recorded in
-[runs/](runs/runs.rst).
+Release 1.2 adds revision 2 of the block as a metal-only fix on the kit
+update's routed database (specification, section Revision 2). `ID` reads
+0x44504502 and `STATUS` bit 5 is the sticky bit `INPUT_HELD`. Eleven spare
+cells are wired in, 32 nets change, and no cell is added, removed, resized or
+moved. The fix changes six masks, mcon, met1, via, met2, via2 and met3; the
+base layers, li1, via3, met4, via4 and met5 keep every shape. The frozen
+design and the kit update's ECO are those of release 1.1, and the RTL of the
+frozen design stays frozen at commit 9d5af78. Revision 2's RTL, bench and
+model are patches in eco/revision2/ that make applies to a copy.
 
-| target | required | frozen design | ECO, updated kit | runs |
-| --- | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.437 ns (func), +10.43 ns (shift) | +1.387 ns (func), +10.12 ns (shift) | R2 (S6, S7) |
-| hold | 50 ps uncertainty, at ss and ff | +0.066 ns at ff, +0.262 ns at ss | +0.073 ns at ff, +0.285 ns at ss | R2 (S6, S7) |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | R2 (S6, S7) |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | R2 (S6, S7) |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | R2 (S6, S7) |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | R2 (S6, S7) |
-| starting utilization | 46% | 46.0% at the floorplan; 50.1% routed by the specification's count | 50.1% | R2 (S6, S7) |
-| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.104 ns mean; 3.294 ns at the latest register (own check) | 3.162 ns mean; 3.354 ns at the latest register | R2 (S6, S7) |
-| clock skew | within 0.7 ns | 0.417 ns at ss | 0.426 ns at ss | R2 (S6, S7) |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | R2 (S6, S7) |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | R2 (S6, S7) |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | R2 (S6, S7) |
-| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | R2 (S6) |
-| spare cells | plan: every row point within 150 um of a module, 100 um in the central spine | 190 modules, 1,900 cells; 146.1 um and 94.5 um at worst | the same cells, unchanged | CI floorplan check on the layout of S6 and R2; S7 |
-| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | R2 (S7) |
-| ECO changes | at most 5% of instances | not applicable | 0 of 43,226 placed cells; 0 nets rerouted | R2 (S7) |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | R2 (S6, S7) |
+Release 1.1 (commit 7c3f72d, run R2) stays the signed-off release until a
+clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of release 1.2 gives
+SIGNOFF PASS for all three configurations. Revision 2's layout passed 30
+sign-off checks in run S8, where only `record` failed because
+runs/signoff.csv had no row for it yet; a run with `--record` then wrote the
+row. Its own checks, its equivalence with the patched RTL and its mask check
+passed. The figures of the frozen design and the kit update's ECO are those
+of run R2. Runs are recorded in [runs/](runs/runs.rst).
 
-The figures come from run R2, which repeated those of runs S6 (frozen design,
-layout of commit 092a5d8) and S7 (its ECO) exactly. The size row gives
-sign-off's count of the synthesized netlist without buffers and ties, which
-is what its size check holds to the plan; the synthesis log counts 32,178
-instances, the nine SRAMs included. The spare distances come from the CI
-floorplan check. Power is 138.5 mW at tt_025C_1v80 on the workload (139.9 mW
-with the updated kit), of which the power check gives the nine SRAMs 60.1 mW:
-their typical Liberty on the workload and the 4 mW each that the
-specification sets for IR analysis, which the check adds. SRAM timing and
+| target | required | frozen design | ECO, updated kit | revision 2 fix, updated kit | runs |
+| --- | --- | --- | --- | --- | --- |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.437 ns (func), +10.43 ns (shift) | +1.387 ns (func), +10.12 ns (shift) | +1.387 ns (func), +10.11 ns (shift) | R2 (S6, S7); S8 |
+| hold | 50 ps uncertainty, at ss and ff | +0.066 ns at ff, +0.262 ns at ss | +0.073 ns at ff, +0.285 ns at ss | +0.073 ns at ff, +0.285 ns at ss | R2 (S6, S7); S8 |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | the same | R2 (S6, S7); S8 |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | the same; `cube_rd_valid` to `INPUT_HELD` +2.130 ns | R2 (S6, S7); S8, F2 |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | the same | R2 (S6, S7); S8 |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | the same | R2 (S6, S7); S8 |
+| starting utilization | 46% | 46.0% at the floorplan; 50.1% routed by the specification's count | 50.1% | 50.1% | R2 (S6, S7); S8 |
+| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.104 ns mean; 3.294 ns at the latest register (own check) | 3.162 ns mean; 3.354 ns at the latest register | 3.162 ns mean; 3.354 ns at the latest register, new sink included | R2 (S6, S7); S8 |
+| clock skew | within 0.7 ns | 0.417 ns at ss | 0.426 ns at ss | 0.426 ns at ss | R2 (S6, S7); S8 |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | 0.035% | R2 (S6, S7); S8 |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | 1,135 cycles | R2 (S6, S7); S8 |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | 291,741 cycles, 3.65 ms | R2 (S6, S7); S8 |
+| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | 32,202 logic cells in the resynthesized revision 2 (32,213 synth_cells); the layout's cells are release 1.1's | R2 (S6, S7); S8 |
+| spare cells | plan: every row point within 150 um of a module, 100 um in the central spine | 190 modules, 1,900 cells; 146.1 um and 94.5 um at worst | the same cells, unchanged | 11 cells of 5 modules used; 1,889 cells and 189 registers still offered | CI floorplan check (S6 layout); S8 |
+| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | 0 | R2 (S6, S7); S8 |
+| ECO changes | at most 5% of instances | not applicable | 0 of 43,226 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 32 nets rerouted, the fix's own | R2 (S6, S7); S8 |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | R2 (S6, S7); S8 |
+
+The frozen design's and the ECO's figures come from run R2 (commit 7c3f72d),
+which repeated runs S6 and S7 exactly; revision 2's come from run S8 (commit
+9a2e459) and, for the port path into the new register, from the timing of
+run F2. The size row gives sign-off's count of the synthesized netlist
+without buffers and ties, which is what its size check holds to the plan.
+Power is 138.5 mW at tt_025C_1v80 on the workload (139.9 mW with the updated
+kit, in the ECO and in revision 2), of which the power check gives the nine
+SRAMs 60.1 mW: their typical Liberty on the workload and the 4 mW each that
+the specification sets for IR analysis, which the check adds. SRAM timing and
 power rest on typical-only views and are estimates. The IR drop leaves out
 the SoC grid's share of the 3%, and metal density is not checked.
 
-### Changes from release 1.0
+### Changes from release 1.1
 
-- 190 spare modules (1,900 cells) are fixed before global placement, tied off
-  and listed in both hand-off sets (`dpe_spares.tsv`,
-  `dpe_spare_modules.tsv`). Utilization rises from 49.7% to 50.1%.
-- The scan enable tree keeps its branches within 500 um and its leaves within
-  200 um, and the clock tree's pads stop 0.1 ns short of the latest sink
-  (record P2 to P5).
-- The ECO stage puts back the wires that repair drops on unchanged nets (14
-  nets rerouted in 1.0, none now), splits cells of the a2111 and o2111
-  families, and clears fill round every banned cell before its swap. A
-  planted run swapped one cell of each banned family (record E3).
-- The abstract's outline, pin shapes and obstructions are those of 1.0.
+- Revision 2 (`make fix`): the edit list eco/revision2/edits.tcl wires eleven
+  spare cells into the kit update's netlist, the changed nets are routed below
+  met4 with every other net held, and the result is spliced into the start
+  DEF. Its sign-off configuration, signoff/dpe_fix.toml, keeps ports, pins,
+  outline, base layers, met4, via4 and met5 of the kit update's layout.
+  Records F1, F2 and S8.
+- The bench and model of revision 2 are patches too. The bench checks
+  `INPUT_HELD` at the ports in every run and in a twelfth run, `input_held`,
+  and a proof shows that a set wins over a clear.
+- The third hand-off set adds nothing to the SoC's abstract: outline, pin
+  shapes, supply pins and obstructions are release 1.1's. The timing views
+  keep their arcs, and 46 setup arcs at ss change by up to 0.72 ns
+  (`csr_write`), all far inside the port budgets.
+- The whole sign-off runs the three configurations side by side.
 
-Release 1.0 is commit 5d35a63 (run R1, without spare cells). To rebuild it,
-check that commit out in a checkout of its own and run `make signoff` there,
-for example `git worktree add ../dpe-1.0 5d35a63` and then
-`make -C ../dpe-1.0 signoff`.
+Release 1.1 is commit 7c3f72d (run R2) and release 1.0 is commit 5d35a63 (run
+R1, without spare cells). To rebuild one, check its commit out in a checkout
+of its own and run `make signoff` there, for example
+`git worktree add ../dpe-1.1 7c3f72d` and then `make -C ../dpe-1.1 signoff`.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, revision 2's model tests, bench and proofs, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run |
 | `make test` | model checks, the bench and the proofs of surviving mutants |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
 | `make eco` | the kit update: the updated kit, the ECO on the frozen routed database, and its hand-off set under build/dpe_eco |
-| `make signoff` | builds both levels to their hand-off views, runs the whole sign-off of signoff/dpe.toml and signoff/dpe_eco.toml and both sets of own checks (about 90 minutes); `SIGNOFF_OPTIONS=--release` for a release |
+| `make fix` | revision 2: the patched sources, their synthesis, the metal-only fix on the kit update's routed database, and its hand-off set under build/dpe_fix |
+| `make fix-bench`, `make fix-proofs`, `make fix-equiv`, `make fix-masks` | revision 2's model tests and bench, its proofs, the fix's netlist against the patched RTL, and the masks that the fix changes |
+| `make signoff` | builds the three configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml and signoff/dpe_fix.toml side by side, and the own checks of each; `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
@@ -110,7 +122,7 @@ be a link to a cache folder.
 | constraints/ | the SDC of each mode |
 | flow/ | the flow's stages, settings and checks |
 | tools/ | everything that names a tool |
-| eco/ | the ECO stage of the kit update and its change count |
-| signoff/ | the sign-off configurations of both levels, the locked limits and the own checks |
+| eco/ | the ECO stage of the kit update and its change count, and revision 2: its patches, edit list and fix stage |
+| signoff/ | the sign-off configurations of the three configurations, the locked limits and the own checks |
 | doc/ | specification, interface, review and integration notes |
 | runs/ | run table, run records and pictures |
