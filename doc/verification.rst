@@ -148,7 +148,8 @@ coarse rhythm, so the turn is not found to the cycle, and the sweep does not
 show by itself which of set and clear wins.
 
 The proof ``input_held`` shows that, and runs from the patched copy of
-tb/proofs (about 40 s). Its harness computes the bit from the rule of the
+tb/proofs with the others (``make fix-proofs``, about 40 s of its 3 minutes,
+and part of ``make ci``). Its harness computes the bit from the rule of the
 interface, with the load slot open while its slot state is free or loading
 and the clear in the cycle in which the core performs the write, and
 requires every ``STATUS`` answer of the core to carry that bit. The slot
