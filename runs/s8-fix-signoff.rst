@@ -8,7 +8,11 @@ patched bench, model and proofs. 30 checks passed. Only ``record`` failed,
 because runs/signoff.csv had no row for ``dpe_fix`` yet. The rows were then
 written by a run of the figure checks with ``--record`` (bench, size,
 placement, routing, slack, power, frozen and goals), which gave the same
-figures.
+figures. That run left out the four figures of the exception and constraint
+checks (``timed_endpoints``, ``exceptions``, ``excepted_endpoints`` and
+``max_delays_ns``), and the release run R3 failed ``record`` on them alone. A
+run of slack, exceptions and constrained with ``--record`` then added them,
+with the same values as S8 and R3.
 
 .. code-block:: text
 

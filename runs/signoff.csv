@@ -37,11 +37,15 @@ dpe_fix,bench_frame_cycles,291741
 dpe_fix,cell_area_um2,523057
 dpe_fix,core_area_um2,4.47226e+06
 dpe_fix,die_area_um2,4.57251e+06
+dpe_fix,excepted_endpoints,3286
+dpe_fix,exceptions,14
 dpe_fix,fix_cells_changed,0
 dpe_fix,frame_ms,3.64676
 dpe_fix,hold_slack_ns,0.073401
+dpe_fix,max_delays_ns,42.5
 dpe_fix,period_ns,12.5
 dpe_fix,power_mw,139.874
 dpe_fix,setup_slack_ns,1.3865
 dpe_fix,synth_cells,32213
+dpe_fix,timed_endpoints,33540
 dpe_fix,wire_length_um,3.39893e+06
