@@ -677,9 +677,9 @@ its place. The RTL of revision 2 is the frozen RTL with a patch
 (eco/revision2/rtl.patch). The sequencer's ``load_open`` output carries the
 load slot's state, and ``dpe_csr_core`` takes it with ``cube_rd_valid`` and
 widens its sticky bits to five. The edit list (eco/revision2/edits.tcl) maps
-that change onto the netlist. It finds every cell and net from a named
-register or port, and the stage stops if a cell it finds is not of the
-expected type. Equivalence with the patched RTL is proved on the result.
+that change onto the netlist. It finds most cells and nets from a named
+register or port and the rest by name, and the stage stops if a cell it
+finds is not of the expected type or a net is not what the table below says. Equivalence with the patched RTL is proved on the result.
 
 Function in the netlist
 -----------------------
