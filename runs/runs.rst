@@ -31,6 +31,10 @@ R2   7c3f72d  ECO release  0.00      0.00      +0.073 ff  0         0      523,0
 F1   (trial)  fix route    0.00      0.00      +0.073 ff  n/a       0      523,057
 F2   89e6221  fix route    0.00      0.00      +0.073 ff  n/a       0      523,057
 S8   9a2e459  fix signoff  0.00      0.00      +0.073 ff  0         0      523,057
+R3   56c6489  release      0.00      0.00      +0.073 ff  0         0      523,057
+R4   2daf765  release      0.00      0.00      +0.066 ff  0         0      523,057
+R4   2daf765  ECO release  0.00      0.00      +0.073 ff  0         0      523,057
+R4   2daf765  fix release  0.00      0.00      +0.073 ff  0         0      523,057
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -73,8 +77,12 @@ Records
 - `F1 and F2 <f1-fix.rst>`_: revision 2 on spare cells, the routing of the
   changed nets with every other net held, and the repeaters that F1 showed
   were needed (picture: fix-f2.png).
-- `S8 <s8-fix-signoff.rst>`_: whole sign-off of revision 2's fix, SIGNOFF
-  PASS.
+- `S8 <s8-fix-signoff.rst>`_: whole sign-off of revision 2's fix; 30 checks
+  passed, and ``record`` wanted the fix's first row of figures.
+- `R3 and R4 <r4-release.rst>`_: release 1.2, ``make signoff`` with
+  ``--release`` from a clean checkout. R3 failed only the fix's ``record``
+  check on four missing figures; R4 gave SIGNOFF PASS for all three
+  configurations.
 
 runs/signoff.csv holds the main figures of runs S6 (``dpe``), S7
 (``dpe_eco``) and S8 (``dpe_fix``), written by the sign-off command's

@@ -29,39 +29,42 @@ design and the kit update's ECO are those of release 1.1, and the RTL of the
 frozen design stays frozen at commit 9d5af78. Revision 2's RTL, bench and
 model are patches in eco/revision2/ that make applies to a copy.
 
-Release 1.1 (commit 7c3f72d, run R2) stays the signed-off release until a
-clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of release 1.2 gives
-SIGNOFF PASS for all three configurations. Revision 2's layout passed 30
-sign-off checks in run S8, where only `record` failed because
-runs/signoff.csv had no row for it yet; a run with `--record` then wrote the
-row. Its own checks, its equivalence with the patched RTL and its mask check
-passed. The figures of the frozen design and the kit update's ECO are those
-of run R2. Runs are recorded in [runs/](runs/runs.rst).
+Release 1.2 is commit 2daf765. `make signoff SIGNOFF_OPTIONS=--release` from a
+clean checkout of it (run R4) rebuilt the three configurations, the frozen
+design, the kit update's ECO and revision 2's fix, and the sign-off command
+gave SIGNOFF PASS with `--release` for signoff/dpe.toml, signoff/dpe_eco.toml
+and signoff/dpe_fix.toml. The project's own checks passed on all three
+layouts, as did the equivalence of the ECO's and the fix's netlists and the
+fix's mask check. The three DEFs came out byte-identical to those of runs S6,
+S7 and F2. An earlier run from commit 56c6489 (R3) failed only the record
+check of revision 2, on four figures missing from runs/signoff.csv, which
+commit 2daf765 added. Later commits change documents only. The open list is
+empty. Runs are recorded in [runs/](runs/runs.rst).
 
 | target | required | frozen design | ECO, updated kit | revision 2 fix, updated kit | runs |
 | --- | --- | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.437 ns (func), +10.43 ns (shift) | +1.387 ns (func), +10.12 ns (shift) | +1.387 ns (func), +10.11 ns (shift) | R2 (S6, S7); S8 |
-| hold | 50 ps uncertainty, at ss and ff | +0.066 ns at ff, +0.262 ns at ss | +0.073 ns at ff, +0.285 ns at ss | +0.073 ns at ff, +0.285 ns at ss | R2 (S6, S7); S8 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | the same | R2 (S6, S7); S8 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | the same; `cube_rd_valid` to `INPUT_HELD` +2.130 ns | R2 (S6, S7); S8, F2 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | the same | R2 (S6, S7); S8 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | the same | R2 (S6, S7); S8 |
-| starting utilization | 46% | 46.0% at the floorplan; 50.1% routed by the specification's count | 50.1% | 50.1% | R2 (S6, S7); S8 |
-| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.104 ns mean; 3.294 ns at the latest register (own check) | 3.162 ns mean; 3.354 ns at the latest register | 3.162 ns mean; 3.354 ns at the latest register, new sink included | R2 (S6, S7); S8 |
-| clock skew | within 0.7 ns | 0.417 ns at ss | 0.426 ns at ss | 0.426 ns at ss | R2 (S6, S7); S8 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | 0.035% | R2 (S6, S7); S8 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | 1,135 cycles | R2 (S6, S7); S8 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | 291,741 cycles, 3.65 ms | R2 (S6, S7); S8 |
-| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | 32,202 logic cells in the resynthesized revision 2 (32,213 synth_cells); the layout's cells are release 1.1's | R2 (S6, S7); S8 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.437 ns (func), +10.43 ns (shift) | +1.387 ns (func), +10.12 ns (shift) | +1.387 ns (func), +10.11 ns (shift) | R4 (S6, S7, S8) |
+| hold | 50 ps uncertainty, at ss and ff | +0.066 ns at ff, +0.262 ns at ss | +0.073 ns at ff, +0.285 ns at ss | +0.073 ns at ff, +0.285 ns at ss | R4 (S6, S7, S8) |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | the same | R4 (S6, S7, S8) |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | the same; `cube_rd_valid` to `INPUT_HELD` +2.130 ns | R4 (S6, S7, S8, F2) |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | the same | R4 (S6, S7, S8) |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | the same | R4 (S6, S7, S8) |
+| starting utilization | 46% | 46.0% at the floorplan; 50.1% routed by the specification's count | 50.1% | 50.1% | R4 (S6, S7, S8) |
+| clock insertion delay | at most 3.5 ns (specification's target 3.35) | 3.104 ns mean; 3.294 ns at the latest register (own check) | 3.162 ns mean; 3.354 ns at the latest register | 3.162 ns mean; 3.354 ns at the latest register, new sink included | R4 (S6, S7, S8) |
+| clock skew | within 0.7 ns | 0.417 ns at ss | 0.426 ns at ss | 0.426 ns at ss | R4 (S6, S7, S8) |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | 0.035% | R4 (S6, S7, S8) |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | 1,135 cycles | R4 (S6, S7, S8) |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | 291,741 cycles, 3.65 ms | R4 (S6, S7, S8) |
+| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | 32,202 logic cells in the resynthesized revision 2 (32,213 synth_cells); the layout's cells are release 1.1's | R4 (S6, S7, S8) |
 | spare cells | plan: every row point within 150 um of a module, 100 um in the central spine | 190 modules, 1,900 cells; 146.1 um and 94.5 um at worst | the same cells, unchanged | 11 cells of 5 modules used; 1,889 cells and 189 registers still offered | CI floorplan check (S6 layout); S8 |
-| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | 0 | R2 (S6, S7); S8 |
-| ECO changes | at most 5% of instances | not applicable | 0 of 43,226 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 32 nets rerouted, the fix's own | R2 (S6, S7); S8 |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | R2 (S6, S7); S8 |
+| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | 0 | R4 (S6, S7, S8) |
+| ECO changes | at most 5% of instances | not applicable | 0 of 43,226 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 32 nets rerouted, the fix's own | R4 (S6, S7, S8) |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | R4 (S6, S7, S8) |
 
-The frozen design's and the ECO's figures come from run R2 (commit 7c3f72d),
-which repeated runs S6 and S7 exactly; revision 2's come from run S8 (commit
-9a2e459) and, for the port path into the new register, from the timing of
-run F2. The size row gives sign-off's count of the synthesized netlist
+Every figure comes from run R4 (commit 2daf765), which repeated those of runs
+S6 and S7 (frozen design and ECO, as in release 1.1) and S8 (revision 2)
+exactly; the port path into the new register is from the timing of run F2,
+whose layout R4 rebuilt byte for byte. The size row gives sign-off's count of the synthesized netlist
 without buffers and ties, which is what its size check holds to the plan.
 Power is 138.5 mW at tt_025C_1v80 on the workload (139.9 mW with the updated
 kit, in the ECO and in revision 2), of which the power check gives the nine
