@@ -64,8 +64,9 @@ empty. Runs are recorded in [runs/](runs/runs.rst).
 Every figure comes from run R4 (commit 2daf765), which repeated those of runs
 S6 and S7 (frozen design and ECO, as in release 1.1) and S8 (revision 2)
 exactly; the port path into the new register is from the timing of run F2,
-whose layout R4 rebuilt byte for byte. The size row gives sign-off's count of the synthesized netlist
-without buffers and ties, which is what its size check holds to the plan.
+whose layout R4 rebuilt byte for byte. The size row gives sign-off's count
+of the synthesized netlist without buffers and ties, which is what its size
+check holds to the plan.
 Power is 138.5 mW at tt_025C_1v80 on the workload (139.9 mW with the updated
 kit, in the ECO and in revision 2), of which the power check gives the nine
 SRAMs 60.1 mW: their typical Liberty on the workload and the 4 mW each that
