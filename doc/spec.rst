@@ -470,6 +470,190 @@ every path at the slow corner, with 10% margins on slew and capacitance and a
 clock insertion target of 3.35 ns, so that the update closes by sizing and
 buffering within its budget of 5% of instances.
 
+Clock tree
+==========
+
+The clock trees are built by the project's own stage (flow/cts.tcl), which
+places every tree cell by rule and then times the result to add pads. Tree
+cells are clock buffers and clock inverters of drive 4 and more, none of them
+in a family that the kit update bans. ``reg_clk`` gets a tree of the same kind
+in the register port's corner.
+
+Cost of the release 1.2 tree
+----------------------------
+
+Sign-off's power check of run R4 (the frozen design) gives 38.38 mW of clock
+power out of 138.46 mW at tt_025C_1v80 on the workload. Grouped by the tree's
+own cell names from that check's per-instance table:
+
+=====================================  ======  =========  =====
+part                                   cells   cell       mW
+=====================================  ======  =========  =====
+leaves                                 1,034   clkbuf_16  16.83
+level inverters                        590     clkinv_16  12.39
+terminal inverters                     289     clkinv_16  4.29
+pads                                   424     clkinv_4,  3.19
+                                               clkinv_8
+feeds, tops, followers, trunk, the     123                1.68
+17 gates and all of ``reg_clk``
+total                                  2,460              38.38
+=====================================  ======  =========  =====
+
+That tree has 60,750 um2 of cells and 218.9 mm of routed clock wire for
+7,791 sinks. Its three faults are the sizes and the copies. A clkbuf_16 leaf
+drives 7.5 sinks on average, where the typical corner's 150 ps limit on clock
+pin slew allows about 30. Every branch, the free one and one behind each gate,
+halves the whole of each region down to boxes of 25,000 um2, so a branch whose
+registers lie in a small part of the spine still runs chains of clkinv_16
+from the die centre across it, and most level wiring is laid once for each
+branch. The pads then even out a tree that was balanced by structure and not
+by load.
+
+Where the registers are
+-----------------------
+
+The registers of each branch in the stitched layout, which the tree does not
+move:
+
+======================  =====  ==============================  ================  =======
+branch                  sinks  regions                         spine x, 10 to    gate
+                                                               90 % (um)         open
+======================  =====  ==============================  ================  =======
+free                    2,584  spine 1,857, north 272,         812 to 2,207      1.00
+                               south 455
+engine 0, engine 1      1,036  spine                           2,000 to 2,485    0.90
+bank 0 to bank 7        2,751  spine 2,413, north 149,         705 to 2,694      0.85
+                               south 189
+recompressor            403    spine                           572 to 706        0.22
+aligner                 384    spine 373, south 11             727 to 1,115      0.35
+reader pipeline         246    spine                           966 to 1,447      0.55
+gather                  153    spine                           717 to 912        0.11
+reader word             86     spine                           10 to 1,468       0.11
+register file           74     spine                           2,344 to 2,569    0.00
+``reg_clk``             83     spine, east end                 2,580 to 3,190    n/a
+======================  =====  ==============================  ================  =======
+
+The last column is the share of cycles in which the branch's gate is open on
+the workload, from the same power check. A bank's registers do not sit by
+its SRAM. About 300 of each bank's 344 sit in the spine between the SRAM and
+the crossbar at the centre, and the rest are its port 0 read data registers,
+which stand at the SRAM's far face in the edge channel, 600 to 1,300 um away.
+
+Structure
+---------
+
+=================  ==========================================================
+part               rule
+=================  ==========================================================
+trunk              ``core_clk`` enters at the centre of the south edge; a
+                   clkbuf_16 at the pin and clkinv_16 every 450 um run to the
+                   hub at the centre of the spine; shared by every branch
+gates              the 17 clock gates stand at the hub, as in release 1.2
+branch roots       behind each gate, and for the free branch straight from
+                   the hub, a clkinv_8 follower and a clkinv_16 top
+fitted boxes       in each region a branch's tree spans only the box of that
+                   branch's own sinks (the spine's full height where they
+                   spread across it)
+feeds              from the hub to each box's centre, through the nearest gap
+                   between SRAMs for an edge channel, a clkinv_16 every 450 um
+levels             the box is halved across its longer side until it is at
+                   most 80,000 um2 and 400 um a side; each half that holds
+                   sinks gets a chain of inverters from the node, clkinv_16
+                   where a piece is longer than 200 um and clkinv_8 otherwise
+terminals          a clkinv_16, or a clkinv_8 up to 60 fF, drives up to 8
+                   leaves at their centroid
+leaves             a cluster of at most 32 sinks within 150 um and 120 fF
+                   (pins and an estimate of its wire); clkbuf_8 up to 65 fF,
+                   clkbuf_16 above, and clkbuf_16 for any cluster with an
+                   SRAM clock pin
+parity             an even count of inverters below the hub; a clkbuf_16 at
+                   the head of a feed, or of the first level where there is
+                   no feed, turns the count without adding a stage
+pads               pairs of clkinv_4 and clkinv_8 (0.24 ns at ss) ahead of any
+                   tree cell whose sinks are all earlier than the latest sink
+                   by more than a pair and 0.15 ns, in three timed rounds
+=================  ==========================================================
+
+The gates stay at the hub. A bank's gate cannot stand by both of its groups of
+registers, and at the hub every feed and level below it is gated, so a branch
+pays for its wiring only in the cycles that it runs. Moving the compact
+branches' gates (engines, recompressor, gather, register file) to their own
+boxes would save the feed from the hub, which is gated already, and leave the
+trunk as the only shared part in either case. Each gate's enable path is the
+one that release 1.2 met, and the lockup latches between chains keep their
+place.
+
+Fitted boxes are the main change. A branch now halves only the area where its
+registers are, so the compact branches need one or two levels and the banks
+three or four, and no branch crosses the spine to reach nothing. The paths
+differ more in length than those of one common box, and the pads make up the
+difference where it exceeds a pair and the margin.
+
+The SRAM clock pins (``clk0`` and ``clk1`` of each bank on the bank's branch,
+those of the table SRAM on the free branch) join the nearest leaf cluster of
+their branch and do not stretch the box. Their pin lies on the macro's edge
+and the wire to it runs along the macro, so their leaf is always a clkbuf_16.
+
+Clock nets route on met3 and met4 from the first cell of the tree to the last
+level (the tree's route layers in flow/settings.tcl), with default width and
+spacing. Leaf nets reach the pins on met1 and met2.
+
+Budgets at ss
+-------------
+
+The late arrival at ss_100C_1v60 with the 5% derate, from the stage's own
+timing on placement estimates of run C2, on the longest path (bank 7's read
+data registers at the spine's east end):
+
+=============================================  ========
+stage                                          ns
+=============================================  ========
+pin buffer and two trunk inverters             0.85
+clock gate (sdlclkp_4)                         0.44
+follower and top                               0.29
+feed, a parity buffer and an inverter          0.51
+two level inverters                            0.39
+terminal inverter                              0.35
+leaf buffer and its net                        0.34
+latest sink                                    3.17
+=============================================  ========
+
+On release 1.2 the routed value came out 4% above that estimate, so the
+latest register is expected at 3.30 ns late with the derate, under the 3.5 ns
+limit, and at 3.14 ns midway between early and late, under the 3.35 ns target.
+The pads stop 0.15 ns short of the latest sink, and a subtree up to a pair
+plus that margin early keeps no pad, so the arrivals at ss spread over about
+0.4 ns, against the 0.7 ns limit and the 0.5 ns of sign-off's port check. A
+leaf's 120 fF on a clkbuf_16 gives about 0.14 ns of slew at the typical
+corner and 0.3 ns at ss, inside the 150 ps and 0.45 ns limits. Hold at ff is
+repaired on the new skew by the flow's usual repair.
+
+Expected power
+--------------
+
+The flow's estimate (flow/clock_power.tcl) times the tree at tt_025C_1v80 on
+placement parasitics, with each gate open for its share of the workload from
+the table above. On the release 1.2 layout it gives 38.30 mW against
+sign-off's 38.38, and on run C1's routed layout 21.48 mW against sign-off's
+21.55.
+
+=====================  ======  ==============
+part                   cells   estimate (mW)
+=====================  ======  ==============
+leaves                 495     10.25
+level inverters        106     2.32
+feeds                  66      1.76
+terminal inverters     98      1.98
+pads                   144     0.64
+trunk, tops,           56      0.69
+followers, gates,
+``reg_clk``
+total                  996     17.64
+=====================  ======  ==============
+
+Of the leaves' 10.25 mW about 3.4 mW charges the sinks' own clock pins and
+2.5 mW the leaf wires, which no tree avoids. The release goal is 19.2 mW.
+
 Spare cells
 ===========
 

@@ -91,12 +91,16 @@ proc along {points length} {
   return [lindex $points end]
 }
 
-# inverters spread evenly along a path, the first at its start
+# inverters spread evenly along a path, the first at its start; the smaller one drives the short pieces
 proc chain {clock kind net points count {first ""}} {
   set length [path_length $points]
+  set piece [expr {$count > 0 ? $length / $count : 0}]
   for {set index 0} {$index < $count} {incr index} {
-    set master [expr {$index == 0 && $first ne "" ? $first : $::tree_cell}]
-    set net [tree_stage $master $clock $kind $net {*}[along $points [expr {$index * $length / $count}]]]
+    set master [expr {$piece > [microns $::short_span] ? $::tree_cell : $::short_tree_cell}]
+    if {$index == 0 && $first ne ""} {
+      set master $first
+    }
+    set net [tree_stage $master $clock $kind $net {*}[along $points [expr {$index * $piece}]]]
   }
   return $net
 }
@@ -105,26 +109,70 @@ proc span_count {length} {
   expr {max(1, int(ceil(double($length) / [microns $::tree_span])))}
 }
 
-# clusters of bounded count and size
+# input capacitance of a sink, in pF at the slow corner
+proc pin_load {iterm} {
+  set key [[$iterm getInst] getMaster]/[[$iterm getMTerm] getName]
+  if {![dict exists $::pin_loads $key]} {
+    dict set ::pin_loads $key [get_property [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] capacitance]
+  }
+  dict get $::pin_loads $key
+}
+set pin_loads [dict create]
+
+# load of one leaf net: its pins and a wire of about 0.75 sqrt(n A) plus half the box's perimeter
+proc cluster_load {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set wire [expr {0.75 * sqrt([llength $points] * $width * $height) + ($width + $height) / 2.0}]
+  expr {[tcl::mathop::+ 0.0 {*}[lmap point $points { pin_load [lindex $point 0] }]] + $wire * $::leaf_wire_load}
+}
+
+proc input_load {master} {
+  get_property [get_lib_pins */$master/A] capacitance
+}
+
+# wire of a star from the centroid of a group of leaves, in um
+proc group_wire {group} {
+  lassign [centroid $group] x y
+  expr {[tcl::mathop::+ 0.0 {*}[lmap leaf $group { expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)} }]] / 1000.0}
+}
+
+# clusters of bounded count, size and load
 proc clusters {points} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set size [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {[llength $points] == 1 || ([llength $points] <= $::leaf_sinks && $size <= [microns $::leaf_span])} {
+  if {[llength $points] == 1 || ([llength $points] <= $::leaf_sinks && $size <= [microns $::leaf_span] &&
+      [cluster_load $points] <= $::leaf_load)} {
     return [list $points]
   }
   concat {*}[lmap part [split_points $points 2] { clusters $part }]
 }
 
-# last level: groups of leaves
+# the smaller leaf buffer for a light cluster, but never for an SRAM's clock pin, whose wire runs along the macro
+proc leaf_master {points} {
+  foreach point $points {
+    if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
+      return $::leaf_cell
+    }
+  }
+  expr {[cluster_load $points] <= $::small_leaf_load ? $::small_leaf_cell : $::leaf_cell}
+}
+
+# last level: groups of leaves, each leaf a buffer sized by its load
 proc terminal {clock net points} {
-  global tree_cell leaf_cell terminal_leaves
+  global tree_cell terminal_leaves
   set leaves [lmap group [clusters $points] { list $group {*}[centroid $group] }]
   foreach group [split_points $leaves [expr {int(ceil([llength $leaves] / double($terminal_leaves)))}]] {
-    set driver [tree_stage $tree_cell $clock terminal $net {*}[centroid $group]]
-    foreach leaf $group {
+    set masters [lmap leaf $group { leaf_master [lindex $leaf 0] }]
+    set load [expr {[tcl::mathop::+ 0.0 {*}[lmap master $masters { input_load $master }]] + [group_wire $group] * $::leaf_wire_load}]
+    set master [expr {$load <= $::small_terminal_load ? $::short_tree_cell : $tree_cell}]
+    set driver [tree_stage $master $clock terminal $net {*}[centroid $group]]
+    foreach leaf $group master $masters {
       lassign $leaf sinks x y
-      set feed [tree_stage $leaf_cell $clock leaf $driver $x $y]
+      set feed [tree_stage $master $clock leaf $driver $x $y]
       foreach point $sinks {
         [lindex $point 0] connect $feed
       }
@@ -139,7 +187,7 @@ proc box_centre {box} {
 }
 
 # one level: an inverter at the node for each half that holds sinks
-proc grow {clock net node box axes points} {
+proc grow {clock net node box axes points {first ""}} {
   if {![llength $axes]} {
     terminal $clock $net $points
     return
@@ -168,7 +216,7 @@ proc grow {clock net node box axes points} {
       continue
     }
     set child [box_centre $half]
-    set end [chain $clock edge $net [list $node $child] [span_count [distance $node $child]]]
+    set end [chain $clock edge $net [list $node $child] [span_count [distance $node $child]] $first]
     grow $clock $end $child $half [lrange $axes 1 end] $part
   }
 }
@@ -254,8 +302,64 @@ proc feed_path {centre root region} {
   list $centre [list $x [lindex $centre 1]] [list $x [lindex $root 1]] $root
 }
 
-# every branch, the free one and one behind each clock gate, gets its own copy of the same tree in each
-# region, so that every register sees the same levels, wires and cells, and all gates stand at the centre
+# levels and feed of a region's tree
+# below the two inverters at the centre every path needs an even count, and a buffer at the head of a feed, or of
+# the first level where there is no feed, turns the count without costing a level
+proc plan_region {box region centre} {
+  lassign [region_axes $box] axes depth
+  set path [feed_path $centre [box_centre $box] $region]
+  set length [path_length $path]
+  set count [expr {$length > 0 ? [span_count $length] : 0}]
+  set first ""
+  set turn ""
+  if {($count + $depth) % 2} {
+    if {$count > 0} {
+      set first $::root_cell
+    } elseif {[llength $axes]} {
+      set turn $::root_cell
+    } else {
+      incr count
+    }
+  }
+  list $axes $path $count $first $turn
+}
+
+# the box of the sinks in each region, as high as the region where they spread across it
+# the SRAMs' clock pins lie at their edges, so they join the nearest box and do not stretch it, unless a region
+# holds nothing else
+proc region_boxes {points} {
+  set spans [dict create]
+  foreach pass {cells macros} {
+    foreach point $points {
+      set macro [[[[lindex $point 0] getInst] getMaster] isBlock]
+      set region [region_of $point]
+      if {$pass eq "cells" ? $macro : (!$macro || [dict exists $spans $region])} {
+        continue
+      }
+      lassign $point iterm x y
+      if {[dict exists $spans $region]} {
+        lassign [dict get $spans $region] x0 y0 x1 y1
+        dict set spans $region [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      } else {
+        dict set spans $region [list $x $y $x $y]
+      }
+    }
+  }
+  set boxes [dict create]
+  dict for {region span} $spans {
+    lassign [dict get $::heights $region] low high
+    lassign $span x0 y0 x1 y1
+    if {$y0 < $high && $y1 > $low} {
+      set low [expr {max($low, $y0)}]
+      set high [expr {min($high, $y1)}]
+    }
+    dict set boxes $region [list $x0 $low $x1 $high]
+  }
+  return $boxes
+}
+
+# every branch, the free one and one behind each clock gate, gets its own tree in each region over the box of
+# its own sinks there, all gates stand at the centre, and the pads even out what the boxes leave
 proc build_clock {clock} {
   global block die tree_cell trunk_entry
   set port [$block findNet $clock]
@@ -284,32 +388,7 @@ proc build_clock {clock} {
     [$gate findITerm CLK] disconnect
   }
 
-  # region boxes
-  # the SRAMs' clock pins lie at their edges, so they join the nearest box and do not stretch it
-  set spans [dict create]
-  foreach point [concat {*}[dict values $branches]] {
-    if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign $point iterm x y
-    set region [region_of $point]
-    if {[dict exists $spans $region]} {
-      lassign [dict get $spans $region] x0 y0 x1 y1
-      dict set spans $region [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    } else {
-      dict set spans $region [list $x $y $x $y]
-    }
-  }
-  set boxes [dict create]
-  dict for {region span} $spans {
-    lassign [dict get $::heights $region] low high
-    lassign $span x0 y0 x1 y1
-    if {$y0 < $high && $y1 > $low} {
-      set low [expr {max($low, $y0)}]
-      set high [expr {min($high, $y1)}]
-    }
-    dict set boxes $region [list $x0 $low $x1 $high]
-  }
+  set boxes [region_boxes [concat {*}[dict values $branches]]]
   set centre [box_centre [dict get $boxes [expr {[dict exists $boxes band] ? "band" : [lindex [dict keys $boxes] 0]}]]]
 
   # trunk
@@ -332,34 +411,10 @@ proc build_clock {clock} {
     set trunk [list $start [list [lindex $centre 0] [lindex $start 1]] $centre]
   }
 
-  # levels and feeds
-  # below the two inverters at the centre every path needs an even count, and a buffer at the head of a
-  # feed turns its count where one more inverter would cost a level
-  set plans [dict create]
-  dict for {region box} $boxes {
-    lassign [region_axes $box] axes depth
-    set root [box_centre $box]
-    set path [feed_path $centre $root $region]
-    set length [path_length $path]
-    dict set plans $region [list $box $axes $depth $path [expr {$length > 0 ? [span_count $length] : 0}] ""]
-  }
   # the gates need the clock upright: a buffer at the pin and an even count of inverters
   set trunk_count [span_count [path_length $trunk]]
   if {($trunk_count - 1) % 2} {
     incr trunk_count
-  }
-  dict for {region plan} $plans {
-    lassign $plan box axes depth path count first
-    if {($count + $depth) % 2} {
-      if {$count > 0} {
-        set first $::root_cell
-      } else {
-        incr count
-      }
-      dict set plans $region [list $box $axes $depth $path $count $first]
-    }
-    puts "clock: $clock $region box [lmap value $box { format %.0f [expr {$value / 1000.0}] }] levels [join $axes {}],\
-      $depth inverters, feed of $count"
   }
   set hub [chain $clock trunk $port $trunk $trunk_count $::root_cell]
 
@@ -380,17 +435,20 @@ proc build_clock {clock} {
     set net [tree_stage $::follower_cell $clock follower $net $x $y]
     set top [tree_stage $tree_cell $clock top $net $x $y]
 
-    # the branch's tree in each region
+    # the branch's tree in each region, in a box of its own sinks where the region is one of the fitted ones
     set parts [dict create]
     foreach point $points {
       dict lappend parts [region_of $point] $point
     }
+    set fitted [region_boxes $points]
     dict for {region part} $parts {
-      lassign [dict get $plans $region] box axes depth path count first
+      set box [dict get [expr {$region in $::fitted_regions ? $fitted : $boxes}] $region]
+      lassign [plan_region $box $region $centre] axes path count first turn
       set root [chain $clock feed $top $path $count $first]
-      grow $clock $root [box_centre $box] $box $axes $part
+      grow $clock $root [box_centre $box] $box $axes $part $turn
+      puts "clock: $clock branch $branch, [llength $part] sinks in $region, box\
+        [lmap value $box { format %.0f [expr {$value / 1000.0}] }], levels [join $axes {}], feed of $count"
     }
-    puts "clock: $clock branch $branch has [llength $points] sinks in [join [dict keys $parts] {, }]"
   }
 }
 

@@ -44,10 +44,10 @@ synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_5_spares.odb
 place: $(FLOW_RESULTS)/3_place.odb
 stitch: $(FLOW_RESULTS)/3_2_stitch.odb
-cts: $(FLOW_RESULTS)/4_1_cts.odb
+cts: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_REPORTS)/4_1_cts_clock_power.txt
 repair: $(FLOW_RESULTS)/4_2_repair.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/6_final.odb $(FLOW_SPEFS) $(FLOW_REPORTS)/6_final_summary.txt
+route: $(FLOW_RESULTS)/6_final.odb $(FLOW_SPEFS) $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_final_clock_power.txt
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # synthesis, also after a change of the file list alone
@@ -103,9 +103,16 @@ $(FLOW_RESULTS)/3_place.odb: $(call flow_hash,$(FLOW_RESULTS)/2_5_spares.odb flo
 $(FLOW_RESULTS)/3_2_stitch.odb: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow/stitch.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/stitch.tcl > $(FLOW_LOGS)/3_2_stitch.log 2>&1
 
-# clock trees: a trunk to the centre, the clock gates there, and the same tree of halvings for every branch
+# clock trees: a trunk to the centre, the clock gates there, and below them a tree of halvings for every branch
+# over the box of its own sinks in each region
 $(FLOW_RESULTS)/4_1_cts.odb: $(call flow_hash,$(FLOW_RESULTS)/3_2_stitch.odb flow/cts.tcl $(FLOW_SDC)) $(FLOW_COMMON)
 	$(PNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1
+
+# the flow's estimate of clock power by part of the tree, at the typical corner on the workload's gate shares
+$(FLOW_REPORTS)/%_clock_power.txt: $(call flow_hash,$(FLOW_RESULTS)/%.odb flow/clock_power.tcl $(FLOW_SDC)) $(FLOW_COMMON)
+	@mkdir -p $(FLOW_REPORTS)
+	FLOW_STAGE=$* $(PNR) flow/clock_power.tcl > $(FLOW_LOGS)/$*_clock_power.log 2>&1 || { tail $(FLOW_LOGS)/$*_clock_power.log; exit 1; }
+	cat $@
 
 # timing repair in every mode at both corners
 $(FLOW_RESULTS)/4_2_repair.odb: $(call flow_hash,$(FLOW_RESULTS)/4_1_cts.odb flow/repair.tcl $(FLOW_MODE_SDCS)) $(FLOW_COMMON)
@@ -158,7 +165,7 @@ $(FLOW_VIEW_SDC): $(FLOW_SDC)
 $(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_SPEFS) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
 	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*.log 2>&1
 
-handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summary.txt
+handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_final_clock_power.txt
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/$(FLOW_TOP).odb
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_HANDOFF)/$(FLOW_TOP).def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds

@@ -132,18 +132,30 @@ set enable_leaf_span 200.0
 # inverters drive the levels and long wires and a buffer drives each cluster of sinks, with buffers at the pin
 # and at the head of some feeds to keep the count of inverters even
 set tree_cell sky130_fd_sc_hd__clkinv_16
+set short_tree_cell sky130_fd_sc_hd__clkinv_8
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set small_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set follower_cell sky130_fd_sc_hd__clkinv_8
 set trunk_entry 20.0
-# longest wire that one inverter drives, in um
+# longest wire that one inverter drives, and the longest that the smaller one drives, in um
 set tree_span 450.0
+set short_span 200.0
+# regions in which each branch's tree spans only the box of its own sinks, and not the whole region's
+set fitted_regions {band north south}
 # the regions are halved until their boxes are this small, in um2 and um
-set terminal_area 25000.0
-set terminal_side 330.0
-set terminal_leaves 6
-set leaf_sinks 16
-set leaf_span 50.0
+set terminal_area 80000.0
+set terminal_side 400.0
+set terminal_leaves 8
+# a terminal inverter drives up to that many leaves; the smaller inverter takes groups of up to this load in pF
+set small_terminal_load 0.06
+# a leaf drives at most this many sinks within this span, and this load in pF with its wire at this many pF a um;
+# the smaller buffer takes the leaves of up to half that load
+set leaf_sinks 32
+set leaf_span 150.0
+set leaf_load 0.12
+set small_leaf_load 0.065
+set leaf_wire_load 0.00018
 # early branches wait behind pairs of small inverters, each pair about pad_delay ns at the slow corner
 set first_pad_cell sky130_fd_sc_hd__clkinv_4
 set second_pad_cell sky130_fd_sc_hd__clkinv_8
@@ -151,7 +163,15 @@ set pad_delay 0.24
 set pad_rounds 3
 # a branch is padded only to this much short of the latest sink, in ns, since after routing the padded branches
 # came out up to 0.19 ns later than the latest sink without pads
-set pad_margin 0.1
+set pad_margin 0.15
+
+# share of the cycles in which each clock gate is open on the workload, from sign-off's power check of release
+# 1.2, for the flow's own estimate of clock power; a gate not listed counts as always open
+set clock_gate_share {
+  *banks* 0.85 *engines* 0.90 u_reader.u_pipe_gate.* 0.55 u_reader.u_word_gate.* 0.11
+  u_unload.u_aligner.* 0.35 u_unload.u_gather_gate.* 0.11 u_unload.u_recomp.* 0.22
+  u_csr_core.* 0.0 u_csr.* 0.0
+}
 
 # repair after the tree, in every mode at both corners
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
