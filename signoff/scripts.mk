@@ -38,9 +38,10 @@ eco-dryrun: kit-update
 	python3 $(OWN_SCRIPTS)/kit_update.py self-test || status=1; \
 	exit $$status
 
-# core_clk insertion and skew, and the clock slew, at every corner in each mode
+# core_clk insertion and skew, and the clock slew, at every corner in each mode; the insertion midway between
+# early and late within the specification's 3.35 ns target, and the late arrival with the derate under 3.5 ns
 clock-check:
-	python3 $(OWN_SCRIPTS)/clock_check.py $(OWN_LAYOUT); status=$$?; \
+	python3 $(OWN_SCRIPTS)/clock_check.py $(OWN_LAYOUT) --max-insertion 3.35 --max-late 3.5; status=$$?; \
 	python3 $(OWN_SCRIPTS)/clock_check.py --self-test || status=1; \
 	exit $$status
 

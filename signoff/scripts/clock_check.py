@@ -14,6 +14,7 @@ RULES = PDK_ROOT / "sky130A/libs.tech/openlane"
 LAYER_RC = PLATFORM / "setRC.tcl"
 SCRIPT = Path(__file__).resolve().parent / "clock_tree.tcl"
 MAX_INSERTION = 3.5
+MAX_LATE = 3.5
 MAX_SKEW = 0.7
 
 
@@ -96,11 +97,13 @@ def figures(folder, propagated, where):
     return found
 
 
-def failures(found, limit, where, max_insertion=MAX_INSERTION, max_skew=MAX_SKEW):
+def failures(found, limit, where, max_insertion=MAX_INSERTION, max_skew=MAX_SKEW, max_late=MAX_LATE):
     """what misses the limits, and the clock pins over the slew limit"""
     missed = []
     if found["insertion"] > max_insertion:
         missed.append(f"insertion {found['insertion']:.3f} ns in {where}")
+    if found["late"] >= max_late:
+        missed.append(f"late arrival {found['late']:.3f} ns in {where}")
     if found["skew"] > max_skew:
         missed.append(f"skew {found['skew']:.3f} ns in {where}")
     over = [(slew, pin) for slew, pin in found["slews"] if limit is not None and slew > limit]
@@ -160,7 +163,8 @@ def measure(arguments):
         (folder / "extracted.spef").unlink(missing_ok=True)
         rows.append((mode, corner, found["registers"], found["insertion"], found["skew"], found["late"],
                      found["macro_arrival"], found["worst_slew"], limit, parasitics))
-        missed, over = failures(found, limit, f"{mode} at {corner}", arguments.max_insertion, arguments.max_skew)
+        missed, over = failures(found, limit, f"{mode} at {corner}", arguments.max_insertion, arguments.max_skew,
+                               arguments.max_late)
         misses += missed
         if over:
             (folder / "slew_over.txt").write_text("".join(f"{slew:.4f} {pin}\n" for slew, pin in sorted(over, reverse=True)))
@@ -189,7 +193,11 @@ def measure(arguments):
 
 
 def self_test(arguments):
-    """the placed database timed as if its bare clock net were the tree must fail"""
+    """a late arrival at the limit must fail, and so must the placed database timed as if its bare clock net were
+    the tree"""
+    late = {"insertion": 3.3, "skew": 0.4, "late": MAX_LATE, "slews": []}
+    if not any(miss.startswith("late arrival") for miss in failures(late, None, "self-test")[0]):
+        raise Failure(f"a late arrival of {MAX_LATE} ns passed")
     copy = argparse.Namespace(**vars(arguments))
     copy.propagated = True
     copy.work = str(Path(arguments.work) / "self_test")
@@ -212,6 +220,7 @@ def main():
     parser.add_argument("--work", default="build/scripts/clock")
     parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION)
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW)
+    parser.add_argument("--max-late", type=float, default=MAX_LATE, help="late arrival with the derate, exclusive")
     parser.add_argument("--propagated", action="store_true", help="propagate clocks even without a tree")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
