@@ -77,3 +77,13 @@ reason = "command, address and data are held in registers without reset from bef
 scheme = "qualified"
 from = ["u_csr_core.cross_rdata"]
 reason = "response data is held from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
+
+# release 1.3: half of release 1.2's 38.38 mW of clock power on the workload at tt_025C_1v80, and the
+# specification's skew limit read as sign-off measures it; insertion at the latest register is the own clock check's
+[[goal]]
+figure = "clock_power_mw"
+max = 19.2
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.7
