@@ -13,6 +13,7 @@ read_liberty $::env(FLOW_SRAM_LIB)
 read_db $::env(FLOW_RESULTS)/$stage.odb
 read_sdc $::env(FLOW_SDC_FILE)
 source $layer_rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -139,26 +139,39 @@ proc group_wire {group} {
   expr {[tcl::mathop::+ 0.0 {*}[lmap leaf $group { expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)} }]] / 1000.0}
 }
 
+# the load that a spare register and its wire would add to a cluster that holds the free sink nearest to it
+proc spare_join {points} {
+  set join 0.0
+  foreach point $points {
+    if {[dict exists $::spare_neighbours [lindex $point 0]]} {
+      set join [expr {max($join, [dict get $::spare_neighbours [lindex $point 0]])}]
+    }
+  }
+  return $join
+}
+
 # clusters of bounded count, size and load
 proc clusters {points} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set size [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set bound [expr {min($::leaf_load, $::spare_join_load - [spare_join $points])}]
   if {[llength $points] == 1 || ([llength $points] <= $::leaf_sinks && $size <= [microns $::leaf_span] &&
-      [cluster_load $points] <= $::leaf_load)} {
+      [cluster_load $points] <= $bound)} {
     return [list $points]
   }
   concat {*}[lmap part [split_points $points 2] { clusters $part }]
 }
 
-# the smaller leaf buffer for a light cluster, but never for an SRAM's clock pin, whose wire runs along the macro
+# the smaller leaf buffer for a light cluster, with room for a spare register that may join it, but never for an
+# SRAM's clock pin, whose wire runs along the macro
 proc leaf_master {points} {
   foreach point $points {
     if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
       return $::leaf_cell
     }
   }
-  expr {[cluster_load $points] <= $::small_leaf_load ? $::small_leaf_cell : $::leaf_cell}
+  expr {[cluster_load $points] + [spare_join $points] <= $::small_leaf_load ? $::small_leaf_cell : $::leaf_cell}
 }
 
 # last level: groups of leaves, each leaf a buffer sized by its load
@@ -388,6 +401,28 @@ proc build_clock {clock} {
     [$gate findITerm CLK] disconnect
   }
 
+  # the free sink nearest each spare register, whose leaf a fix would take that register's clock from
+  set free [lmap point [dict get $branches free] { expr {[[[[lindex $point 0] getInst] getMaster] isBlock] ? [continue] : $point} }]
+  set reached 0
+  foreach spare $::spare_registers {
+    set nearest ""
+    foreach point $free {
+      set distance [distance [lrange $point 1 2] $spare]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list [lindex $point 0] $distance]
+      }
+    }
+    if {$nearest ne "" && [lindex $nearest 1] <= [microns $::spare_reach]} {
+      lassign $nearest iterm length
+      set join [expr {$length / 1000.0 * $::leaf_wire_load + $::spare_clock_load}]
+      if {![dict exists $::spare_neighbours $iterm] || [dict get $::spare_neighbours $iterm] < $join} {
+        dict set ::spare_neighbours $iterm $join
+      }
+      incr reached
+    }
+  }
+  puts "clock: $clock, [llength $::spare_registers] spare registers, $reached within reach of a free sink"
+
   set boxes [region_boxes [concat {*}[dict values $branches]]]
   set centre [box_centre [dict get $boxes [expr {[dict exists $boxes band] ? "band" : [lindex [dict keys $boxes] 0]}]]]
 
@@ -451,6 +486,16 @@ proc build_clock {clock} {
     }
   }
 }
+
+# the spare modules' registers, whose clock pins are tied off
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}m*_dff [$inst getName]]} {
+    lappend spare_registers [lrange [pin_point [$inst findITerm CLK]] 1 2]
+    set spare_clock_load [pin_load [$inst findITerm CLK]]
+  }
+}
+set spare_neighbours [dict create]
 
 set leaf_nets [dict create]
 foreach clock [list $core_clock $register_clock] {

@@ -148,7 +148,7 @@ set terminal_area 80000.0
 set terminal_side 400.0
 set terminal_leaves 8
 # a terminal inverter drives up to that many leaves; the smaller inverter takes groups of up to this load in pF
-set small_terminal_load 0.06
+set small_terminal_load 0.1
 # a leaf drives at most this many sinks within this span, and this load in pF with its wire at this many pF a um;
 # the smaller buffer takes the leaves of up to half that load
 set leaf_sinks 32
@@ -156,6 +156,11 @@ set leaf_span 150.0
 set leaf_load 0.12
 set small_leaf_load 0.065
 set leaf_wire_load 0.00018
+# the leaf of the free sink nearest each spare register, where that sink lies within this reach in um, keeps room
+# for the register and its wire within this load in pF, so that a fix can hang the register on it within the
+# typical corner's clock slew limit
+set spare_reach 250.0
+set spare_join_load 0.115
 # early branches wait behind pairs of small inverters, each pair about pad_delay ns at the slow corner
 set first_pad_cell sky130_fd_sc_hd__clkinv_4
 set second_pad_cell sky130_fd_sc_hd__clkinv_8
