@@ -48,11 +48,15 @@ proc driver_of {name} {
   error "fix: net $name has no driving cell"
 }
 
-proc expect_master {inst masters} {
+# the cell's function, by master name patterns, whatever drive repair gave it
+proc expect_master {inst patterns} {
   set master [[[find_inst $inst] getMaster] getName]
-  if {$master ni $masters} {
-    error "fix: $inst is a $master, not one of $masters"
+  foreach pattern $patterns {
+    if {[string match $pattern $master]} {
+      return
+    }
   }
+  error "fix: $inst is a $master, not one of $patterns"
 }
 
 proc mark {name kind} {
@@ -102,20 +106,42 @@ proc move {inst pin name} {
   lappend edits [list $inst $pin $old $name]
 }
 
-# a port's net after its input buffer and repeaters, checked back to the port
-proc buffered_port {port name} {
-  set net $name
-  while {[[find_net $net] getBTerms] eq ""} {
-    set driver [find_inst [driver_of $net]]
-    if {![string match *buf* [[$driver getMaster] getName]]} {
-      error "fix: $name does not reach $port through buffers"
+proc place_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# of the nets that carry an input port's value upright through its buffers and inverters, the one whose driver
+# stands nearest a cell
+proc port_copy {port near} {
+  set target [place_of [find_inst $near]]
+  set best ""
+  set nets [list [list [find_net $port] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![string match {*__buf_[0-9]*} $master] && ![string match {*__inv_[0-9]*} $master]} {
+        continue
+      }
+      set output [[lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
+      set parity [expr {($inverted + [string match {*__inv_*} $master]) % 2}]
+      lappend nets [list $output $parity]
+      if {!$parity} {
+        set place [place_of $inst]
+        set distance [expr {abs([lindex $place 0] - [lindex $target 0]) + abs([lindex $place 1] - [lindex $target 1])}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list [$output getName] $distance]
+        }
+      }
     }
-    set net [[[$driver findITerm A] getNet] getName]
   }
-  if {$net ne $port} {
-    error "fix: $name comes from $net, not from $port"
+  if {$best eq ""} {
+    error "fix: no buffered copy of $port"
   }
-  return $name
+  return [lindex $best 0]
 }
 
 # a register spliced into a scan chain after another, for the chain table
@@ -123,6 +149,54 @@ set chain_inserts {}
 proc chain_insert {before inst} {
   global chain_inserts
   lappend chain_inserts $before $inst
+}
+
+# the start's scan chains, a row for each cell: chain, position, kind, instance and clock net at stitching
+set stream [open $::env(FIX_CHAINS)]
+set header [gets $stream]
+set rows {}
+while {[gets $stream line] >= 0} {
+  lappend rows [split $line \t]
+}
+close $stream
+
+# two neighbouring registers of a core chain with the fewest registers, both on the clock net of a given
+# register, where a new register costs the least detour
+proc chain_link_near {inst like} {
+  global rows core_chains
+  set clock [lindex [lsearch -inline -exact -index 3 $rows $like] 4]
+  set counts [dict create]
+  foreach row $rows {
+    if {[lindex $row 0] < $core_chains && [lindex $row 2] eq "flop"} {
+      dict incr counts [lindex $row 0]
+    }
+  }
+  set fewest [tcl::mathfunc::min {*}[dict values $counts]]
+  set chains [dict keys [dict filter $counts value $fewest]]
+  set target [place_of [find_inst $inst]]
+  set best ""
+  foreach from [lrange $rows 0 end-1] to [lrange $rows 1 end] {
+    if {[lindex $from 0] ni $chains || [lindex $to 0] != [lindex $from 0] || [lindex $to 1] != [lindex $from 1] + 1} {
+      continue
+    }
+    if {"[lindex $from 2] [lindex $to 2]" ne "flop flop" || [lindex $from 4] ne $clock || [lindex $to 4] ne $clock} {
+      continue
+    }
+    set points [lmap name [list [lindex $from 3] [lindex $to 3]] { place_of [find_inst $name] }]
+    set detour 0
+    foreach point $points {
+      incr detour [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+    }
+    lassign $points first second
+    incr detour [expr {-abs([lindex $first 0] - [lindex $second 0]) - abs([lindex $first 1] - [lindex $second 1])}]
+    if {$best eq "" || $detour < [lindex $best 2]} {
+      set best [list [lindex $from 3] [lindex $to 3] $detour]
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no link of chains $chains on $clock"
+  }
+  lrange $best 0 1
 }
 
 proc expect_chain_link {before after} {
@@ -149,13 +223,6 @@ puts "fix: [llength $edits] pins changed on [dict size $changed] nets"
 
 # the chain table of the start with the spliced registers; later positions of their chain move up by one, and
 # a lockup latch keeps the position of the register after it
-set stream [open $::env(FIX_CHAINS)]
-set header [gets $stream]
-set rows {}
-while {[gets $stream line] >= 0} {
-  lappend rows [split $line \t]
-}
-close $stream
 foreach {before inst} $chain_inserts {
   set index [lsearch -exact -index 3 $rows $before]
   if {$index < 0} {

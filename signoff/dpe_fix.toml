@@ -27,13 +27,15 @@ name = "ff_n40C_1v95"
 lib = "build/dpe_eco/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "build/dpe_eco/kit/rules/rules.openrcx.sky130A.min.calibre"
 
-# a metal-only change: every cell of the kit update's layout, fill included, stays in its place, and met4,
-# via4 and met5 keep their shapes. Connections change, so the netlist, the logic (a new register) and the
-# clock tree (its new sink) are not kept.
+# a metal-only change: every cell of the kit update's layout, fill included, stays in its place, and via3,
+# met4, via4 and met5 keep their shapes. Connections change, so the netlist, the logic (a new register) and the
+# clock tree (its new sink) are not kept. li1 keeps its drawing too, but it is left out here: the new vias to
+# cell pins (L1M1_PR) carry li1 pads, which this check counts as li1 changes (23 of them), although each pad
+# lies inside its pin's own li1 (make fix-masks compares the drawing)
 [frozen]
 start = "build/dpe_eco/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["met4", "via4", "met5"]
+layers = ["via3", "met4", "via4", "met5"]
 
 # no cell is added, removed, resized or moved
 [[goal]]
@@ -44,4 +46,4 @@ max = 0
 # the nets whose connections the fix changes, as its edit stage lists them; no other net is rerouted
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 34

@@ -2,10 +2,10 @@
 
 # ID reads 0x44504502: bit 0 loses the ID read term, bit 1 gains it (spare module 152)
 set bit0_or [driver_of [pin_net [driver_of [pin_net {u_csr.csr_rdata[0]$_DFF_PP0_} D]] A1]]
-expect_master $bit0_or sky130_fd_sc_hd__o21ai_0
+expect_master $bit0_or sky130_fd_sc_hd__o21ai_*
 set identity_read_n [pin_net [driver_of [pin_net {u_csr.csr_rdata[8]$_DFF_PP0_} D]] B1]
 set bit1_data [pin_net {u_csr.csr_rdata[1]$_DFF_PP0_} D]
-expect_master [driver_of $bit1_data] sky130_fd_sc_hd__and2_1
+expect_master [driver_of $bit1_data] sky130_fd_sc_hd__and2_*
 
 set tie_high [new_net fix_tie_high]
 attach spare_m152_tie HI $tie_high
@@ -21,9 +21,9 @@ move {u_csr.csr_rdata[1]$_DFF_PP0_} D fix_identity_bit1
 # the stage proves it on the start netlist over every slot state and load pointer before these edits
 set slot_closed [list _26058_ _26059_]
 foreach net $slot_closed {
-  expect_master [driver_of $net] {sky130_fd_sc_hd__o31ai_1 sky130_fd_sc_hd__o22ai_1}
+  expect_master [driver_of $net] {sky130_fd_sc_hd__o31ai_* sky130_fd_sc_hd__o22ai_*}
 }
-set valid [buffered_port cube_rd_valid net8768]
+set valid [port_copy cube_rd_valid spare_m097_o21ai]
 move spare_m097_o21ai A1 [lindex $slot_closed 0]
 move spare_m097_o21ai A2 [lindex $slot_closed 1]
 move spare_m097_o21ai B1 $valid
@@ -38,7 +38,7 @@ attach spare_m117_buf X [new_net fix_held_set_n_stage2]
 # INPUT_HELD register and its clear, next to the other sticky bits (module 139)
 set sticky [list {u_csr_core.sticky[1]$_DFF_PP0_} {u_csr_core.sticky[4]$_DFF_PP0_}]
 set clear_strobe [pin_net [driver_of [pin_net [driver_of [pin_net [lindex $sticky 0] D]] A1]] A]
-expect_master [driver_of $clear_strobe] sky130_fd_sc_hd__nor2_1
+expect_master [driver_of $clear_strobe] sky130_fd_sc_hd__nor2_*
 move spare_m139_nand2 A $clear_strobe
 # the clear's data bit is buffered beside its register (module 141), which drives three loads already
 move spare_m141_buf A [pin_net {u_csr_core.command_data[5]$_DFFE_PP_} Q]
@@ -59,20 +59,23 @@ move spare_m139_dff CLK [pin_net [lindex $sticky 1] CLK]
 move spare_m139_dff RESET_B [pin_net [lindex $sticky 1] RESET_B]
 attach spare_m139_dff Q $held
 
-# scan: the register joins chain 3 between two crossbar registers on the free core_clk, which keeps the
-# eight core chains within one register of each other
-set chain_before {u_fft.u_xbar.read_data[235]$_DFFE_PP_}
-set chain_after {u_fft.u_xbar.read_data[224]$_DFFE_PP_}
+# scan: the register joins the core chain with the fewest registers, which keeps the eight within one register
+# of each other, between two neighbours on the same clock net as the sticky bits where the detour is least
+lassign [chain_link_near spare_m139_dff [lindex $sticky 1]] chain_before chain_after
 expect_chain_link $chain_before $chain_after
 move spare_m139_dff SCE [pin_net [lindex $sticky 1] SCE]
-move spare_m139_dff SCD [pin_net $chain_before Q]
+# the scan input goes through the buffer of module 106, beside the chain's register, since that register's
+# own drive took 1.42 ns of slew to module 139 on top of its three loads
+move spare_m106_buf A [pin_net $chain_before Q]
+attach spare_m106_buf X [new_net fix_scan_data]
+move spare_m139_dff SCD fix_scan_data
 move $chain_after SCD $held
 chain_insert $chain_before spare_m139_dff
 
 # STATUS read: bit 5 takes the register where the response holds status, not table data
 set status_bit5 {u_csr_core.cross_rdata[5]$_DFFE_PP_}
 set response [driver_of [pin_net $status_bit5 D]]
-expect_master $response sky130_fd_sc_hd__a32o_1
+expect_master $response sky130_fd_sc_hd__a32o_*
 set response_data [pin_net $status_bit5 D]
 move spare_m139_nor2 A [pin_net $response B1]
 move spare_m139_nor2 B [pin_net $response A2]
