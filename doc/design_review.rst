@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, by reviewers who had no part
-in it and worked concrete cases through it. Each finding below was shown by a
+in it and worked concrete cases through it, and each later change of the
+architecture was reviewed the same way. Each finding below was shown by a
 failing case. The fix is in the specification, and the last column names the
 test or run that covers it. Bench runs are the ``+test`` runs of the top-level
 testbench, and cases are the directed vectors in tests/cases.
@@ -170,3 +171,52 @@ the register's branch, reset (recovery slack 8.25 ns) and scan enable, the
 unchanged met4, via4, met5 and via3, and the added wire figures. DRC, LVS,
 power, IR, the typical corner, mutants and coverage were not part of the
 review; run S8 covers them.
+
+Clock tree review
+=================
+
+The clock tree plan of release 1.3 (specification, section Clock tree) was
+reviewed by a reviewer who had no part in it, with the requirements, the
+specification's Clocks and resets, Test and Floorplan sections and the plan.
+The reviewer timed the routed trial layout of run C2 against release 1.2's at
+every corner with sign-off's parasitics, worked the gates' enable paths, the
+latest and earliest sinks, the lockup latches and hold at ff, and joined a
+spare register to its nearest free leaf by script.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+K1    a fix that hangs a spare register    serious   the leaf of the free sink nearest each  the tree stage's log (137
+      on its nearest free leaf breaks                spare register within 250 um keeps      registers within reach); the
+      the 150 ps typical clock pin slew              room for the register and its wire      own clock check and sign-off's
+      for about 56 modules (module 57:               within 115 fF on a clkbuf_16            clocks check of run S9
+      108 ps, then 151 ps at 144.5 um);
+      71 modules' nearest leaf was a
+      clkbuf_8
+K2    arrivals spread over 0.513 ns        minor     the plan gives the routed spread and    own clock check of runs C2 and
+      routed, not the plan's 0.4 ns; the             the routed latest sink                  S9
+      latest sink is
+      ``banks[0].gather_queue[25]``
+K3    the by-part table's last row         minor     corrected                               the plan
+      counts 56 cells for 87
+K4    the plan counts 7,791 sinks where    minor     corrected to 7,800                      sign-off's clocks check
+      its table and sign-off give 7,800
+K5    banks said to need three or four     minor     corrected from the tree stage's log     the tree stage's log
+      halvings; the log gives 0 to 2
+K6    half of the SRAM clock pins sit      minor     the plan says so; their own leaf       the tree stage
+      alone on a leaf outside their                  costs about 0.013 mW each
+      branch's box, not in a cluster
+K7    the power estimate reads 18.28 mW    minor     the estimate sets the tree's route      the estimate on release 1.2's
+      from the DEF for 17.64 from the                layers, and reads the same from both    DEF (38.30 mW, run R4's layout)
+      database
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the budget table's arithmetic and the routed
+insertion (3.105 ns midway, 3.260 ns late), the gates' place (each enable path
+starts where release 1.2's did, and the worst gating setup slack is 2.500 ns
+at ss), the lockup latches (worst shift hold 0.175 ns at ff), hold at ff
+(0.072 ns, 62 hold buffers for 45), the clock pin and tree slews at every
+corner, parity, port skew (0.242 ns), the banned cells and the kit update's dry
+run, and the spare modules' nearest-leaf distances. The rest of sign-off, the
+kit update's ECO and revision 2 on the new base were not part of the review;
+runs S9 to S11 cover them.
