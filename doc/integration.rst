@@ -155,22 +155,22 @@ Abstract and timing views
 -------------------------
 
 The abstract has the same outline, pin shapes, supply pins and obstructions
-as release 1.1's. Only the order in which the supply pins are written
+as the kit update's. Only the order in which the supply pins are written
 differs, since the fix's database is read back from its DEF. The timing views
-have the same 1,087 arcs. Against the kit update's views, 46 arcs of the
-ss_100C_1v60 view change by more than 5 ps (24 at tt_025C_1v80 and 6 at
-ff_n40C_1v95), all of them setup arcs of register-port inputs,
-``cube_rd_valid`` and the ``reg_clk`` minimum period, which take the new
-logic (run F2, ``eco/view_changes.py``):
+have the same 1,087 arcs. Against the kit update's views of release 1.3, 32
+arcs of the ss_100C_1v60 view change by more than 5 ps (10 at tt_025C_1v80
+and 7 at ff_n40C_1v95): setup arcs of register-port inputs and of
+``cube_rd_valid``, which take the new logic, and a few output and hold arcs
+near them (``eco/view_changes.py``):
 
 ==================================  ================  ===============
-arc at ss_100C_1v60                 release 1.1 (ns)  revision 2 (ns)
+arc at ss_100C_1v60                 kit update (ns)   revision 2 (ns)
 ==================================  ================  ===============
-``csr_write`` setup to ``reg_clk``  1.671             2.393
-``reg_clk`` minimum period          4.690             5.103
-``csr_req`` setup to ``reg_clk``    3.028             3.300
-``csr_addr[4]`` setup               4.260             4.447
-``cube_rd_valid`` setup             1.434             1.648
+``csr_write`` setup to ``reg_clk``  1.611             2.371
+``csr_req`` setup to ``reg_clk``    3.107             3.316
+``cube_rd_valid`` setup             2.044             2.117
+``csr_addr[4]`` setup               4.262             4.345
+``csr_rdata[10]`` clock to output   7.212             7.233
 ==================================  ================  ===============
 
 Every arc stays far inside the port budgets of the specification (20 ns on
@@ -179,8 +179,53 @@ the register port, 5.6 ns on the cube stream).
 Spare cells
 -----------
 
-Eleven spare cells of five modules (97, 117, 139, 141 and 152) and the
+Twelve spare cells of six modules (97, 106, 117, 139, 141 and 152) and the
 ``HI`` output of module 152's tie cell are used. ``dpe_spares.tsv`` of the
-revision 2 set lists the 1,889 cells that are still free, and
+revision 2 set lists the 1,888 cells that are still free, and
 ``dpe_spare_modules.tsv`` the 189 modules whose register is free. Module
 139's register is now ``INPUT_HELD``.
+
+Release 1.3
+===========
+
+Release 1.3 rebuilds the clock trees to half the clock power (specification,
+section Clock tree). The RTL, the synthesized netlist, the floorplan, the
+pins, the placement, the power grid, the spare cells and the scan chains are
+those of release 1.2. Timing repair after the tree chose other sizes and
+buffers, so the routed netlist differs from release 1.2's. The kit update's
+ECO and revision 2's fix are applied to the new base by their own stages. For
+the SoC the three hand-off sets change as follows.
+
+- Power on the workload at tt_025C_1v80: clock power 38.38 mW before, now
+  given by the README's table for each set; the block's total falls by about
+  the same amount.
+- The abstracts keep the outline, pin shapes, supply pins and obstructions.
+  Antenna figures differ on 232 of the 277 signal pins, since the nets at the
+  pins were routed again.
+- The timing views keep their 1,087 arcs. The ``core_clk`` tree's latency is
+  0.20 to 0.29 ns shorter at ss_100C_1v60 (0.08 to 0.14 ns at ff_n40C_1v95),
+  so its outputs come earlier and its inputs need to arrive earlier:
+
+=======================================  ===================  ===================
+arcs at ss_100C_1v60, frozen design      change               largest
+=======================================  ===================  ===================
+``core_clk`` clock to output, cube and   0.02 to 0.53 ns      ``cube_wr_data[25]``
+CFAR streams                             earlier
+``core_clk`` input setup                 0.03 to 0.45 ns      ``cube_rd_valid``
+                                         longer
+``core_clk`` input hold                  0.12 to 0.42 ns      ``cube_rd_valid``
+                                         shorter
+``reg_clk`` arcs                         -0.35 to +0.30 ns    ``csr_rdata[29]``,
+                                                              ``csr_wdata[4]``
+scan ports                               up to 1.34 ns        ``scan_in[2]``,
+                                                              ``scan_out[4]``
+=======================================  ===================  ===================
+
+The kit update's and revision 2's views change by about the same amounts
+against their release 1.2 views. The largest changes there are 0.50 ns
+(kit update) and 0.53 ns (revision 2) on the setup of ``cube_rd_valid``, and
+1.42 ns on the scan ports. The block's own sign-off holds every
+port to the specification's budgets counted from the mean clock arrival at
+its registers, so a SoC that times the block from these views needs no other
+change. The chains' order and the place of revision 2's register are
+unchanged. The scan data into that register now passes module 106's buffer.

@@ -500,7 +500,7 @@ total                                  2,460              38.38
 =====================================  ======  =========  =====
 
 That tree has 60,750 um2 of cells and 218.9 mm of routed clock wire for
-7,791 sinks. Its three faults are the sizes and the copies. A clkbuf_16 leaf
+7,800 sinks (registers, lockup latches and SRAM clock pins of both clocks). Its three faults are the sizes and the copies. A clkbuf_16 leaf
 drives 7.5 sinks on average, where the typical corner's 150 ps limit on clock
 pin slew allows about 30. Every branch, the free one and one behind each gate,
 halves the whole of each region down to boxes of 25,000 um2, so a branch whose
@@ -560,12 +560,17 @@ levels             the box is halved across its longer side until it is at
                    most 80,000 um2 and 400 um a side; each half that holds
                    sinks gets a chain of inverters from the node, clkinv_16
                    where a piece is longer than 200 um and clkinv_8 otherwise
-terminals          a clkinv_16, or a clkinv_8 up to 60 fF, drives up to 8
+terminals          a clkinv_16, or a clkinv_8 up to 100 fF, drives up to 8
                    leaves at their centroid
 leaves             a cluster of at most 32 sinks within 150 um and 120 fF
                    (pins and an estimate of its wire); clkbuf_8 up to 65 fF,
                    clkbuf_16 above, and clkbuf_16 for any cluster with an
                    SRAM clock pin
+spare room         the leaf of the free sink nearest each spare register, for
+                   the 137 registers within 250 um of one, keeps room for that
+                   register and its wire within 115 fF, so that a fix can
+                   clock the register from it within 150 ps at the typical
+                   corner
 parity             an even count of inverters below the hub; a clkbuf_16 at
                    the head of a feed, or of the first level where there is
                    no feed, turns the count without adding a stage
@@ -584,15 +589,18 @@ one that release 1.2 met, and the lockup latches between chains keep their
 place.
 
 Fitted boxes are the main change. A branch now halves only the area where its
-registers are, so the compact branches need one or two levels and the banks
-three or four, and no branch crosses the spine to reach nothing. The paths
-differ more in length than those of one common box, and the pads make up the
-difference where it exceeds a pair and the margin.
+registers are: the free branch four times in the spine, two or three times
+in each edge channel, the gated branches at most twice, and five of the
+banks' boxes not at all. No branch crosses the spine to reach nothing. The
+paths differ more in length than those of one common box, and the pads make
+up the difference where it exceeds a pair and the margin.
 
 The SRAM clock pins (``clk0`` and ``clk1`` of each bank on the bank's branch,
-those of the table SRAM on the free branch) join the nearest leaf cluster of
-their branch and do not stretch the box. Their pin lies on the macro's edge
-and the wire to it runs along the macro, so their leaf is always a clkbuf_16.
+those of the table SRAM on the free branch) join a leaf of their branch and
+do not stretch the box. Their pin lies on the macro's edge and the wire to it
+runs along the macro, so their leaf is always a clkbuf_16. Half of them lie
+outside their branch's box and get a leaf of their own, at about 0.013 mW
+each.
 
 Clock nets route on met3 and met4 from the first cell of the tree to the last
 level (the tree's route layers in flow/settings.tcl), with default width and
@@ -602,7 +610,7 @@ Budgets at ss
 -------------
 
 The late arrival at ss_100C_1v60 with the 5% derate, from the stage's own
-timing on placement estimates of run C2, on the longest path (bank 7's read
+timing on placement estimates of run S9, on the longest path (bank 7's read
 data registers at the spine's east end):
 
 =============================================  ========
@@ -619,40 +627,46 @@ latest sink                                    3.17
 =============================================  ========
 
 On release 1.2 the routed value came out 4% above that estimate, so the
-latest register is expected at 3.30 ns late with the derate, under the 3.5 ns
-limit, and at 3.14 ns midway between early and late, under the 3.35 ns target.
-The pads stop 0.15 ns short of the latest sink, and a subtree up to a pair
-plus that margin early keeps no pad, so the arrivals at ss spread over about
-0.4 ns, against the 0.7 ns limit and the 0.5 ns of sign-off's port check. A
-leaf's 120 fF on a clkbuf_16 gives about 0.14 ns of slew at the typical
-corner and 0.3 ns at ss, inside the 150 ps and 0.45 ns limits. Hold at ff is
-repaired on the new skew by the flow's usual repair.
+latest register was expected at 3.30 ns late with the derate, under the 3.5 ns
+limit, and at 3.14 ns midway between early and late, under the 3.35 ns
+target. The routed layout of run S9 gives 3.247 ns late and 3.093 ns midway
+(3.316 and 3.158 ns with the kit update, run S10). The pads stop 0.15 ns short
+of the latest sink at the tree stage, and a subtree up to a pair plus that
+margin early keeps no pad. After routing, padded sinks come out earliest and
+the arrivals at ss spread over 0.464 ns midway (0.479 ns with the kit update),
+against the 0.7 ns limit. Sign-off's port check gives 0.22 ns against its
+0.5 ns. A leaf's 120 fF on a clkbuf_16 gives about 0.14 ns of slew at the
+typical corner and 0.3 ns at ss, inside the 150 ps and 0.45 ns limits (run
+S9: 125 ps and 0.265 ns). Hold at ff is repaired on the new skew by the
+flow's usual repair, with 73 hold buffers for release 1.2's 45.
 
 Expected power
 --------------
 
 The flow's estimate (flow/clock_power.tcl) times the tree at tt_025C_1v80 on
 placement parasitics, with each gate open for its share of the workload from
-the table above. On the release 1.2 layout it gives 38.30 mW against
-sign-off's 38.38, and on run C1's routed layout 21.48 mW against sign-off's
-21.55.
+the table above. On release 1.2's layout it gives 38.30 mW against sign-off's
+38.38, and on the routed trials 21.48 mW against 21.55 (run C1) and 17.64 mW
+against 17.57 (run C2). On the layout of run S9:
 
 =====================  ======  ==============
 part                   cells   estimate (mW)
 =====================  ======  ==============
-leaves                 495     10.25
-level inverters        106     2.32
-feeds                  66      1.76
-terminal inverters     98      1.98
-pads                   144     0.64
-trunk, tops,           56      0.69
+leaves                 516     10.44
+level inverters        106     2.24
+feeds                  66      1.77
+terminal inverters     103     2.00
+pads                   162     0.79
+trunk, tops,           84      0.68
 followers, gates,
 ``reg_clk``
-total                  996     17.64
+total                  1,037   17.92
 =====================  ======  ==============
 
-Of the leaves' 10.25 mW about 3.4 mW charges the sinks' own clock pins and
-2.5 mW the leaf wires, which no tree avoids. The release goal is 19.2 mW.
+Of the leaves' 10.44 mW about 3.4 mW charges the sinks' own clock pins and
+2.5 mW the leaf wires, which no tree avoids. The room kept for spare
+registers costs about 0.5 mW of it. With the kit update's capacitance the
+same tree is estimated at 18.38 mW. The release goal is 19.2 mW.
 
 Spare cells
 ===========
@@ -855,21 +869,24 @@ Revision 2
 
 Revision 2 reads ``ID`` as 0x44504502 and adds the sticky status bit
 ``INPUT_HELD`` (``STATUS`` bit 5), as the interface description states. It
-is made in metal alone on the routed layout of the kit update (run S7):
+is made in metal alone on the routed layout of the kit update (run S10 in
+release 1.3, S7 in release 1.2):
 spare cells are wired into the design, and every cell, fill included, keeps
 its place. The RTL of revision 2 is the frozen RTL with a patch
 (eco/revision2/rtl.patch). The sequencer's ``load_open`` output carries the
 load slot's state, and ``dpe_csr_core`` takes it with ``cube_rd_valid`` and
 widens its sticky bits to five. The edit list (eco/revision2/edits.tcl) maps
-that change onto the netlist. It finds most cells and nets from a named
-register or port and the rest by name, and the stage stops if a cell it
-finds is not of the expected type or a net is not what the table below says. Equivalence with the patched RTL is proved on the result.
+that change onto the netlist. It finds cells and nets by query from named
+registers, ports and spare modules, and two nets by name, and the stage stops
+if a cell it finds does not have the expected function (at any drive, since
+repair sizes them anew on every base) or a net is not what the table below
+says. Equivalence with the patched RTL is proved on the result.
 
 Function in the netlist
 -----------------------
 
 ``ID`` bit 0 of revision 1 is the OR of the ``ID`` read term and the ``CTRL``
-read term, made by an ``o21ai_0`` whose ``B1`` input carries the inverted
+read term, made by an ``o21ai`` whose ``B1`` input carries the inverted
 ``ID`` decode. That input moves to a constant 1, so the ``ID`` term drops out.
 Bit 1 becomes a ``mux2`` that passes the response term of revision 1 while
 the inverted ``ID`` read net (which drives the seven other bits of revision 1
@@ -891,30 +908,35 @@ flag, is high when a ``STATUS`` read is answered. The response bit of
 revision 1 passes otherwise, so table reads and the hold of the response
 register are unchanged.
 
-============================  ==============================  ==================================================
-signal                        net in run S7                   found from
-============================  ==============================  ==================================================
-``ID`` decode, inverted       ``_22810_``                     ``B1`` of the ``o21ai_0`` on ``A1`` of the cell
-                                                              that drives ``u_csr.csr_rdata[0]/D``
-``ID`` read, inverted         ``_22828_``                     ``B1`` of the cell that drives
-                                                              ``u_csr.csr_rdata[8]/D``
-bit 1 response term           ``_22820_``                     ``D`` of ``u_csr.csr_rdata[1]``
-load slot not open            ``_26058_``, ``_26059_``        by name; an ``o31ai_1`` and an ``o22ai_1`` whose
-                                                              OR the stage proves equal to that state for all
-                                                              2^14 values of the slot states and the load
-                                                              pointer before it edits
-``cube_rd_valid``             ``net8768``                     by name; the stage checks that it is the port
-                                                              after buffers only
-``STATUS`` write strobe       ``_22896_``                     the clear term of ``u_csr_core.sticky[1]``
-write data bit 5              ``u_csr_core.command_data[5]``  ``Q`` of that register
-response enable, inverted     ``net4133``                     ``B1`` of the ``a32o_1`` that drives
-                                                              ``u_csr_core.cross_rdata[5]/D``
-table access                  ``net8162``                     ``A2`` of that ``a32o_1``
-bit 5 response term           ``_22869_``                     ``D`` of ``u_csr_core.cross_rdata[5]``
-clock                         ``core_clk_leaf_800``           ``CLK`` of ``u_csr_core.sticky[4]``
-reset                         ``net5291``                     ``RESET_B`` of ``u_csr_core.sticky[4]``
-scan enable                   ``scan_en_tree_2_2_0_1_1_1``    ``SCE`` of ``u_csr_core.sticky[4]``
-============================  ==============================  ==================================================
+============================  ================================  ==================================================
+signal                        net in run S10                    found from
+============================  ================================  ==================================================
+``ID`` decode, inverted       ``_22810_``                       ``B1`` of the ``o21ai`` on ``A1`` of the cell
+                                                                that drives ``u_csr.csr_rdata[0]/D``
+``ID`` read, inverted         ``_22828_``                       ``B1`` of the cell that drives
+                                                                ``u_csr.csr_rdata[8]/D``
+bit 1 response term           ``_22820_``                       ``D`` of ``u_csr.csr_rdata[1]``
+load slot not open            ``_26058_``, ``_26059_``          by name; an ``o31ai`` and an ``o22ai`` whose
+                                                                OR the stage proves equal to that state for all
+                                                                2^14 values of the slot states and the load
+                                                                pointer before it edits
+``cube_rd_valid``             ``net5750``                       of the nets that carry the port upright
+                                                                through its buffers and inverters, the one
+                                                                whose driver stands nearest module 97
+``STATUS`` write strobe       ``_22896_``                       the clear term of ``u_csr_core.sticky[1]``
+write data bit 5              ``u_csr_core.command_data[5]``    ``Q`` of that register
+response enable, inverted     ``net4133``                       ``B1`` of the ``a32o`` that drives
+                                                                ``u_csr_core.cross_rdata[5]/D``
+table access                  ``net8199``                       ``A2`` of that ``a32o``
+bit 5 response term           ``_22869_``                       ``D`` of ``u_csr_core.cross_rdata[5]``
+clock                         ``core_clk_leaf_307``             ``CLK`` of ``u_csr_core.sticky[4]``
+reset                         ``net5291``                       ``RESET_B`` of ``u_csr_core.sticky[4]``
+scan enable                   ``scan_en_tree_2_2_0_1_1_1``      ``SCE`` of ``u_csr_core.sticky[4]``
+scan link                     ``u_fft.u_xbar.read_data[235]``   of the links between two registers on the
+                                                                sticky bits' clock net in the core chains
+                                                                with the fewest registers, the one where the
+                                                                new register costs the least detour
+============================  ================================  ==================================================
 
 Spare cells
 -----------
@@ -928,19 +950,23 @@ on that route gave 6.1 ns of slew and 0.35 pF against its 0.08 pF limit (run
 F1). Write data bit 5 drives three loads already, and a branch of 280 um to
 module 139 put its slew at 1.387 ns against the 1.35 ns limit of the
 constraints (run F1), so a ``buf_4`` beside its register takes that branch.
+The scan link's register drives three loads of its own, and the 230 um to
+module 139 gave 1.42 ns of slew on the new base, so the ``buf_4`` of module
+106, 45 um from it, drives the scan input.
 
 ======  =================  ==============================================  ==========================
 module  centre (um)        cells                                           function
 ======  =================  ==============================================  ==========================
 152     (2640, 812)        ``mux2_2``; ``conb_1`` ``HI``                   ``ID`` bits 1 and 0
 97      (1191, 676)        ``o21ai_2``, ``buf_4``                          set term, first repeater
+106     (2164, 679)        ``buf_4``                                       scan input
 117     (1629, 758)        ``buf_4``                                       second repeater
 141     (2500, 839)        ``buf_4``                                       write data bit 5
 139     (2281, 839)        ``sdfrtp_2``, ``nand2_2``, ``a21oi_2``,         ``INPUT_HELD`` register,
                            ``o21ai_2``, ``nor2_2``, ``mux2_2``             its next state and read
 ======  =================  ==============================================  ==========================
 
-Eleven cells and one ``HI`` output are used. 25 inputs are cut from their
+Twelve cells and one ``HI`` output are used. 26 inputs are cut from their
 module's ``LO`` net. ``B1`` of the ``a21oi_2`` and ``A2`` of the ``o21ai_2``
 in module 139 stay on it as the constant 0 of the equations above. The used
 cells are taken off the hand-off list of spares.
@@ -948,59 +974,63 @@ cells are taken off the hand-off list of spares.
 Clock, reset and scan
 ---------------------
 
-The register is clocked by ``core_clk_leaf_800``, the leaf of the free
-``core_clk`` branch that clocks sticky bits 1 and 4 and the crossing's state
-register (bits 2 and 3 are on its neighbour ``core_clk_leaf_801``). The leaf
-gets a sixth sink and 20 um of wire, and the register's clock arrives within
-30 ps of the mean at both corners. Its reset is ``net5291``, the core domain's reset after the
-synchronizer that also resets those bits and the crossing's state machine, so
-a core reset clears ``INPUT_HELD`` like the other sticky bits.
+The register is clocked by ``core_clk_leaf_307``, the ``clkbuf_8`` leaf of the
+free ``core_clk`` branch that clocks sticky bits 1 to 4 and the ready
+synchronizer. It is the leaf of the free sink nearest module 139, so the tree
+keeps room on it (section Clock tree). The leaf gets a ninth sink and 7 um of
+wire, and the register's clock arrives within 1 ps of sticky bit 4's at ss.
+Its reset is ``net5291``, the core domain's reset after the synchronizer that
+also resets those bits and the crossing's state machine, so a core reset
+clears ``INPUT_HELD`` like the other sticky bits.
 
 The register joins scan chain 3 between ``u_fft.u_xbar.read_data[235]`` and
 ``u_fft.u_xbar.read_data[224]``, both on the free ``core_clk`` branch, about
-235 um away. Chain 2, which holds the other sticky bits, has 961 registers
-already. Chain 3 grows from 960 to 961, so chains 0 to 7 stay within one
-register of each other. The shift path's hold slack at ff_n40C_1v95 is
-0.477 ns into the register and 0.289 ns out of it (run F2), so the splice
-needs no delay. The register, its next-state logic and its read mux are then
-tested by scan like the rest of the core. The scan shift check and the fix's
-chain table include it.
+230 um away. Chains 0, 1, 3, 4 and 6 have 960 registers and the others 961,
+and that link costs the least detour of those chains' links on the free
+branch. Chain 3 grows to 961, so chains 0 to 7 stay within one register of
+each other. The shift path's hold slack at ff_n40C_1v95 is 0.577 ns into the
+register and 0.217 ns out of it (run S11), so the splice needs no delay. The
+register, its next-state logic and its read mux are then tested by scan like
+the rest of the core. The scan shift check and the fix's chain table include
+it.
 
 Routing
 -------
 
-32 nets change: 12 are new, 9 lose a pin (the five modules' tie nets,
+34 nets change: 13 are new, 10 lose a pin (the six modules' tie nets,
 ``_22810_``, ``_22820_``, ``_22869_`` and the chain 3 link), and 11 only gain
 a pin. A net that loses a pin is routed again whole. One that only gains a pin
 keeps its wires, and the router adds a branch, but it may still rework part
-of such a net: in run F2 it laid 69 of the 112 route statements of ``net8162``
-(the table-access flag, which has no met4) anew. The routing runs in a scratch database
-read from the start DEF, in which every other net is held as special wiring,
-and the changed nets are then spliced into the start DEF. New wires stay on
-met1 to met3. The router sees met4 only where the two nets that gain a pin
-and have met4 wires (``net8768`` and ``net5291``) keep 16 met4 shapes, and
-obstructions cover the rest of met4, so met4, via4 and met5 keep their shapes.
+of such a net: in run F2 it laid 69 of the 112 route statements of the
+table-access flag (which has no met4) anew. The routing runs in a scratch
+database read from the start DEF, in which every other net is held as
+special wiring, and the changed nets are then spliced into the start DEF. New
+wires stay on met1 to met3. The router sees met4 only where the nets that
+gain a pin and have met4 wires keep their 16 met4 shapes, and obstructions
+cover the rest of met4, so via3, met4, via4 and met5 keep their shapes.
 
-The fix adds 3.0 mm of wire: 1.5 mm on the set term (612 um and 892 um behind
-the repeaters), 282 um for write data bit 5, 244 um on the register's output,
-213 um on the chain 3 link and under 100 um on each other net (run F2).
+The fix adds 2.9 mm of wire: 1.4 mm on the set term (545 um and 870 um behind
+the repeaters), 298 um on the scan input, 254 um for write data bit 5, 250 um
+on the register's output, 101 um on the ``STATUS`` response bit and under
+100 um on each other net (run S11).
 
-Timing at ss_100C_1v60 with the updated kit, on the extraction of run F2:
+Timing at ss_100C_1v60 with the updated kit, on the extraction of run S11:
 
 ===============================================  ============  ==============
 path                                              setup slack   hold slack at
                                                   (ns)          ff (ns)
 ===============================================  ============  ==============
-``cube_rd_valid`` to ``INPUT_HELD``               2.130
-worst ``cube_rd_valid`` path (S7: 2.033)          1.995
-``INPUT_HELD`` to its own next state              9.577         0.378
-``INPUT_HELD`` to the ``STATUS`` response         5.059         0.369
-scan link out of ``INPUT_HELD`` (shift)                         0.289
-``ID`` bit 1                                      9.729         0.772
-worst of the block                                1.383         0.073
+``cube_rd_valid`` to ``INPUT_HELD``               2.146
+worst ``cube_rd_valid`` path (S10: 2.025)         1.951
+``INPUT_HELD`` to its own next state              9.729         0.386
+``INPUT_HELD`` to the ``STATUS`` response         9.561         0.398
+scan link into ``INPUT_HELD`` (shift)                           0.577
+scan link out of ``INPUT_HELD`` (shift)                         0.217
+``ID`` bit 1                                      9.762         0.780
+worst of the block                                1.599         0.081
 ===============================================  ============  ==============
 
 The worst paths of the block are those of the kit update. The new load on
-``cube_rd_valid`` costs its worst path, into ``u_reader.chirp[6]``, 38 ps. The set term
-reaches the register with a slew of 1.03 ns against the 1.35 ns limit, from
-the second repeater at 0.22 pF against its 0.35 pF limit.
+``cube_rd_valid`` costs its worst path, into ``u_reader.cube_rd_ready``,
+74 ps. The set term reaches the register with a slew of 0.97 ns against the
+1.35 ns limit, from the second repeater at 0.22 pF against its 0.35 pF limit.
