@@ -35,13 +35,20 @@ R3   56c6489  release      0.00      0.00      +0.073 ff  0         0      523,0
 R4   2daf765  release      0.00      0.00      +0.066 ff  0         0      523,057
 R4   2daf765  ECO release  0.00      0.00      +0.073 ff  0         0      523,057
 R4   2daf765  fix release  0.00      0.00      +0.073 ff  0         0      523,057
+C1   (trial)  route        0.00      0.00      +0.058 ff  0         n/a    n/a
+C2   75c3662  route        0.00      0.00      +0.072 ff  0         n/a    n/a
+S9   0076e80  signoff      0.00      0.00      +0.050 ff  0         0      486,718
+S10  0076e80  ECO signoff  0.00      0.00      +0.056 ff  0         0      486,718
+S11  0076e80  fix signoff  0.00      0.00      +0.056 ff  0         0      486,718
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
 on the S3 layout and E2 and S5 on the S4 layout, S7 on the S6 layout and E3 on
 a copy of it with banned cells planted. Rows P2 to P4 give the flow's own
 final report, since no whole sign-off ran on them; P2 and P3 ran from
-uncommitted trials of the spare stage (record P2 to P5).
+uncommitted trials of the spare stage (record P2 to P5). Rows C1 and C2 give the
+flow's own final report; C1 ran from an uncommitted trial of the tree stage
+(record C1 and C2).
 
 Records
 =======
@@ -83,7 +90,13 @@ Records
   ``--release`` from a clean checkout. R3 failed only the fix's ``record``
   check on four missing figures; R4 gave SIGNOFF PASS for all three
   configurations.
+- `C1 and C2 <c1-clock.rst>`_: clock power of the frozen design, the trials
+  at the tree stage and the two routed trees, with sign-off's power check on
+  each (picture: clock-s9.png beside clock-s6.png).
+- `S9 to S11 <s9-signoff.rst>`_: whole sign-off of release 1.3's frozen
+  design, kit update and revision 2 on the new clock tree, SIGNOFF PASS for
+  the three (pictures: final-s9.png, clock-s9.png).
 
-runs/signoff.csv holds the main figures of runs S6 (``dpe``), S7
-(``dpe_eco``) and S8 (``dpe_fix``), written by the sign-off command's
+runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
+(``dpe_eco``) and S11 (``dpe_fix``), written by the sign-off command's
 ``--record`` option.

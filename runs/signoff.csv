@@ -1,51 +1,51 @@
 name,figure,value
 dpe,bench_bin_cycles,1135
 dpe,bench_frame_cycles,291741
-dpe,cell_area_um2,523057
+dpe,cell_area_um2,486718
 dpe,core_area_um2,4.47226e+06
 dpe,die_area_um2,4.57251e+06
-dpe,excepted_endpoints,3284
+dpe,excepted_endpoints,3288
 dpe,exceptions,14
 dpe,frame_ms,3.64676
-dpe,hold_slack_ns,0.066485
+dpe,hold_slack_ns,0.049761
 dpe,max_delays_ns,42.5
 dpe,period_ns,12.5
-dpe,power_mw,138.463
-dpe,setup_slack_ns,1.43709
+dpe,power_mw,118.098
+dpe,setup_slack_ns,1.73679
 dpe,synth_cells,32169
-dpe,timed_endpoints,33534
-dpe,wire_length_um,3.3959e+06
+dpe,timed_endpoints,33536
+dpe,wire_length_um,3.35675e+06
 dpe_eco,bench_bin_cycles,1135
 dpe_eco,bench_frame_cycles,291741
-dpe_eco,cell_area_um2,523057
+dpe_eco,cell_area_um2,486718
 dpe_eco,core_area_um2,4.47226e+06
 dpe_eco,die_area_um2,4.57251e+06
 dpe_eco,eco_changed_pct,0
-dpe_eco,excepted_endpoints,3284
+dpe_eco,excepted_endpoints,3288
 dpe_eco,exceptions,14
 dpe_eco,frame_ms,3.64676
-dpe_eco,hold_slack_ns,0.073401
+dpe_eco,hold_slack_ns,0.05633
 dpe_eco,max_delays_ns,42.5
 dpe_eco,period_ns,12.5
-dpe_eco,power_mw,139.862
-dpe_eco,setup_slack_ns,1.3865
+dpe_eco,power_mw,119.368
+dpe_eco,setup_slack_ns,1.60236
 dpe_eco,synth_cells,32169
-dpe_eco,timed_endpoints,33534
-dpe_eco,wire_length_um,3.3959e+06
+dpe_eco,timed_endpoints,33536
+dpe_eco,wire_length_um,3.35675e+06
 dpe_fix,bench_bin_cycles,1135
 dpe_fix,bench_frame_cycles,291741
-dpe_fix,cell_area_um2,523057
+dpe_fix,cell_area_um2,486718
 dpe_fix,core_area_um2,4.47226e+06
 dpe_fix,die_area_um2,4.57251e+06
-dpe_fix,excepted_endpoints,3286
+dpe_fix,excepted_endpoints,3290
 dpe_fix,exceptions,14
 dpe_fix,fix_cells_changed,0
 dpe_fix,frame_ms,3.64676
-dpe_fix,hold_slack_ns,0.073401
+dpe_fix,hold_slack_ns,0.05633
 dpe_fix,max_delays_ns,42.5
 dpe_fix,period_ns,12.5
-dpe_fix,power_mw,139.874
-dpe_fix,setup_slack_ns,1.3865
+dpe_fix,power_mw,119.381
+dpe_fix,setup_slack_ns,1.60232
 dpe_fix,synth_cells,32213
-dpe_fix,timed_endpoints,33540
-dpe_fix,wire_length_um,3.39893e+06
+dpe_fix,timed_endpoints,33542
+dpe_fix,wire_length_um,3.35965e+06
