@@ -203,7 +203,7 @@ K4    the plan counts 7,791 sinks where    minor     corrected to 7,800         
       its table and sign-off give 7,800
 K5    banks said to need three or four     minor     corrected from the tree stage's log     the tree stage's log
       halvings; the log gives 0 to 2
-K6    half of the SRAM clock pins sit      minor     the plan says so; their own leaf       the tree stage
+K6    half of the SRAM clock pins sit      minor     the plan says so; their own leaf        the tree stage
       alone on a leaf outside their                  costs about 0.013 mW each
       branch's box, not in a cluster
 K7    the power estimate reads 18.28 mW    minor     the estimate sets the tree's route      the estimate on release 1.2's
