@@ -110,6 +110,16 @@ trunk, tops, followers,    90              0.82    87          0.69
 gates and ``reg_clk``
 =========================  ==============  ======  ==========  ======
 
+Picture
+=======
+
+clock-s6-s9.png shows the clock nets of release 1.2's layout (run S6) above
+those of the committed tree (run S9), each the flow's ``make route-picture``
+view of the clock nets, stacked with a caption each by ImageMagick's
+``convert -splice -annotate`` and ``-append``. The band of parallel level
+wires along the spine is gone, and each branch's wiring stays in the box of
+its own registers.
+
 After the review
 ================
 

@@ -92,7 +92,7 @@ Records
   configurations.
 - `C1 and C2 <c1-clock.rst>`_: clock power of the frozen design, the trials
   at the tree stage and the two routed trees, with sign-off's power check on
-  each (picture: clock-s9.png beside clock-s6.png).
+  each (picture: clock-s6-s9.png, release 1.2's tree above the new one).
 - `S9 to S11 <s9-signoff.rst>`_: whole sign-off of release 1.3's frozen
   design, kit update and revision 2 on the new clock tree, SIGNOFF PASS for
   the three (pictures: final-s9.png, clock-s9.png).
