@@ -40,6 +40,9 @@ C2   75c3662  route        0.00      0.00      +0.072 ff  0         n/a    n/a
 S9   0076e80  signoff      0.00      0.00      +0.050 ff  0         0      486,718
 S10  0076e80  ECO signoff  0.00      0.00      +0.056 ff  0         0      486,718
 S11  0076e80  fix signoff  0.00      0.00      +0.056 ff  0         0      486,718
+R5   c3b77c2  release      0.00      0.00      +0.050 ff  0         0      486,718
+R5   c3b77c2  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R5   c3b77c2  fix release  0.00      0.00      +0.056 ff  0         0      486,718
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -96,6 +99,8 @@ Records
 - `S9 to S11 <s9-signoff.rst>`_: whole sign-off of release 1.3's frozen
   design, kit update and revision 2 on the new clock tree, SIGNOFF PASS for
   the three (pictures: final-s9.png, clock-s9.png).
+- `R5 <r5-release.rst>`_: release 1.3, ``make signoff`` with ``--release``
+  from a clean checkout, SIGNOFF PASS for all three configurations.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``) and S11 (``dpe_fix``), written by the sign-off command's

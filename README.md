@@ -30,36 +30,41 @@ instead of 38.38. The kit update's ECO and revision 2's metal-only fix are
 applied to the new base by their own stages, with revision 2's edit list
 finding by query what repair renamed or resized.
 
-The whole sign-off of the three configurations, the frozen design, the kit
-update's ECO and revision 2's fix, gave SIGNOFF PASS for each in the working
-checkout (runs S9 to S11), with every own check, both equivalence runs and
-the fix's mask check passing. The release run from a clean checkout is run
-R5. Until it passes, release 1.2 (commit 2daf765, run R4) is the signed-off
-release. The open list is empty. Runs are recorded in [runs/](runs/runs.rst).
+Release 1.3 is commit c3b77c2. `make signoff SIGNOFF_OPTIONS=--release` from a
+clean checkout of it (run R5) rebuilt the three configurations, the frozen
+design, the kit update's ECO and revision 2's fix, and the sign-off command
+gave SIGNOFF PASS with `--release` for signoff/dpe.toml, signoff/dpe_eco.toml
+and signoff/dpe_fix.toml, goals and record included. The project's own checks
+passed on all three layouts, as did the equivalence of the ECO's and the
+fix's netlists and the fix's mask check. The four DEFs (stitched and final)
+came out byte-identical to those of runs S9 to S11. Later commits change
+documents only. The open list is empty. Runs are recorded in
+[runs/](runs/runs.rst).
 
 | target | required | frozen design | ECO, updated kit | revision 2 fix, updated kit | runs |
 | --- | --- | --- | --- | --- | --- |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.737 ns (func), +11.18 ns (shift) | +1.602 ns (func), +10.88 ns (shift) | +1.602 ns (func), +10.88 ns (shift) | S9, S10, S11 |
-| hold | 50 ps uncertainty, at ss and ff | +0.050 ns at ff, +0.271 ns at ss | +0.056 ns at ff, +0.292 ns at ss | +0.056 ns at ff, +0.293 ns at ss | S9, S10, S11 |
-| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | the same | S9, S10, S11 |
-| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | the same; `cube_rd_valid` to `INPUT_HELD` +2.146 ns | S9, S10, S11 |
-| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | the same | S9, S10, S11 |
-| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | the same | S9, S10, S11 |
-| starting utilization | 46% | 46.0% at the floorplan; 49.3% routed by the specification's count | 49.3% | 49.3% | S9, S10, S11 |
-| clock insertion delay | at most 3.5 ns; release target 3.35 ns at the latest register, and under 3.5 ns late with the derate | 2.842 ns mean; 3.093 ns at the latest register, 3.247 ns late (own check) | 2.899 ns mean; 3.158 ns, 3.316 ns late | 2.899 ns mean; 3.158 ns, 3.316 ns late, new sink included | S9, S10, S11 |
-| clock skew | within 0.7 ns | 0.467 ns at ss | 0.486 ns at ss | 0.486 ns at ss | S9, S10, S11 |
-| clock power | release target: at most 19.2 mW at tt_025C_1v80 on the workload (half of release 1.2's 38.38 mW) | 17.87 mW of 118.10 mW | 18.32 mW of 119.37 mW | 18.32 mW of 119.38 mW | S9, S10, S11 |
-| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | 0.035% | S9, S10, S11 |
-| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | 1,135 cycles | S9, S10, S11 |
-| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | 291,741 cycles, 3.65 ms | S9, S10, S11 |
-| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | 32,202 logic cells in the resynthesized revision 2 (32,213 synth_cells); the layout's cells are the kit update's | S9, S10, S11 |
-| spare cells | plan: every row point within 150 um of a module, 100 um in the central spine | 190 modules, 1,900 cells; 146.1 um and 94.5 um at worst | the same cells, unchanged | 12 cells of 6 modules used; 1,888 cells and 189 registers still offered | CI floorplan check; S11 |
-| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | 0 | S9, S10, S11 |
-| ECO changes | at most 5% of instances | not applicable | 0 of 42,217 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 34 nets rerouted, the fix's own | S9, S10, S11 |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | S9, S10, S11 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.737 ns (func), +11.18 ns (shift) | +1.602 ns (func), +10.88 ns (shift) | +1.602 ns (func), +10.88 ns (shift) | R5 (S9, S10, S11) |
+| hold | 50 ps uncertainty, at ss and ff | +0.050 ns at ff, +0.271 ns at ss | +0.056 ns at ff, +0.292 ns at ss | +0.056 ns at ff, +0.293 ns at ss | R5 (S9, S10, S11) |
+| setup uncertainty | 0.4 ns | in both modes' constraints; sdc check passes | the same | the same | R5 (S9, S10, S11) |
+| cube stream budgets | 5.6 ns in and out | sdc check passes | the same | the same; `cube_rd_valid` to `INPUT_HELD` +2.146 ns | R5 (S9, S10, S11) |
+| CFAR stream budgets | 4.4 ns in and out | sdc check passes | the same | the same | R5 (S9, S10, S11) |
+| register port budgets | 20 ns in and out on reg_clk | sdc check passes | the same | the same | R5 (S9, S10, S11) |
+| starting utilization | 46% | 46.0% at the floorplan; 49.3% routed by the specification's count | 49.3% | 49.3% | R5 (S9, S10, S11) |
+| clock insertion delay | at most 3.5 ns; release target 3.35 ns at the latest register, and under 3.5 ns late with the derate | 2.842 ns mean; 3.093 ns at the latest register, 3.247 ns late (own check) | 2.899 ns mean; 3.158 ns, 3.316 ns late | 2.899 ns mean; 3.158 ns, 3.316 ns late, new sink included | R5 (S9, S10, S11) |
+| clock skew | within 0.7 ns | 0.467 ns at ss | 0.486 ns at ss | 0.486 ns at ss | R5 (S9, S10, S11) |
+| clock power | release target: at most 19.2 mW at tt_025C_1v80 on the workload (half of release 1.2's 38.38 mW) | 17.87 mW of 118.10 mW | 18.32 mW of 119.37 mW | 18.32 mW of 119.38 mW | R5 (S9, S10, S11) |
+| static IR drop | 3% per rail | 0.035% (0.64 mV), fed at every met5 strap | 0.035% | 0.035% | R5 (S9, S10, S11) |
+| throughput | at most 1,152 cycles a bin | 1,135 cycles | the same RTL | 1,135 cycles | R5 (S9, S10, S11) |
+| frame time | under 4 ms | 291,741 cycles, 3.65 ms | the same RTL | 291,741 cycles, 3.65 ms | R5 (S9, S10, S11) |
+| size | about 35,000 cells | 32,158 logic cells in the synthesized netlist (sign-off's logic_cells; 32,169 with its 9 buffers and 2 tie cells, synth_cells) | the same netlist | 32,202 logic cells in the resynthesized revision 2 (32,213 synth_cells); the layout's cells are the kit update's | R5 (S9, S10, S11) |
+| spare cells | plan: every row point within 150 um of a module, 100 um in the central spine | 190 modules, 1,900 cells; 146.1 um and 94.5 um at worst | the same cells, unchanged | 12 cells of 6 modules used; 1,888 cells and 189 registers still offered | CI floorplan check; R5 (S11) |
+| banned cells of the kit update | none after the ECO | 0 | 0, clock tree included | 0 | R5 (S9, S10, S11) |
+| ECO changes | at most 5% of instances | not applicable | 0 of 42,217 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 34 nets rerouted, the fix's own | R5 (S9, S10, S11) |
+| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | R5 (S9, S10, S11) |
 
-Every figure comes from runs S9 to S11 (commit 0076e80's flow); the port path
-into the new register is from the timing of run S11. Insertion at the latest
+Every figure comes from run R5 (commit c3b77c2), which repeated those of runs
+S9 to S11 exactly; the port path into the new register is from the timing of
+run S11, whose layout R5 rebuilt byte for byte. Insertion at the latest
 register is the own clock check's, midway between early and late; release
 1.2's ECO and fix had 3.354 ns there and 3.522 ns late, 4 ps over the target.
 The size row gives sign-off's count of the synthesized netlist without buffers
