@@ -1,5 +1,10 @@
 # clocks
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+# core_clk is 12.5 ns; a faster grade of the block sets CORE_PERIOD in the environment
+set core_period 12.5
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -76,10 +81,10 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # clock crossings
 # the handshake holds the data stable until two-flop synchronizers have taken the request, so only the delay is bounded
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the handshake holds the data stable until two-flop synchronizers have taken the acknowledge, so only the delay is bounded
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
