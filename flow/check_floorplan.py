@@ -5,6 +5,7 @@ flow/settings.tcl."""
 import argparse
 import bisect
 import fnmatch
+import os
 import re
 import sys
 
@@ -132,6 +133,9 @@ def read_strips(path):
     text = open(path).read()
     match = re.search(r"^[ \t]*set[ \t]+spare_strips[ \t]+\{", text, re.M)
     if not match:
+        sources = re.findall(r"^source \[file dirname \[file normalize \[info script\]\]\]/(\S+)", text, re.M)
+        if sources:
+            return read_strips(os.path.join(os.path.dirname(path), sources[-1]))
         sys.exit("floorplan: no spare_strips in " + path)
     depth = 1
     for end in range(match.end(), len(text)):

@@ -5,14 +5,18 @@ import argparse
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
 
 
 def read_settings(path):
-    """The `set NAME VALUE` lines of a Tcl settings file, braced lists as Python lists."""
+    """The `set NAME VALUE` lines of a Tcl settings file, braced lists as Python lists, after those of the files
+    that it sources from its own folder's neighbours."""
     text = open(path).read()
     settings = {}
+    for name in re.findall(r"^source \[file dirname \[file normalize \[info script\]\]\]/(\S+)", text, re.M):
+        settings.update(read_settings(os.path.join(os.path.dirname(path), name)))
     position = 0
     pattern = re.compile(r"^[ \t]*set[ \t]+(\w+)[ \t]+", re.M)
     while True:
@@ -140,6 +144,9 @@ def plan(settings, sizes, tracks, ports, masters):
             roles[role] = name
         else:
             cell_area += width * height
+    if cell_area > settings.get("cell_area_max", math.inf):
+        sys.exit(f"floorplan: {cell_area:.0f} um2 of standard cells is over the budget of "
+                 f"{settings['cell_area_max']:.0f} um2")
     wanted = {r for r in settings["north_row"] + settings["south_row"] if r != "gap"}
     if set(roles) != wanted:
         sys.exit(f"floorplan: macros found for {sorted(roles)}, expected {sorted(wanted)}")
@@ -148,6 +155,8 @@ def plan(settings, sizes, tracks, ports, masters):
     core_area = (cell_area + macro_area) / settings["utilization"]
     core_height = snap_up(math.sqrt(core_area / settings["aspect_ratio"]), row_height)
     core_width = snap_up(core_area / core_height, site_width)
+    if "core_size" in settings:
+        core_width, core_height = (float(value) for value in settings["core_size"])
     margin_x = snap_up(settings["core_margin"], site_width)
     margin_y = snap_up(settings["core_margin"], row_height)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)

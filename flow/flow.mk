@@ -20,6 +20,10 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 FLOW_LEF = $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_SRAM_LEF)
 
 export FLOW_TOP FLOW_RESULTS FLOW_REPORTS
+# the core_clk period of a faster grade, which the functional constraints read
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
 export FLOW_SETTINGS = $(abspath flow/settings.tcl)
 export FLOW_DIR = $(abspath flow)
 export FLOW_SRAM_LEF = $(FLOW_RESULTS)/sram.lef
@@ -30,7 +34,9 @@ export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
 
 # a stage depends on the content of its inputs, not on their times
 flow_hash = $(addprefix $(FLOW_HASHES),$(addsuffix .sha256,$(abspath $(1))))
-FLOW_COMMON = $(call flow_hash,$(FLOW_SETTINGS) flow/settings.tcl flow/common.tcl $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB))
+# settings files that FLOW_SETTINGS sources besides flow/settings.tcl
+FLOW_SETTINGS_SOURCES ?=
+FLOW_COMMON = $(call flow_hash,$(FLOW_SETTINGS) flow/settings.tcl $(FLOW_SETTINGS_SOURCES) flow/common.tcl $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB))
 
 $(FLOW_HASHES)/%.sha256: /% flow_force
 	@mkdir -p $(@D)
@@ -55,7 +61,7 @@ $(FLOW_RESULTS)/1_synth.files: flow_force
 	@mkdir -p $(@D)
 	@echo $(FLOW_TOP) $(FLOW_RTL) | cmp -s - $@ || echo $(FLOW_TOP) $(FLOW_RTL) > $@
 
-$(FLOW_NETLIST): $(FLOW_RESULTS)/1_synth.files $(call flow_hash,$(FLOW_RTL) $(FLOW_SDC) flow/settings.tcl tools/synth.tcl)
+$(FLOW_NETLIST): $(FLOW_RESULTS)/1_synth.files $(call flow_hash,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_SETTINGS) flow/settings.tcl $(FLOW_SETTINGS_SOURCES) tools/synth.tcl)
 	@mkdir -p $(FLOW_RESULTS)/1_synth $(FLOW_LOGS)
 	FLOW_SYNTH_DIR=$(FLOW_RESULTS)/1_synth FLOW_RTL_FILES="$(abspath $(FLOW_RTL))" \
 	  $(SYNTHESIZE) > $(FLOW_LOGS)/1_synth.log 2>&1
@@ -71,9 +77,9 @@ $(FLOW_SRAM_LEF): $(call flow_hash,$(FLOW_SRAM_VIEWS)/lef/$(FLOW_SRAM_CELL).lef)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(FLOW_SRAM_VIEWS)/lef/$(FLOW_SRAM_CELL).lef > $@
 
 # floorplan
-$(FLOW_PLAN): $(call flow_hash,$(FLOW_NETLIST) flow/floorplan.py flow/settings.tcl $(FLOW_SRAM_LEF))
+$(FLOW_PLAN): $(call flow_hash,$(FLOW_NETLIST) flow/floorplan.py $(FLOW_SETTINGS) flow/settings.tcl $(FLOW_SETTINGS_SOURCES) $(FLOW_SRAM_LEF))
 	@mkdir -p $(FLOW_LOGS)
-	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	python3 flow/floorplan.py --settings $(FLOW_SETTINGS) --netlist $(FLOW_NETLIST) \
 	  $(addprefix --lef ,$(FLOW_LEF)) --tracks $(FLOW_PLATFORM)/make_tracks.tcl \
 	  --tcl $@ --json $(@:.tcl=.json) > $(FLOW_LOGS)/2_0_plan.log
 	cat $(FLOW_LOGS)/2_0_plan.log
@@ -190,8 +196,8 @@ $(FLOW_REPORTS)/summary_%.txt: $(call flow_hash,$(FLOW_RESULTS)/3_place.odb flow
 
 # floorplan and scan chains on the stitched design
 ci-flow: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/summary_$(mode).txt) $(FLOW_RESULTS)/3_2_stitch.odb
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF))
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF)) --self-test
+	python3 flow/check_floorplan.py --settings $(FLOW_SETTINGS) --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF))
+	python3 flow/check_floorplan.py --settings $(FLOW_SETTINGS) --def $(FLOW_RESULTS)/3_2_stitch.def $(addprefix --lef ,$(FLOW_LEF)) --self-test
 
 # equivalence of the stitched netlist with the RTL, with the scan enable held low
 equiv: $(FLOW_RESULTS)/3_2_stitch.odb

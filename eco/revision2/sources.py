@@ -13,6 +13,8 @@ FOLDERS = ["rtl", "tb", "model"]
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project root")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="another period and target for a clock of the design description")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -40,6 +42,12 @@ def main():
     design["files"] = [os.path.join(args.out, name) for name in design["files"]]
     design["bench"]["files"] = [os.path.join(args.out, name) for name in design["bench"]["files"]]
     design["model"] = os.path.join(args.out, design["model"])
+    for setting in args.period:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if not clocks:
+            sys.exit(f"sources: no clock {port} in design.json")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     for name in design["files"] + design["bench"]["files"] + [design["model"]]:
         if not os.path.isfile(name):
             sys.exit(f"sources: {name} is missing from the patched copy")
