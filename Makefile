@@ -30,28 +30,30 @@ include flow/flow.mk
 include signoff/scripts.mk
 include eco/eco.mk
 include eco/fix.mk
+include grade/grade.mk
 
 # the test command of continuous integration
 .PHONY: early
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: test fix-bench fix-proofs ci-flow equiv early
+ci: test fix-bench fix-proofs ci-flow equiv early grade-bench grade-ci-flow grade-equiv grade-early
 
-# the whole sign-off of the three configurations, the frozen design, the kit update's ECO and revision 2's
-# metal-only fix: every stage to GDS and the views, the sign-off command on the three side by side, and the
-# own checks; SIGNOFF_OPTIONS=--release for a release
+# the whole sign-off of the four configurations, the frozen design, the kit update's ECO, revision 2's
+# metal-only fix and the 100 MHz grade: every stage to GDS and the views, the sign-off command on the four side by
+# side, and the own checks; SIGNOFF_OPTIONS=--release for a release
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
 SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = build/signoff_logs
-signoff: handoff eco fix
+signoff: handoff eco fix grade
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
-	signoff run $(SIGNOFF_FIX_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
-	wait $$frozen; status=$$?; wait $$kit || status=1; wait $$fix || status=1; \
-	cat $(SIGNOFF_LOGS)/dpe.log $(SIGNOFF_LOGS)/dpe_eco.log $(SIGNOFF_LOGS)/dpe_fix.log; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
+	signoff run $(SIGNOFF_FIX_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
+	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_100.log 2>&1 & grade=$$!; \
+	wait $$frozen; status=$$?; wait $$kit || status=1; wait $$fix || status=1; wait $$grade || status=1; \
+	cat $(SIGNOFF_LOGS)/dpe.log $(SIGNOFF_LOGS)/dpe_eco.log $(SIGNOFF_LOGS)/dpe_fix.log $(SIGNOFF_LOGS)/dpe_100.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
@@ -61,4 +63,6 @@ signoff: handoff eco fix
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory fix-equiv || status=1; \
 	$(MAKE) --no-print-directory fix-masks || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-final-equiv || status=1; \
 	exit $$status

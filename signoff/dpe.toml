@@ -1,4 +1,4 @@
-include = ["signoff/dpe.limits.toml", "signoff/dpe_common.toml"]
+include = ["signoff/dpe.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_80mhz.toml"]
 design = "design.json"
 
 [files]

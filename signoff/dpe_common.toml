@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # run-time copy of the kit's LEF with an antenna gate area on each input pin
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -78,12 +70,7 @@ scheme = "qualified"
 from = ["u_csr_core.cross_rdata"]
 reason = "response data is held from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
 
-# release 1.3: half of release 1.2's 38.38 mW of clock power on the workload at tt_025C_1v80, and the
-# specification's skew limit read as sign-off measures it; insertion at the latest register is the own clock check's
-[[goal]]
-figure = "clock_power_mw"
-max = 19.2
-
+# the specification's skew limit read as sign-off measures it
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.7
