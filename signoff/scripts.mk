@@ -10,7 +10,7 @@ OWN_DESIGN ?= design.json
 OWN_DEF ?=
 OWN_LAYOUT = --config $(OWN_CONFIG) $(if $(OWN_DEF),--def $(OWN_DEF))
 # eco-dryrun derives the kit first
-OWN_CHECKS = xcheck eco-dryrun clock-check utilization scan-shift
+OWN_CHECKS = xcheck eco-dryrun clock-check sram-slack utilization scan-shift
 
 export OWN_TIMER
 export PYTHONDONTWRITEBYTECODE = 1
@@ -43,6 +43,13 @@ eco-dryrun: kit-update
 clock-check:
 	python3 $(OWN_SCRIPTS)/clock_check.py $(OWN_LAYOUT) --max-insertion 3.35 --max-late 3.5; status=$$?; \
 	python3 $(OWN_SCRIPTS)/clock_check.py --self-test || status=1; \
+	exit $$status
+
+# worst setup slack at the nine SRAMs at the slow corner in func: read data, address, write data and enable,
+# and select, each at least 0.5 ns
+sram-slack:
+	python3 $(OWN_SCRIPTS)/sram_slack.py $(OWN_LAYOUT) --min-slack 0.5; status=$$?; \
+	python3 $(OWN_SCRIPTS)/sram_slack.py $(OWN_LAYOUT) --min-slack 0.5 --self-test || status=1; \
 	exit $$status
 
 # standard cells and the nine SRAMs over the core area
