@@ -108,6 +108,8 @@ set spare_modules 190
 # placement
 set place_density 0.55
 set place_seed 1
+# registers that release the core reset region by region, placed among the registers that they reset
+set reset_release {}
 
 # scan chains
 set core_clock core_clk
