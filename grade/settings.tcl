@@ -5,3 +5,6 @@ source [file dirname [file normalize [info script]]]/../eco/settings.tcl
 set core_size {3341.90 1338.24}
 # standard cells of the synthesized netlist, 8% over release 1.3's 340,776 um2, so that the outline stays under 50%
 set cell_area_max 368000
+
+# placement
+set reset_release {u_core_rst.released_n*}
