@@ -163,10 +163,12 @@ FLOW_VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 FLOW_VIEW_SDC = $(FLOW_HANDOFF)/views.sdc
 FLOW_VIEWS = $(foreach pair,$(FLOW_VIEW_CORNERS),$(FLOW_HANDOFF)/$(FLOW_TOP)_$(firstword $(subst :, ,$(pair))).lib)
 
-# the views carry the block's own drive, so the constraints for them name no driving cell
-$(FLOW_VIEW_SDC): $(FLOW_SDC)
+# the views carry the block's own drive, so the constraints for them name no driving cell; a grade's period is
+# written in
+$(FLOW_VIEW_SDC): $(FLOW_SDC) flow_force
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' $(if $(CORE_PERIOD),-e 's/^set core_period 12.5$$/set core_period $(CORE_PERIOD)/') $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_SPEFS) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
 	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*.log 2>&1

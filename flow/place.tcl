@@ -8,47 +8,76 @@ set_dont_use [concat $banned_cells $platform_dont_use $clock_cells]
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# registers that release the core reset by region, each with the cells after it at the centre of the registers
-# that it resets, because placement otherwise keeps them beside their common driver and their nets span the die
-proc release_loads {net} {
-  global release_cells
-  set points {}
+# the registers that a net reaches through logic, and the logic cells on the way in moved_cells
+proc fanout_registers {net} {
+  global moved_cells
+  set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} {
-      lappend points [centre $inst]
+      lappend registers $inst
       continue
     }
-    lappend release_cells $inst
+    lappend moved_cells $inst
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend points {*}[release_loads [$output getNet]]
+        lappend registers {*}[fanout_registers [$output getNet]]
       }
     }
   }
-  return $points
+  return $registers
 }
 
+# registers that release the core reset by region, each with the cells after it at the centre of the registers
+# that it resets, because placement otherwise keeps them beside their common driver and their nets span the die
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match $reset_release [$inst getName]]} {
     continue
   }
-  set release_cells [list $inst]
-  set points [release_loads [[$inst findITerm Q] getNet]]
+  set moved_cells [list $inst]
+  set points [lmap register [fanout_registers [[$inst findITerm Q] getNet]] { centre $register }]
   if {![llength $points]} {
     error "[$inst getName] resets no register"
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
-  foreach cell $release_cells {
+  foreach cell $moved_cells {
     $cell setLocation $x $y
   }
-  puts "place: [$inst getName] and [expr {[llength $release_cells] - 1}] cells at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um, [llength $points] registers"
+  puts "place: [$inst getName] and [expr {[llength $moved_cells] - 1}] cells at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um, [llength $points] registers"
 }
+
+# registers that capture SRAM read data, with the logic before them, at the pin that they take, because the data
+# leaves the macro after the falling edge and has half the period
+set captured 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![llength [lmap pattern $read_capture { if {[string match $pattern $pin]} { set pattern } else continue }]]} {
+      continue
+    }
+    set moved_cells {}
+    set registers [fanout_registers [$iterm getNet]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach cell [concat $moved_cells $registers] {
+      $cell setLocation $x $y
+    }
+    incr captured [llength $registers]
+  }
+}
+puts "place: $captured SRAM read registers at their pins"
 
 # port buffers, then slew, load and fanout
 estimate_parasitics -placement

@@ -110,6 +110,8 @@ set place_density 0.55
 set place_seed 1
 # registers that release the core reset region by region, placed among the registers that they reset
 set reset_release {}
+# SRAM output pins whose capture registers are placed at the pin
+set read_capture {}
 
 # scan chains
 set core_clock core_clk
