@@ -8,3 +8,4 @@ set cell_area_max 368000
 
 # placement
 set reset_release {u_core_rst.released_n*}
+set read_capture {dout0* dout1*}
