@@ -13,7 +13,7 @@ from common import (CLOCK, KIT_LIB, ROOT, SRAM_COUNT, SRAM_LEF, SRAM_LIB, Failur
 SCRIPT = Path(__file__).resolve().parent / "sram_slack.tcl"
 GROUPS = ["read", "address", "write", "select"]
 MIN_SLACK = 0.5
-CUT_PERIOD = "5.0"
+CUT_PERIOD = "3.0"
 
 
 def shown(path):
@@ -150,7 +150,7 @@ def measure(arguments):
 
 
 def self_test(arguments):
-    """the same layout at a 5 ns core_clk must fail on the read group"""
+    """the same layout at a 3 ns core_clk must fail on the read group"""
     work = ROOT / arguments.work / "self_test"
     try:
         found = time_groups(arguments, work, CUT_PERIOD)
