@@ -8,4 +8,6 @@ set cell_area_max 368000
 
 # placement
 set reset_release {u_core_rst.released_n*}
-set read_capture {dout0* dout1*}
+# port 1 only: its registers feed the spine and drifted up to 826 um from the macro, while those of port 0 stay
+# within 174 um, and pinning them too at the edge faces cost 1.1 mW of clock power in pads (runs G5 and G6)
+set read_capture {dout1*}
