@@ -220,3 +220,68 @@ corner, parity, port skew (0.242 ns), the banned cells and the kit update's dry
 run, and the spare modules' nearest-leaf distances. The rest of sign-off, the
 kit update's ECO and revision 2 on the new base were not part of the review;
 runs S9 to S11 cover them.
+
+100 MHz grade review
+====================
+
+The plan of the 100 MHz grade (specification, section 100 MHz grade) was
+reviewed by a reviewer who had no part in it, with the requirements, the
+specification, the interface description and the grade's RTL patch. The
+reviewer timed the routed layout of run G2 with sign-off's parasitics, ran
+the grade's RTL in lockstep with revision 2's over three seeds with long
+stalls on each output stream and 40 core resets at random phases (8 of them
+in ``test_mode``), traced the nine scan chains through the final netlist, and
+worked the exponent loop, the SRAM paths and the port paths stage by stage.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+H1    the twelve release copies sit at     minor     after global placement each copy and    the placement log (each copy's
+      the die centre (x 1,423 to 1,784               its multiplexer stand at the centre of  place and its registers); run
+      um), 8 of 12 outside their region;             the registers its net reaches           S13's recovery and removal
+      the unload copy lies 827 um from
+      its registers' centre, and the
+      release nets still carry 74 repair
+      buffers
+H2    the RTL change after freeze rests    minor     the plan gives the measurement: one     runs G1 and S13
+      on no failing report: the trial's              register through 91 buffers and 15.7
+      release recovery was 1.68 ns at                mm of wire, recovery 2.011 ns at sign-
+      global route                                   off, against 4.931 ns with the
+                                                     copies in their regions
+H3    SRAM capture registers are not at    minor     after global placement each port 1      run G6 (within 16 um); sram-
+      the macro pins: bank 4's port 1                capture register and its multiplexer    slack on run S13
+      registers lie up to 832 um away,               stand at the pin that they take; port
+      1.49 ns of the 5.0 ns half period              0's stay within 174 um, since moving
+      on wire and buffers                            them too cost 0.9 mW of clock power
+                                                     and broke the 24.0 mW goal (run G5)
+H4    the port text calls each port path   minor     corrected; the cube stream's binding    run S13 timing
+      one register, its wire and the port            paths are named with their slack
+      buffer, but ``cube_rd_valid``
+      passes 11 cells into
+      ``u_reader.chirp[6]``, the block's
+      worst path (0.858 ns in G2)
+H5    the plan quoted 1,140 cycles a bin   minor     corrected: 1,135 cycles a bin (the      the bench's workload figures
+      by formula and a frame of 291,740              last pass's pipeline overlaps the next
+      cycles; the bench measures 1,135               bin) and 291,741 a frame
+      and 291,741
+H6    the clock power goal gave its 5% to  minor     the goal's reason restated; the         sign-off power of runs G1 and
+      the 11 added registers, but the                interface and integration notes name    S13
+      trial without them drew 23.38 mW;              the grade and its hand-off set
+      the interface still gave only 80
+      MHz and the integration notes three
+      sets
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the cycles of a bin and a frame at 10 ns, the
+exponent loop (worst stage 1.065 ns, the engine's shift into its pre-shift
+and add), stalls on each output stream and core resets in every phase (no
+output or reset mismatch against revision 2, and every region entering and
+leaving reset on the fourth edge), ``test_mode`` resets, scan through the new
+registers (chains 3 and 4, shift hold at least 0.192 ns at ff), hold at ff
+(0.075 ns), the SRAM read, address, data, write-enable and select paths
+(2.210 ns and more, estimates), the port paths and port skew (0.18 ns), the
+clock tree's insertion (3.256 ns midway, 3.418 ns late) and skew, clock power
+(23.355 mW), the cell area at the floorplan, and the unchanged macro sites
+and pins. The SRAMs' real access time, gate-level simulation with delays,
+synchronizer MTBF at 10 ns, test coverage of the release multiplexers and
+crosstalk were not checked.

@@ -14,7 +14,7 @@ Ports
 ======================  =====  ========  ==============================================
 port                    dir    clock     function
 ======================  =====  ========  ==============================================
-``core_clk``            in               core clock, 80 MHz
+``core_clk``            in               core clock, 80 MHz (100 MHz grade)
 ``core_rst_n``          in               core reset, active low
 ``reg_clk``             in               register clock, 20 MHz
 ``reg_rst_n``           in               register reset, active low
@@ -40,6 +40,10 @@ port                    dir    clock     function
 ``scan_in[8:0]``        in               scan chain inputs
 ``scan_out[8:0]``       out              scan chain outputs
 ======================  =====  ========  ==============================================
+
+The 100 MHz grade of revision 2 behaves exactly as revision 2 at its ports
+and registers, cycle by cycle, and reads the same ``ID``. Only the period of
+``core_clk`` differs.
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are 0.
 ``scan_out`` then shows the last register of each chain and has no defined

@@ -1034,3 +1034,170 @@ The worst paths of the block are those of the kit update. The new load on
 ``cube_rd_valid`` costs its worst path, into ``u_reader.cube_rd_ready``,
 74 ps. The set term reaches the register with a slew of 0.97 ns against the
 1.35 ns limit, from the second repeater at 0.22 pF against its 0.35 pF limit.
+
+100 MHz grade
+=============
+
+The 100 MHz grade is revision 2 with ``core_clk`` at 10.0 ns, laid out anew on
+the updated kit. Function, register map, ``ID``, pins, outline and cycle
+counts are those of revision 2, so the grade takes the same SoC slot and runs
+the same software. ``reg_clk`` and the ``shift`` mode stay at 20 MHz. The
+grade's sources are revision 2's patched copy with one more RTL patch
+(grade/rtl.patch), and its sign-off configuration is signoff/dpe_100.toml. The
+flow's stages are those of release 1.3. They take the updated kit from the
+grade's settings (grade/settings.tcl), the period from ``CORE_PERIOD`` in the
+functional constraints, and release 1.3's core of 3,341.90 by 1,338.24 um, so
+macro sites, pins and obstructions are unchanged. Synthesis must stay within
+368,000 um2 of standard cells, 8% over release 1.3's, so that the starting
+utilization in that core stays under 50%. The floorplan stage stops if it
+does not.
+
+Trial
+-----
+
+Revision 2's RTL, synthesized on the updated kit at 10.0 ns and taken through
+the flow to a routed layout on release 1.3's floorplan with scan, clock gates,
+the 5% OCV derates and the 0.4 ns uncertainty (run G1), fails no endpoint.
+Synthesis at 10 ns builds faster adders and compression trees than at 12.5 ns,
+for 2% more cell area (347,431 um2 against 340,776), and repair after the tree
+holds every path to its 0.3 ns margin. The table gives the endpoints within
+1.0 ns of failing at global route, by unit.
+
+=============================  =========  ==========  ==========================================
+unit                           endpoints  worst (ns)  worst path
+                               < 1.0 ns
+=============================  =========  ==========  ==========================================
+engines                        182        0.59        ``add_difference_*``, ``add_cos`` to
+                                                      ``compress_sum_*``: booth rows and the
+                                                      compression tree
+aligner                        9          0.64        magnitude to ``s2_magnitude``
+reader                         36         0.67        ``s2_q_high`` to ``s3_q``: window product
+sequencer                      1          0.69        pass and address counters
+recompressor                   53         0.70        ``s3_value`` to the cube skid buffer:
+                                                      rounding and exponent choice
+cube and CFAR skid buffers     33         0.77        recompressor and aligner outputs
+ports                          2          0.81        ``cube_rd_valid`` into the reader
+banks                          3          0.82        queue state
+gather                         2          0.91        bank read data to ``gather_data``
+crossbar                       0          1.47
+core reset release             0          1.68        ``u_core_rst.delayed_n[1]`` to
+                                                      ``banks[5].return_valid``, recovery
+block exponent unit            0          2.09        exponent loop
+=============================  =========  ==========  ==========================================
+
+The routed trial met setup at ss_100C_1v60 by 0.931 ns and hold at
+ff_n40C_1v95 by 0.054 ns in the sign-off command's timing.
+
+Changes
+-------
+
+No unit needs a pipeline stage, a retimed stage or another issue order at
+10 ns, so the engine pipeline stays at four cycles, the exponent loop at six,
+and the pass and channel intervals at 42 and 32 cycles. The testbench measures
+1,135 cycles a bin (limit 1,152), because the four pipeline cycles of a bin's
+last pass overlap the first channel of the next bin (the formula of section
+Throughput counts them, 1,140), and 291,741 cycles for a frame of 256 bins,
+2.92 ms at 10 ns (limit 4 ms). These are revision 2's figures.
+
+Two things change: the core reset's release, in the RTL, and the place of the
+SRAM read capture registers, in placement.
+
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+In the trial, as in release 1.3, one register (``delayed_n[1]``) releases the
+564 registers with an asynchronous reset over the whole outline, through a
+tree of 91 buffers and 15.7 mm of wire that repair builds anew in every run,
+and its worst recovery slack at ss is 2.011 ns. In the grade ``dpe_core_rst``
+releases the core through one register for each of twelve regions, all loaded
+from the same earlier stage, so every region leaves reset on the same edge as
+before:
+
+==========  =====================================  ==================
+copy        region                                 registers reached
+==========  =====================================  ==================
+0           reader                                 37
+1           sequencer, crossbar, table interface,  240
+            block exponent unit, gather, engines
+2           unload: skid buffers, aligner,         114
+            recompressor
+3           core side of the register port         17
+4 to 11     bank 0 to bank 7                       21 each
+==========  =====================================  ==================
+
+Placement keeps the twelve copies beside their common driver at the die
+centre unless told otherwise (run G2), so after global placement the flow
+moves each copy, with the test multiplexer behind it, to the centre of the
+registers that its net reaches (``reset_release`` in the grade's settings).
+The release path of each region then stays inside it, and the path from the
+earlier stage to the twelve copies carries twelve loads. The worst recovery
+slack at ss becomes 4.931 ns (run S13). In ``test_mode`` every copy passes
+``core_rst_n`` as before. The copies have no reset, like the stages before
+them, and join the scan chains. ``rst_n`` at the top level stays the core
+reset as the register port's core side takes it (copy 3). The reset lengths
+and the edges at which the streams stop and start again are unchanged
+(section Clocks and resets).
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+The registers that capture SRAM read data are meant to stand at the macro pins
+(section Memories), but placement pulls them toward the logic that their
+outputs feed. In run G3 bank 4's port 1 registers (``read_data``, the
+transform reads that the spine takes) lay up to 826 um from their macro, and
+1.5 ns of the 5.0 ns half period went on wire and buffers. Port 0's registers
+(``return_data`` and the table's ``win_data``) lay within 174 um. After
+global placement the flow now moves each register that a port 1 output pin
+reaches, with the multiplexer before it, to that pin (``read_capture``). The
+256 port 1 registers then lie within 16 um of their macros, and the long wire
+moves to their outputs, which have the full period. Moving port 0's registers
+to their pins as well (run G5) put them at the macros' edge faces, made the
+latest clock sink 0.08 ns later, and the tree's pads evening out the other
+branches raised clock power from 23.35 to 24.23 mW at sign-off, over the
+goal of 24.0 mW. With port 1 alone (run G6) the tree's estimate is 23.10 mW
+against 23.31 without the move, and the worst read slack at global route is
+2.42 ns on port 0 against 2.09 ns before.
+
+Timing budgets at 10 ns
+-----------------------
+
+===================================  =====================================  ==================
+path                                 budget at ss_100C_1v60                 worst slack (S13)
+===================================  =====================================  ==================
+cube port to first register          10.0 - 5.6 - 0.4 = 4.0 ns less         0.966 ns
+                                     derates
+CFAR output and ready                10.0 - 4.4 - 0.4 = 5.2 ns less         1.423 ns
+                                     derates
+register port                        50 - 20 - 0.4 = 29.6 ns less derates   23.437 ns
+SRAM read data to capture register   5.0 ns less the access time, typical   2.545 ns (estimate)
+                                     view with 10% derate
+SRAM address, data, write enable     10.0 ns less the macro's setup time,   5.493 ns (estimate)
+and select                           typical view with 10% derate
+bank to spine, west end to far       one cycle, registered at both ends     1.323 ns
+banks, gather
+exponent loop                        three cycles to the shift, local to    1.326 ns
+                                     the spine
+core reset release, recovery         one cycle from the region's copy       4.931 ns
+===================================  =====================================  ==================
+
+Every stream output is driven from a register and every ready ends at the
+first register of a skid buffer. The paths that bind are the cube stream's:
+``cube_wr_ready`` into the cube skid buffer's spare word is the block's worst
+path (0.966 ns), and ``cube_rd_valid`` and the data bits pass up to eleven
+cells of the reader's accept logic into its chirp counter (0.858 ns in run
+G2, where that was the block's worst path). The CFAR outputs keep 3.311 ns.
+The exponent loop's tightest stage is the engine's shift into its pre-shift
+and add (1.326 ns). The worst read is now on port 0, whose registers stay
+where placement puts them. The slack figures are from a timing session on the
+layout and sign-off's extraction of run S13.
+
+The SRAMs return read data after the falling edge, so a read has half the
+period, 5.0 ns, from the falling edge at the macro to the capture register
+beside it. Because the SRAM's Liberty is typical-only with a 10% derate, the
+SRAM figures are estimates. The bank-to-spine and gather nets run up to about
+2.0 mm along the long axis and are registered at both ends. The kit update's
+capacitance (+10% on li1 to met2, +6% on met3 and met4) is in every stage of
+the grade's flow and in its extraction, so their delays are measured with it.
+The block exponent's three stages from the engines' width flags to the shift
+stay local to the spine centre, so the exponent loop keeps its six cycles
+(section Pre-shift and block exponent).

@@ -174,3 +174,31 @@ survivors in the register crossing and the sequencer are those of release 1.
 equivalent in release 1 (the crossbar's ``operand_info[7]`` and the gather's
 ``returned``) now count as survivors, since its proofs of them gave no
 answer within their time limit.
+
+100 MHz grade
+=============
+
+The grade's sources are revision 2's with the grade's RTL patch, and its bench
+is revision 2's, unchanged (tb/ with revision 2's bench and model patches).
+``make grade-bench`` runs the sign-off command's design and bench checks on
+the grade's copy, and ``make grade-proofs`` the proofs. The bench passes in
+all its runs, with 1,135 cycles a bin and 291,740 cycles a frame, as on
+revision 2, and the sixteen proofs pass, ``input_held`` among them. The
+proofs tap ``rst_n`` at the top level, which the grade keeps as the core reset
+that the register port's core side takes.
+
+The three draws of the mutation check on the grade's copy catch 90%, 86.7% and
+96.7% of all mutants and 90%, 90% and 95% of the control mutants, the figures
+of revision 2, and the runs reach 99.3% of the lines and 98.4% of the
+branches. No draw places a mutant in the twelve release registers. The
+default draw leaves the five survivors of revision 2's default draw (the
+aligner's ``length``, the table interface's ``port0_reading`` and ``csb0``
+term, the sequencer's ``credit_ok`` and the crossing's ``withdrawn``). Seed 2
+leaves six (the block exponent's ``next_shift``, a bank clock gate's scan
+enable, the crossbar's ``operand_info[7]``, a bank's ``port0_reading``, the
+gather's ``returned`` and the sequencer's ``transform_pointer``) and seed 3
+two (an engine's ``input_valid`` reset and the test-mode term of
+``sram_off``). Each lies in logic that the grade does not change, and those
+that the proofs name are proved on the grade's copy as well. The bench is
+locked, so no test is added for the grade, and tb/pending lists nothing for
+it.

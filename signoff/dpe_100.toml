@@ -47,7 +47,8 @@ figure = "frame_100_ms"
 value = "bench_frame_cycles * 10.0e-6"
 max = 4.0
 
-# release 1.3's 18.32 mW on the updated kit, scaled to 100 MHz, and 5% for the grade's added registers
+# release 1.3's 18.32 mW on the updated kit scaled to 100 MHz (22.90 mW), and 5% more for the grade's netlist and
+# tree; the trial without the grade's patch already drew 23.38 mW, so the 11 added registers are not the cause
 [[goal]]
 figure = "clock_power_mw"
 max = 24.0
