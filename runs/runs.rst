@@ -43,6 +43,13 @@ S11  0076e80  fix signoff  0.00      0.00      +0.056 ff  0         0      486,7
 R5   c3b77c2  release      0.00      0.00      +0.050 ff  0         0      486,718
 R5   c3b77c2  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
 R5   c3b77c2  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+G1   (trial)  route        0.00      0.00      +0.054 ff  0         n/a    n/a
+G2   086d820  signoff      0.00      0.00      +0.075 ff  0         0      500,525
+G3   1f3433b  glob. route  0.00      0.00      +0.113 ff  0         n/a    n/a
+G4   09899e0  route        0.00      0.00      +0.098 ff  0         n/a    n/a
+S12  6e3399a  signoff      0.00      0.00      +0.063 ff  0         0      505,436
+G6   1392c6d  glob. route  0.00      0.00      +0.106 ff  0         n/a    n/a
+S13  1392c6d  signoff      0.00      0.00      +0.055 ff  0         0      507,718
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -101,7 +108,13 @@ Records
   the three (pictures: final-s9.png, clock-s9.png).
 - `R5 <r5-release.rst>`_: release 1.3, ``make signoff`` with ``--release``
   from a clean checkout, SIGNOFF PASS for all three configurations.
+- `G1 <g1-trial.rst>`_: revision 2's RTL at 10 ns on the updated kit, routed;
+  no endpoint fails, and the endpoints by unit.
+- `G2 to G6, S12 and S13 <g2-grade.rst>`_: the 100 MHz grade, its release
+  registers, their placement by region, the SRAM capture registers at their
+  pins (S12 failed the clock power goal with both ports at 24.23 mW), and the
+  grade's sign-off (picture: final-g6.png).
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
-(``dpe_eco``) and S11 (``dpe_fix``), written by the sign-off command's
-``--record`` option.
+(``dpe_eco``), S11 (``dpe_fix``) and S13 (``dpe_100``), written by the
+sign-off command's ``--record`` option.

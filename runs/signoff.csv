@@ -15,6 +15,23 @@ dpe,setup_slack_ns,1.73679
 dpe,synth_cells,32169
 dpe,timed_endpoints,33536
 dpe,wire_length_um,3.35675e+06
+dpe_100,bench_bin_cycles,1135
+dpe_100,bench_frame_cycles,291741
+dpe_100,cell_area_um2,507718
+dpe_100,core_area_um2,4.47226e+06
+dpe_100,die_area_um2,4.57251e+06
+dpe_100,excepted_endpoints,3306
+dpe_100,exceptions,14
+dpe_100,frame_100_ms,2.91741
+dpe_100,frame_ms,3.64676
+dpe_100,hold_slack_ns,0.05463
+dpe_100,max_delays_ns,30
+dpe_100,period_ns,10
+dpe_100,power_mw,142.112
+dpe_100,setup_slack_ns,0.96569
+dpe_100,synth_cells,33402
+dpe_100,timed_endpoints,33594
+dpe_100,wire_length_um,3.58844e+06
 dpe_eco,bench_bin_cycles,1135
 dpe_eco,bench_frame_cycles,291741
 dpe_eco,cell_area_um2,486718
