@@ -67,8 +67,9 @@ Hand-off sets
 =============
 
 ``make handoff`` writes the frozen design's set under build/dpe/handoff,
-``make eco`` the ECO's set under build/dpe_eco/handoff, and ``make fix`` the
-set of revision 2 under build/dpe_fix/handoff. All three hold the same files.
+``make eco`` the ECO's set under build/dpe_eco/handoff, ``make fix`` the
+set of revision 2 under build/dpe_fix/handoff, and ``make grade`` the set of
+the 100 MHz grade under build/dpe_100/handoff. All four hold the same files.
 
 =============================  ===============================================
 file                           contents
@@ -229,3 +230,37 @@ port to the specification's budgets counted from the mean clock arrival at
 its registers, so a SoC that times the block from these views needs no other
 change. The chains' order and the place of revision 2's register are
 unchanged. The scan data into that register now passes module 106's buffer.
+
+100 MHz grade
+=============
+
+The 100 MHz grade is revision 2 with ``core_clk`` at 10 ns (specification,
+section 100 MHz grade). It is a new layout on the updated kit, and its
+hand-off set under build/dpe_100/handoff holds the same files as the others.
+For the SoC it differs from revision 2's set as follows.
+
+- Clock: ``core_clk`` at 100 MHz, with the same 0.4 ns setup and 50 ps hold
+  uncertainty. ``reg_clk`` and scan shift stay at 20 MHz. The constraints of
+  the set (``dpe_func.sdc``) carry the 10 ns period.
+- Port budgets are unchanged in ns: 5.6 ns outside the block on the cube
+  streams, 4.4 ns on the CFAR stream and 20 ns on the register port, counted
+  from the mean clock arrival at the block's registers. Inside the block the
+  cube streams keep at least 0.966 ns and the CFAR stream 1.423 ns of slack
+  at ss_100C_1v60 (run S13).
+- Timing views: the same 544 timing groups on the same pins, written at 10 ns
+  a corner at a time. At ss_100C_1v60 the block's minimum ``core_clk``
+  period is 9.03 ns (revision 2's view: 10.90 ns). Against revision 2's views
+  the ``core_clk`` clock-to-output arcs move from 1.61 ns earlier to 0.80 ns
+  later (``cfar_data[29]``, ``cube_wr_data[60]``), input setup from 1.84 ns
+  shorter to 1.15 ns longer (``cube_rd_valid``, ``core_rst_n``) and input
+  hold by -0.04 to +0.67 ns (``cfar_ready``, ``cube_rd_data[56]``), because
+  the netlist and the clock tree are new. At ff_n40C_1v95 the moves are under
+  0.56 ns. A SoC must time the grade from its own views.
+- Power on the workload at tt_025C_1v80 and 100 MHz: 142.11 mW, of which 22.94 mW is the clock (revision 2 at 80 MHz: 119.38 and 18.32 mW) and 66.0 mW the nine SRAMs by the power check's count.
+- Reset, scan and test behave as in revision 2. The core reset is released by
+  twelve registers inside the block, which the SoC does not see.
+- The abstract is a drop-in: outline, pin shapes and order, supply pins and
+  obstructions are revision 2's. The antenna figures differ on 244 of the 277
+  signal pins, because the nets behind the pins are new.
+- The 190 spare modules stand where release 1.3 put them, and all 1,900 spare
+  cells are free again, since revision 2's logic is in the grade's netlist.

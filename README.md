@@ -8,38 +8,63 @@ spectra to cube memory in the input format and a four-channel magnitude sum to
 the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells, and it carries spare cells
 for fixes in metal alone. Revision 2 of the block, which adds a status bit and
-a new ID, is made as such a fix.
+a new ID, is made as such a fix. A 100 MHz grade of revision 2, laid out anew
+on the updated kit in the same outline, is the fourth configuration.
 
 ![routed dpe, run S9](runs/final-s9.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes, with
-the three hand-off sets, in [doc/integration.rst](doc/integration.rst).
+the four hand-off sets, in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.3 recovers clock power in the clock stage alone (specification,
-section Clock tree). The RTL stays frozen at commit 9d5af78, and synthesis,
-floorplan, pins, macro placement, power grid, spares and scan stitching are
-release 1.2's (the stitched DEF is byte for byte the same). Each branch's tree
-behind its clock gate now spans only the box of its own registers, and leaves
-and terminals are sized by load: 1,037 clock cells instead of 2,460, 162 mm of
-clock wire instead of 219, and 17.87 mW of clock power on the workload
-instead of 38.38. The kit update's ECO and revision 2's metal-only fix are
-applied to the new base by their own stages, with revision 2's edit list
-finding by query what repair renamed or resized.
+Release 1.4 adds the 100 MHz grade (specification, section 100 MHz grade):
+revision 2 with `core_clk` at 10 ns, the same function, registers, `ID`,
+pins, outline and cycles, synthesized and laid out anew by the released flow
+on the updated kit (signoff/dpe_100.toml, build/dpe_100). A trial of revision
+2's RTL at 10 ns met every path (run G1), so no pipeline stage was added. The
+grade's one RTL patch (grade/rtl.patch) releases the core reset by one
+register for each of twelve regions, and placement puts each of them among the
+registers it resets and the SRAM port 1 capture registers at their pins. The
+three released configurations, the frozen design, the kit update's ECO and
+revision 2's fix, are unchanged: their four DEFs rebuild byte for byte as in
+release 1.3 (run R5).
 
-Release 1.3 is commit c3b77c2. `make signoff SIGNOFF_OPTIONS=--release` from a
-clean checkout of it (run R5) rebuilt the three configurations, the frozen
-design, the kit update's ECO and revision 2's fix, and the sign-off command
-gave SIGNOFF PASS with `--release` for signoff/dpe.toml, signoff/dpe_eco.toml
-and signoff/dpe_fix.toml, goals and record included. The project's own checks
-passed on all three layouts, as did the equivalence of the ECO's and the
-fix's netlists and the fix's mask check. The four DEFs (stitched and final)
-came out byte-identical to those of runs S9 to S11. Later commits change
-documents only. The open list is empty. Runs are recorded in
-[runs/](runs/runs.rst).
+Release 1.3 (commit c3b77c2, run R5) is the signed-off release until a
+clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of release 1.4's
+candidate gives SIGNOFF PASS for all four configurations. For the grade, run
+S13 gave SIGNOFF PASS for signoff/dpe_100.toml, and its own checks, its
+proofs and the equivalence of its final netlist with its RTL passed. The open
+list is empty. Runs are recorded in [runs/](runs/runs.rst).
+
+### 100 MHz grade
+
+| target | required | 100 MHz grade, updated kit | runs |
+| --- | --- | --- | --- |
+| clock, core_clk | 10.0 ns at ss_100C_1v60 | setup slack +0.966 ns (func), +10.70 ns (shift at 50 ns) | S13 |
+| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.319 ns at ss | S13 |
+| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 0.966 ns, CFAR 1.423 ns of slack inside | S13 |
+| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.545 ns, address 5.755 ns, write 5.493 ns, select 6.057 ns (own check) | S13 |
+| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms at 10 ns | 1,135 cycles; 291,741 cycles, 2.92 ms | S13 |
+| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.915 ns mean; 3.141 ns at the latest register midway, 3.298 ns late (own check) | S13 |
+| clock skew | within 0.7 ns | 0.528 ns at ss | S13 |
+| clock power | at most 24.0 mW at tt_025C_1v80 on the workload at 100 MHz | 22.94 mW of 142.11 mW | S13 |
+| cell area at the floorplan | at most 368,000 um2 | 344,729 um2; 33,391 logic cells (revision 2: 32,202) | S13 |
+| starting utilization | under 50% in release 1.3's outline | 46.1% at the floorplan; 49.7% routed | S13 |
+| banned cells of the kit update | none, clock tree included | 0 | S13 |
+| static IR drop | 3% per rail | 0.039% (0.70 mV) | S13 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | S13 |
+| scan and clock gating | full scan, every chain shifts | 9 chains, 7,777 registers (own check); clock gates in every unit | S13 |
+| equivalence | final netlist against the grade's RTL | EQUIVALENT | S13 |
+
+The grade's figures are those of run S13; the SRAM figures rest on the
+typical-only view with its 10% derate and are estimates. Mutants and coverage
+of the grade run in `make signoff`, not in `make ci` (90% of all and of the
+control mutants, 99.3% of lines).
+
+### Frozen design, kit update and revision 2 (80 MHz)
 
 | target | required | frozen design | ECO, updated kit | revision 2 fix, updated kit | runs |
 | --- | --- | --- | --- | --- | --- |
@@ -62,8 +87,8 @@ documents only. The open list is empty. Runs are recorded in
 | ECO changes | at most 5% of instances | not applicable | 0 of 42,217 placed cells; 0 nets rerouted | 0 cells added, removed, resized or moved; 34 nets rerouted, the fix's own | R5 (S9, S10, S11) |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | R5 (S9, S10, S11) |
 
-Every figure comes from run R5 (commit c3b77c2), which repeated those of runs
-S9 to S11 exactly; the port path into the new register is from the timing of
+These three configurations are release 1.3's. Every figure comes from run R5
+(commit c3b77c2), which repeated those of runs S9 to S11 exactly; the port path into the new register is from the timing of
 run S11, whose layout R5 rebuilt byte for byte. Insertion at the latest
 register is the own clock check's, midway between early and late; release
 1.2's ECO and fix had 3.354 ns there and 3.522 ns late, 4 ps over the target.
@@ -75,47 +100,48 @@ which the check adds. SRAM timing and power rest on typical-only views and
 are estimates. The IR drop leaves out the SoC grid's share of the 3%, and
 metal density is not checked.
 
-### Changes from release 1.2
+### Changes from release 1.3
 
-- The clock trees (flow/cts.tcl): every branch's tree, behind its gate at the
-  die centre, spans only the box of its own registers in each region; leaves
-  and terminals are sized by load; the leaf nearest each spare register keeps
-  room for it. Clock power 38.38 to 17.87 mW, total power 138.46 to 118.10 mW,
-  clock cell area 60,750 to 20,126 um2, hold buffers 45 to 73. Records C1,
-  C2 and S9; the review of the plan is in doc/design_review.rst (K1 to K7).
-- The flow estimates clock power by part of the tree at each stage
-  (flow/clock_power.tcl), within 1% of sign-off's power check on four
+- A fourth configuration, the 100 MHz grade: signoff/dpe_100.toml with goals
+  for the 10 ns period, a frame at 10 ns and 24.0 mW of clock power;
+  grade/ holds its settings, its RTL patch and its make targets, and its
+  sources are revision 2's patched copy with that patch (`make grade`).
+  Records G1 (the trial), G2 to G6, S12 and S13; the review of the plan is in
+  doc/design_review.rst (H1 to H6).
+- The flow's stages take the settings file, the kit it names, the period
+  (`CORE_PERIOD` in the functional constraints) and the sources from
+  variables, and stop at the floorplan if synthesis exceeds the settings'
+  cell area budget. Placement can place the core reset's release registers
+  by region and the SRAM capture registers at their pins; the 80 MHz design
+  names none, so its layouts are unchanged.
+- An own check of SRAM setup slack by group (sram-slack), on all four
   layouts.
-- Revision 2's edit list checks cell functions at any drive and finds the
-  buffered `cube_rd_valid` and the scan link by query; the scan input takes
-  module 106's buffer. 12 spare cells and 34 nets in place of 11 and 32.
-- signoff/dpe_fix.toml keeps via3 as well as met4, via4 and met5; li1 keeps
-  its drawing too but is left out, with the reason beside [frozen].
-- The sign-off configurations hold clock power to 19.2 mW and skew to 0.7 ns,
-  and the own clock check holds the insertion at the latest register to
-  3.35 ns and its late arrival to under 3.5 ns.
-- For the SoC: the same outline, pins and obstructions, antenna figures on
-  232 pins, and the same 1,087 arcs with the `core_clk` tree 0.20 to 0.29 ns
-  shorter at ss (doc/integration.rst, section Release 1.3).
+- The modes and the 80 MHz clock power goal moved from the shared part of the
+  sign-off configuration to signoff/dpe_80mhz.toml.
+- For the SoC: the three released hand-off sets are unchanged; the grade's
+  set has the same abstract and its own timing views at 10 ns
+  (doc/integration.rst, section 100 MHz grade).
 
-Release 1.2 is commit 2daf765 (run R4), release 1.1 is commit 7c3f72d (run
-R2) and release 1.0 is commit 5d35a63 (run R1, without spare cells). To
-rebuild one, check its commit out in a checkout of its own and run `make
-signoff` there, for example `git worktree add ../dpe-1.2 2daf765` and then
-`make -C ../dpe-1.2 signoff`.
+Release 1.3 is commit c3b77c2 (run R5), release 1.2 is commit 2daf765 (run
+R4), release 1.1 is commit 7c3f72d (run R2) and release 1.0 is commit 5d35a63
+(run R1, without spare cells). To rebuild one, check its commit out in a
+checkout of its own and run `make signoff` there, for example `git worktree
+add ../dpe-1.3 c3b77c2` and then `make -C ../dpe-1.3 signoff`.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, revision 2's model tests, bench and proofs, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, revision 2's model tests, bench and proofs, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run; for the grade its design and bench checks, its flow through scan stitching with the floorplan check, the equivalence of that netlist and its early sign-off run |
 | `make test` | model checks, the bench and the proofs of surviving mutants |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
 | `make eco` | the kit update: the updated kit, the ECO on the frozen routed database, and its hand-off set under build/dpe_eco |
 | `make fix` | revision 2: the patched sources, their synthesis, the metal-only fix on the kit update's routed database, and its hand-off set under build/dpe_fix |
 | `make fix-bench`, `make fix-proofs`, `make fix-equiv`, `make fix-masks` | revision 2's model tests and bench, its proofs, the fix's netlist against the patched RTL, and the masks that the fix changes |
-| `make signoff` | builds the three configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml and signoff/dpe_fix.toml side by side, and the own checks of each; `SIGNOFF_OPTIONS=--release` for a release |
+| `make grade` | the 100 MHz grade: the patched sources, the flow's stages on the updated kit at 10 ns, and its hand-off set under build/dpe_100 |
+| `make grade-bench`, `make grade-proofs`, `make grade-equiv`, `make grade-final-equiv`, `make grade-own-checks` | the grade's bench, its proofs, its stitched and final netlists against its RTL, and the own checks on its layout |
+| `make signoff` | builds the four configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml side by side, the own checks of each and the grade's final equivalence; `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
@@ -135,6 +161,7 @@ be a link to a cache folder.
 | flow/ | the flow's stages, settings and checks |
 | tools/ | everything that names a tool |
 | eco/ | the ECO stage of the kit update and its change count, and revision 2: its patches, edit list and fix stage |
-| signoff/ | the sign-off configurations of the three configurations, the locked limits and the own checks |
+| grade/ | the 100 MHz grade: its settings, RTL patch and make targets |
+| signoff/ | the sign-off configurations of the four configurations, the locked limits and the own checks |
 | doc/ | specification, interface, review and integration notes |
 | runs/ | run table, run records and pictures |
