@@ -40,19 +40,21 @@ early: $(FLOW_RESULTS)/3_place.odb
 ci: test fix-bench fix-proofs ci-flow equiv early grade-bench grade-ci-flow grade-equiv grade-early
 
 # the whole sign-off of the four configurations, the frozen design, the kit update's ECO, revision 2's
-# metal-only fix and the 100 MHz grade: every stage to GDS and the views, the sign-off command on the four side by
-# side, and the own checks; SIGNOFF_OPTIONS=--release for a release
+# metal-only fix and the 100 MHz grade: every stage to GDS and the views, the sign-off command on the four, and
+# the own checks; SIGNOFF_OPTIONS=--release for a release. At most three sign-off runs go side by side, since each
+# holds several GB, so the grade's starts when the frozen design's ends
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
 SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = build/signoff_logs
 signoff: handoff eco fix grade
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
-	signoff run $(SIGNOFF_FIX_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
-	signoff run $(GRADE_CONFIG) -j 4 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_100.log 2>&1 & grade=$$!; \
-	wait $$frozen; status=$$?; wait $$kit || status=1; wait $$fix || status=1; wait $$grade || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
+	signoff run $(SIGNOFF_FIX_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
+	wait $$frozen; status=$$?; \
+	signoff run $(GRADE_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_100.log 2>&1 & grade=$$!; \
+	wait $$kit || status=1; wait $$fix || status=1; wait $$grade || status=1; \
 	cat $(SIGNOFF_LOGS)/dpe.log $(SIGNOFF_LOGS)/dpe_eco.log $(SIGNOFF_LOGS)/dpe_fix.log $(SIGNOFF_LOGS)/dpe_100.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
