@@ -141,7 +141,7 @@ add ../dpe-1.3 c3b77c2` and then `make -C ../dpe-1.3 signoff`.
 | `make fix-bench`, `make fix-proofs`, `make fix-equiv`, `make fix-masks` | revision 2's model tests and bench, its proofs, the fix's netlist against the patched RTL, and the masks that the fix changes |
 | `make grade` | the 100 MHz grade: the patched sources, the flow's stages on the updated kit at 10 ns, and its hand-off set under build/dpe_100 |
 | `make grade-bench`, `make grade-proofs`, `make grade-equiv`, `make grade-final-equiv`, `make grade-own-checks` | the grade's bench, its proofs, its stitched and final netlists against its RTL, and the own checks on its layout |
-| `make signoff` | builds the four configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml side by side, the own checks of each and the grade's final equivalence; `SIGNOFF_OPTIONS=--release` for a release |
+| `make signoff` | builds the four configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml, three at a time, the own checks of each and the grade's final equivalence; `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
