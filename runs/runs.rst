@@ -50,6 +50,10 @@ G4   09899e0  route        0.00      0.00      +0.098 ff  0         n/a    n/a
 S12  6e3399a  signoff      0.00      0.00      +0.063 ff  0         0      505,436
 G6   1392c6d  glob. route  0.00      0.00      +0.106 ff  0         n/a    n/a
 S13  1392c6d  signoff      0.00      0.00      +0.055 ff  0         0      507,718
+R6   859ac2a  release      0.00      0.00      +0.050 ff  0         0      486,718
+R6   859ac2a  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R6   859ac2a  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+R6   859ac2a  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -114,6 +118,8 @@ Records
   registers, their placement by region, the SRAM capture registers at their
   pins (S12 failed the clock power goal with both ports at 24.23 mW), and the
   grade's sign-off (picture: final-g6.png).
+- `R6 <r6-release.rst>`_: release 1.4, ``make signoff`` with ``--release``
+  from a clean checkout, SIGNOFF PASS for all four configurations.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``), S11 (``dpe_fix``) and S13 (``dpe_100``), written by the

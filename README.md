@@ -32,34 +32,39 @@ three released configurations, the frozen design, the kit update's ECO and
 revision 2's fix, are unchanged: their four DEFs rebuild byte for byte as in
 release 1.3 (run R5).
 
-Release 1.3 (commit c3b77c2, run R5) is the signed-off release until a
-clean-checkout `make signoff SIGNOFF_OPTIONS=--release` of release 1.4's
-candidate gives SIGNOFF PASS for all four configurations. For the grade, run
-S13 gave SIGNOFF PASS for signoff/dpe_100.toml, and its own checks, its
-proofs and the equivalence of its final netlist with its RTL passed. The open
-list is empty. Runs are recorded in [runs/](runs/runs.rst).
+Release 1.4 is commit 859ac2a. `make signoff SIGNOFF_OPTIONS=--release` from
+a clean checkout of it (run R6, 103 minutes) rebuilt the four configurations
+and gave SIGNOFF PASS with `--release` for signoff/dpe.toml,
+signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml, goals
+and record included. Every own check passed on the four layouts, as did the
+equivalence of the ECO's, the fix's and the grade's netlists and the fix's
+mask check. The three released configurations' four DEFs came out
+byte-identical to run R5's, and the grade's to run S13's. Later commits change
+documents only. The open list is empty. Runs are recorded in
+[runs/](runs/runs.rst).
 
 ### 100 MHz grade
 
 | target | required | 100 MHz grade, updated kit | runs |
 | --- | --- | --- | --- |
-| clock, core_clk | 10.0 ns at ss_100C_1v60 | setup slack +0.966 ns (func), +10.70 ns (shift at 50 ns) | S13 |
-| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.319 ns at ss | S13 |
-| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 0.966 ns, CFAR 1.423 ns of slack inside | S13 |
-| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.545 ns, address 5.755 ns, write 5.493 ns, select 6.057 ns (own check) | S13 |
-| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms at 10 ns | 1,135 cycles; 291,741 cycles, 2.92 ms | S13 |
-| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.915 ns mean; 3.141 ns at the latest register midway, 3.298 ns late (own check) | S13 |
-| clock skew | within 0.7 ns | 0.528 ns at ss | S13 |
-| clock power | at most 24.0 mW at tt_025C_1v80 on the workload at 100 MHz | 22.94 mW of 142.11 mW | S13 |
-| cell area at the floorplan | at most 368,000 um2 | 344,729 um2; 33,391 logic cells (revision 2: 32,202) | S13 |
-| starting utilization | under 50% in release 1.3's outline | 46.1% at the floorplan; 49.7% routed | S13 |
-| banned cells of the kit update | none, clock tree included | 0 | S13 |
-| static IR drop | 3% per rail | 0.039% (0.70 mV) | S13 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | S13 |
-| scan and clock gating | full scan, every chain shifts | 9 chains, 7,777 registers (own check); clock gates in every unit | S13 |
-| equivalence | final netlist against the grade's RTL | EQUIVALENT | S13 |
+| clock, core_clk | 10.0 ns at ss_100C_1v60 | setup slack +0.966 ns (func), +10.70 ns (shift at 50 ns) | R6 (S13) |
+| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.319 ns at ss | R6 (S13) |
+| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 0.966 ns, CFAR 1.423 ns of slack inside | R6 (S13) |
+| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.545 ns, address 5.755 ns, write 5.493 ns, select 6.057 ns (own check) | R6 (S13) |
+| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms at 10 ns | 1,135 cycles; 291,741 cycles, 2.92 ms | R6 (S13) |
+| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.915 ns mean; 3.141 ns at the latest register midway, 3.298 ns late (own check) | R6 (S13) |
+| clock skew | within 0.7 ns | 0.528 ns at ss | R6 (S13) |
+| clock power | at most 24.0 mW at tt_025C_1v80 on the workload at 100 MHz | 22.94 mW of 142.11 mW | R6 (S13) |
+| cell area at the floorplan | at most 368,000 um2 | 344,729 um2; 33,391 logic cells (revision 2: 32,202) | R6 (S13) |
+| starting utilization | under 50% in release 1.3's outline | 46.1% at the floorplan; 49.7% routed | R6 (S13) |
+| banned cells of the kit update | none, clock tree included | 0 | R6 (S13) |
+| static IR drop | 3% per rail | 0.039% (0.70 mV) | R6 (S13) |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | R6 (S13) |
+| scan and clock gating | full scan, every chain shifts | 9 chains, 7,777 registers (own check); clock gates in every unit | R6 (S13) |
+| equivalence | final netlist against the grade's RTL | EQUIVALENT | R6 (S13) |
 
-The grade's figures are those of run S13; the SRAM figures rest on the
+The grade's figures are those of run S13, which run R6 repeated exactly; the
+SRAM figures rest on the
 typical-only view with its 10% derate and are estimates. Mutants and coverage
 of the grade run in `make signoff`, not in `make ci` (90% of all and of the
 control mutants, 99.3% of lines).
