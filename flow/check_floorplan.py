@@ -169,6 +169,16 @@ def check(design, settings, sizes):
             max(r[0] + r[3] * r[5] for r in rows) / dbu,
             max(r[1] for r in rows) / dbu + sizes[settings["site"]][1])
 
+    # outline within the slot, at its aspect ratio within 1%
+    if "slot" in settings:
+        slot_width, slot_height = (float(value) for value in settings["slot"])
+        width, height = die[2] - die[0], die[3] - die[1]
+        if width > slot_width + 1e-6 or height > slot_height + 1e-6:
+            faults.append(f"die {width:.2f} x {height:.2f} um is over the slot of {slot_width:.2f} x {slot_height:.2f} um")
+        aspect = slot_width / slot_height
+        if abs(width / height / aspect - 1) > 0.01:
+            faults.append(f"die aspect ratio {width / height:.3f} is not {aspect:.3f} within 1%")
+
     # utilization: standard cells and SRAMs over the core
     sram = settings["sram_cell"]
     macro_width, macro_height = sizes[sram][:2]
@@ -222,11 +232,15 @@ def check(design, settings, sizes):
                 faults.append(f"{left} and {right} are {space:.1f} um apart")
     if roles[rows_wanted["north"][0]]["y"] <= roles[rows_wanted["south"][0]]["y"]:
         faults.append("north row is not above south row")
+    side_channel = settings.get("side_channel", settings["edge_channel"])
     for role, macro in roles.items():
         box = (macro["x"], macro["y"], macro["x"] + macro_width, macro["y"] + macro_height)
-        margins = (box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+        margins = (box[0] - die[0], die[2] - box[2])
+        if min(margins) < side_channel:
+            faults.append(f"{role} is {min(margins):.1f} um from the die's side edge")
+        margins = (box[1] - die[1], die[3] - box[3])
         if min(margins) < settings["edge_channel"]:
-            faults.append(f"{role} is {min(margins):.1f} um from the die edge")
+            faults.append(f"{role} is {min(margins):.1f} um from the die's long edge")
         roles[role]["box"] = box
     south = rows_wanted["south"]
     middle = len(south) // 2
@@ -879,7 +893,8 @@ def self_test(def_path, settings, sizes, pins):
     cases = [
         ("clean", text, settings, False),
         ("bank 0 against the west edge", move(text, bank0, x=str(int(20 * design["dbu"]))), settings, True),
-        ("bank 0 unmirrored", move(text, bank0, orient="N"), settings, True),
+        ("bank 0 turned over", move(text, bank0, orient="FS" if ORIENTATIONS[settings["north_orient"]] == "N" else "N"),
+         settings, True),
         ("banks 1 and 2 swapped", swap(text), settings, True),
         ("cube pin on met5", re.sub(r"(- cube_rd_valid [^;]*?\+ LAYER )met3", r"\1met5", text, count=1),
          settings, True),
@@ -889,6 +904,13 @@ def self_test(def_path, settings, sizes, pins):
         ("utilization set to 30%", text, dict(settings, utilization=0.30, utilization_placed_max=0.32), True),
         ("channel widened to 200 um", text, dict(settings, edge_channel=200.0), True),
     ]
+    if "slot" in settings:
+        width = (design["die"][2] - design["die"][0]) / design["dbu"]
+        height = (design["die"][3] - design["die"][1]) / design["dbu"]
+        cases.append(("slot 1 um narrower than the die", text,
+                      dict(settings, slot=[str(width - 1.0), str(height)]), True))
+        cases.append(("slot of aspect ratio 2.1", text,
+                      dict(settings, slot=[str(2.1 * height), str(height)]), True))
     cases = [case + ("",) for case in cases] + chain_cases
     passed = failed = 0
     clean = set()

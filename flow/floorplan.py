@@ -161,21 +161,32 @@ def plan(settings, sizes, tracks, ports, masters):
     margin_y = snap_up(settings["core_margin"], row_height)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+    if "slot" in settings:
+        slot_width, slot_height = (float(value) for value in settings["slot"])
+        if die[2] > slot_width + 1e-6 or die[3] > slot_height + 1e-6:
+            sys.exit(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um is over the slot of "
+                     f"{slot_width:.2f} x {slot_height:.2f} um")
     centre_x = (core[0] + core[2]) / 2
 
-    # north row, equal channels at the ends and between neighbours
+    # north row, equal channels between neighbours, and at the ends the side channel or the same
     north = settings["north_row"]
-    gap = (core_width - len(north) * macro_width) / (len(north) + 1)
+    free = core_width - len(north) * macro_width
+    side = settings.get("side_channel")
+    if side is None:
+        gap = free / (len(north) + 1)
+        side = gap
+    else:
+        gap = (free - 2 * side) / (len(north) - 1)
     if gap < settings["macro_spacing"]:
         sys.exit(f"floorplan: north row leaves {gap:.1f} um between macros")
     top = snap_down(core[3] - settings["edge_channel"], settings["macro_grid_pitch"],
                     settings["macro_grid_offset"])
     places = {}
     for index, role in enumerate(north):
-        x = snap_down(core[0] + gap + index * (macro_width + gap), site_width)
+        x = snap_down(core[0] + side + index * (macro_width + gap), site_width)
         places[role] = (x, top - macro_height, settings["north_orient"])
 
-    # south row under the outer north banks, with a central gap
+    # south row under the outer north banks, with a central gap, or each under the north macro named for it
     south = [r for r in settings["south_row"] if r != "gap"]
     top = snap_up(core[1] + settings["edge_channel"] + macro_height, settings["macro_grid_pitch"],
                   settings["macro_grid_offset"])
@@ -185,6 +196,8 @@ def plan(settings, sizes, tracks, ports, masters):
           snap_down(centre_x - half_gap - macro_width, site_width),
           snap_up(centre_x + half_gap, site_width),
           places[north[-1]][0]]
+    if "south_under" in settings:
+        xs = [places[role][0] for role in settings["south_under"]]
     for role, x in zip(south, xs):
         places[role] = (x, y, settings["south_orient"])
     if xs[1] - (xs[0] + macro_width) < settings["macro_spacing"]:
