@@ -51,6 +51,15 @@ foreach inst [$block getInsts] {
   puts "place: [$inst getName] and [expr {[llength $moved_cells] - 1}] cells at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um, [llength $points] registers"
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # registers that capture SRAM read data, with the logic before them, at the pin that they take, because the data
 # leaves the macro after the falling edge and has half the period
 set captured 0
@@ -63,7 +72,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {![llength [lmap pattern $read_capture { if {[string match $pattern $pin]} { set pattern } else continue }]]} {
+    if {![matches_any $pin $read_capture]} {
       continue
     }
     set moved_cells {}
