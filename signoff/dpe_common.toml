@@ -74,3 +74,7 @@ reason = "response data is held from before the acknowledge rises until the requ
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.7
+
+# the kit's metal density rules, run on every layout
+[decks]
+density = true
