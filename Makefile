@@ -24,38 +24,43 @@ vectors:
 	$(PYTHON) model/gen_cases.py
 
 clean:
-	rm -rf build/dpe build/dpe_eco build/signoff
+	rm -rf build/dpe build/dpe_eco build/dpe_fix build/dpe_100 build/dpe_compact build/signoff
 
 include flow/flow.mk
 include signoff/scripts.mk
 include eco/eco.mk
 include eco/fix.mk
 include grade/grade.mk
+include compact/compact.mk
 
 # the test command of continuous integration
 .PHONY: early
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: test fix-bench fix-proofs ci-flow equiv early grade-bench grade-ci-flow grade-equiv grade-early
+ci: test fix-bench fix-proofs ci-flow equiv early grade-bench grade-ci-flow grade-equiv grade-early compact-ci-flow \
+  compact-early
 
-# the whole sign-off of the four configurations, the frozen design, the kit update's ECO, revision 2's
-# metal-only fix and the 100 MHz grade: every stage to GDS and the views, the sign-off command on the four, and
-# the own checks; SIGNOFF_OPTIONS=--release for a release. At most three sign-off runs go side by side, since each
-# holds several GB, so the grade's starts when the frozen design's ends
+# the whole sign-off of the five configurations, the frozen design, the kit update's ECO, revision 2's
+# metal-only fix, the 100 MHz grade and the compact derivative: every stage to GDS and the views, the sign-off
+# command on the five, and the own checks; SIGNOFF_OPTIONS=--release for a release. At most three sign-off runs go
+# side by side, since each holds several GB, so the grade's starts when the frozen design's ends and the
+# derivative's when the kit update's ends
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
 SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = build/signoff_logs
-signoff: handoff eco fix grade
+signoff: handoff eco fix grade compact
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe.log 2>&1 & frozen=$$!; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_eco.log 2>&1 & kit=$$!; \
 	signoff run $(SIGNOFF_FIX_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_fix.log 2>&1 & fix=$$!; \
 	wait $$frozen; status=$$?; \
 	signoff run $(GRADE_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_100.log 2>&1 & grade=$$!; \
-	wait $$kit || status=1; wait $$fix || status=1; wait $$grade || status=1; \
-	cat $(SIGNOFF_LOGS)/dpe.log $(SIGNOFF_LOGS)/dpe_eco.log $(SIGNOFF_LOGS)/dpe_fix.log $(SIGNOFF_LOGS)/dpe_100.log; \
+	wait $$kit || status=1; \
+	signoff run $(COMPACT_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_compact.log 2>&1 & compact=$$!; \
+	wait $$fix || status=1; wait $$grade || status=1; wait $$compact || status=1; \
+	cat $(foreach name,dpe dpe_eco dpe_fix dpe_100 dpe_compact,$(SIGNOFF_LOGS)/$(name).log); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
@@ -67,4 +72,6 @@ signoff: handoff eco fix grade
 	$(MAKE) --no-print-directory fix-masks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-final-equiv || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-final-equiv || status=1; \
 	exit $$status
