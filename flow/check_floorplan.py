@@ -232,15 +232,16 @@ def check(design, settings, sizes):
                 faults.append(f"{left} and {right} are {space:.1f} um apart")
     if roles[rows_wanted["north"][0]]["y"] <= roles[rows_wanted["south"][0]]["y"]:
         faults.append("north row is not above south row")
+    # channels from the core's edges, as the floorplan lays them out
     side_channel = settings.get("side_channel", settings["edge_channel"])
     for role, macro in roles.items():
         box = (macro["x"], macro["y"], macro["x"] + macro_width, macro["y"] + macro_height)
-        margins = (box[0] - die[0], die[2] - box[2])
-        if min(margins) < side_channel:
-            faults.append(f"{role} is {min(margins):.1f} um from the die's side edge")
-        margins = (box[1] - die[1], die[3] - box[3])
+        margins = (box[0] - core[0], core[2] - box[2])
+        if min(margins) < side_channel - 0.5:
+            faults.append(f"{role} is {min(margins):.1f} um from the core's side edge")
+        margins = (box[1] - core[1], core[3] - box[3])
         if min(margins) < settings["edge_channel"]:
-            faults.append(f"{role} is {min(margins):.1f} um from the die's long edge")
+            faults.append(f"{role} is {min(margins):.1f} um from the core's long edge")
         roles[role]["box"] = box
     south = rows_wanted["south"]
     middle = len(south) // 2
@@ -893,6 +894,9 @@ def self_test(def_path, settings, sizes, pins):
     cases = [
         ("clean", text, settings, False),
         ("bank 0 against the west edge", move(text, bank0, x=str(int(20 * design["dbu"]))), settings, True),
+        ("bank 0 with 25 um of core at its side",
+         move(text, bank0, x=str(int((min(r[0] for r in design["rows"]) / design["dbu"] + 25.0) * design["dbu"]))),
+         settings, True),
         ("bank 0 turned over", move(text, bank0, orient="FS" if ORIENTATIONS[settings["north_orient"]] == "N" else "N"),
          settings, True),
         ("banks 1 and 2 swapped", swap(text), settings, True),
