@@ -285,3 +285,70 @@ clock tree's insertion (3.256 ns midway, 3.418 ns late) and skew, clock power
 and pins. The SRAMs' real access time, gate-level simulation with delays,
 synchronizer MTBF at 10 ns, test coverage of the release multiplexers and
 crosstalk were not checked.
+
+Compact derivative review
+=========================
+
+The plan of the compact derivative (specification, section Compact
+derivative) was reviewed by a reviewer who had no part in it, with the
+requirements, the specification, the derivative's settings, the floorplan,
+power grid, spare and clock tree scripts and the SRAM's LEF. The reviewer
+checked the macro plan against the slot and the SRAM's pin faces, counted the
+nets across every channel of the routed trial (run A1), timed it with the
+flow's extraction and with sign-off's (run S14), and ran the own clock check
+on it.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+K1    the floorplan check fails on the     serious   the limit is 65%, derived in the plan:  ``make compact-ci-flow`` (the
+      trial's stitched layout: placed                the logic grows 1.29 times from         floorplan check and its self-
+      utilization 62.6% over the                     synthesis to the stitched placement,    test)
+      settings' 62%, so ``make ci``                  spares and taps come on top, and 63.5%
+      fails; at the 368,000 um2 budget               follows at the budget
+      it would be 63.5%
+K2    the spare table counts 7 gaps and    minor     corrected: 6 gaps with 18 modules, and  the spare stage's log and the
+      21 modules (157 in all, not 154),              ``D`` of 147 and 97 um, 3 um short of   floorplan check's count
+      and gives ``D`` as 150 and 100 um              the rule
+      where the grid uses 147 and 97
+K3    the west side channels have 29.9     minor     corrected in the channel table          the floorplan check
+      um of core, not 30.4
+K4    the check measures the side          minor     channels are measured from the core's   the floorplan check's self-
+      channel from the die edge: bank 0              edges, as the floorplan lays them out,  test (bank 0 with 25 um of core
+      at 30 um from it leaves 19.9 um of             and a self-test case puts bank 0 25 um  at its side)
+      core, too narrow for a spare                   from the core edge
+      module, and passes
+K5    the plan says the side channels      minor     the plan gives the measured load of     run A1's routed layout
+      carry no wire and bounds a gap by              each channel (81 nets at most, in the
+      its two neighbours, but 16 nets                gap between the table and bank 2,
+      cross the north-east side channel              against about 110 tracks)
+      and the gap between the table and
+      bank 2 carries the read data of
+      banks 0, 1 and 2 (81 nets)
+K6    the die area is 3,598,037 um2, not   minor     corrected                               sign-off's die_area_um2 goal
+      3,598,021
+K7    the li1 estimate (0.535 clear) is    minor     the plan quotes the measurement of run  sign-off's drc check with
+      below the measured 0.570, so the               S14 beside the estimate                 density
+      assumed shares do not hold exactly
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the outline (2,683.18 by 1,340.96 um, aspect 2.001,
+inside the locked die area), the macro sites on the 6.9 um grid, the gaps of
+50.6 to 51.1 um and the 396 um spine, the floorplan script's unchanged plans
+for the released configurations, the SRAM's 74 and 34 pins on its port 0 and
+port 1 faces, three met4 straps in every gap and two in each side channel,
+routing with no violation and nothing above met4, the pins on each edge
+(132 west, 105 east, 38 south at the centre), the SRAM read (port 1 at
+4.575 ns, port 0 at 2.940 ns), address, data and select paths (8.238 ns and
+more, estimates), the port paths (cube 1.862 ns, CFAR 2.727 ns in the flow's
+extraction), the exponent loop's stages (7.365 ns and more) and the gather
+(3.10 ns), the clock tree (3.212 ns midway and 3.373 ns late, skew 0.570 ns,
+clock slew 0.268 ns at ss), clock and total power (17.88 and 117.77 mW, 1.6
+mW under the goal), the IR drop (0.033%), the spares' reach (140.9 um, 95.9
+um in the dense spine) and the port 1 capture registers within 23 um of
+their pins. 121 of the 154 spare registers lie within 250 um of a free sink
+and get room on its leaf, which is release 1.3's rule (137 of 190 there);
+the furthest, module 33 in the south-east corner, is 770 um from a free leaf.
+The kit-update check, the scan shift, the four-state check, the early
+sign-off and the hand-off views were not run by the reviewer, and the layout
+was not tried at the 368,000 um2 budget.

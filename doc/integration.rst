@@ -264,3 +264,44 @@ For the SoC it differs from revision 2's set as follows.
   signal pins, because the nets behind the pins are new.
 - The 190 spare modules stand where release 1.3 put them, and all 1,900 spare
   cells are free again, since revision 2's logic is in the grade's netlist.
+
+Compact derivative
+==================
+
+The compact derivative is revision 2 at 80 MHz in the second SoC's 2:1 slot
+(specification, section Compact derivative). It is a new layout on the
+updated kit, and its hand-off set under build/dpe_compact/handoff holds the
+same files as the others. For the SoC it differs from revision 2's set as
+follows.
+
+- Outline: the die is 2,683.18 by 1,340.96 um (3,598,037 um2), the slot of
+  2,683.2 by 1,341.6 um on the placement grid, and the core 2,662.94 by
+  1,319.20 um from (10.12, 10.88).
+- Pins: each interface keeps its edge and its pin order, on the same layers
+  and at the same pitch. The cube pins lie on the west edge from y = 489.3
+  to 845.6 um, the register port, reset, test and scan pins on the east edge
+  from y = 526.0 to 808.9 um, and the CFAR pins with ``core_clk`` and
+  ``core_rst_n`` at the middle of the south edge, from x = 1,307.6 to
+  1,375.6 um.
+- Supplies: ``VDD`` and ``VSS`` on the horizontal met5 straps of the grid,
+  1.6 um wide and 27.2 um apart for each net, across the whole core width.
+  The block's own static drop is 0.033% with the SoC feeding every strap
+  (run S14).
+- Obstructions: li1 to met4 over the whole core, met5 beside the supply
+  straps. Signals use met1 to met4 only.
+- Timing views: the same 544 timing groups on the same pins, written at
+  12.5 ns a corner at a time. At ss_100C_1v60 the block's minimum
+  ``core_clk`` period is 11.01 ns (revision 2's view: 10.90 ns). Against
+  revision 2's views the ``core_clk`` clock-to-output arcs move from 1.58 ns
+  earlier to 0.22 ns later (``cfar_data[29]``, ``cube_wr_valid``), input
+  setup by -0.06 to +0.35 ns and input hold by -0.16 to +0.33 ns, and the
+  ``reg_clk`` arcs by up to 1.41 ns, because the layout and the clock tree
+  are new. A SoC must time the derivative from its own views. Inside the
+  block the cube streams keep at least 1.948 ns (``cube_rd_valid`` into the
+  reader's chirp counter) and the CFAR stream 2.812 ns (``cfar_ready`` into
+  its skid buffer) of setup slack at ss_100C_1v60, on run S14's extraction.
+- Power on the workload at tt_025C_1v80 and 80 MHz: 117.77 mW, of which
+  17.88 mW is the clock and 60.07 mW the nine SRAMs by the power check's
+  count (revision 2 in release 1.3: 119.38 and 18.32 mW).
+- Function, registers, ``ID``, reset lengths, scan and test behave as in
+  revision 2. The 154 spare modules hold 1,540 cells, all free.

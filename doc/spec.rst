@@ -1201,3 +1201,260 @@ the grade's flow and in its extraction, so their delays are measured with it.
 The block exponent's three stages from the engines' width flags to the shift
 stay local to the spine centre, so the exponent loop keeps its six cycles
 (section Pre-shift and block exponent).
+
+Compact derivative
+==================
+
+The compact derivative is revision 2 at 80 MHz, laid out anew on the updated
+kit for the second SoC, whose floorplan gives the block a 2:1 slot of 2,683.2
+by 1,341.6 um (3.60 mm2), 21% less than the 2.5:1 outline. Function,
+register map, ``ID``, cycle counts, port edges and the order of the pins on
+each edge are revision 2's, and the neighbours are the same: the range FFT on
+the north long edge, the CFAR block on the south long edge and the SoC memory
+interconnect at the west edge. Its sources are revision 2's patched copy
+without further change, its settings are compact/settings.tcl (which sources
+the updated kit's), and its sign-off configuration is
+signoff/dpe_compact.toml with the specification's limits for the derivative
+(signoff/dpe_compact.limits.toml). The flow's stages are the released ones.
+Where the 2.5:1 plan could not express the new macro plan, the floorplan
+script gained a setting (``side_channel``, ``south_under``, ``slot``), whose
+absence leaves the released plans exactly as they were.
+
+Slot and core
+-------------
+
+The die is the slot on the placement grid: 2,683.18 by 1,340.96 um
+(3,598,037 um2, aspect 2.001), with the released core margins of 10.12 um
+(22 sites) and 10.88 um (4 rows), so the core is 2,662.94 by 1,319.20 um,
+from (10.12, 10.88) to (2,673.06, 1,330.08). The floorplan stage stops if the
+die is larger than the slot, and the floorplan check holds the die to the
+slot and to its aspect ratio within 1%. Revision 2's netlist on the updated
+kit has 341,176 um2 of standard cells, so the starting utilization is
+(341,176 + 9 x 190,713) / 3,512,950 = 58.6%, against 46.0% in the 2.5:1
+core. Synthesis must stay within 368,000 um2, as for the grade, and the
+floorplan stage stops if it does not. By the stitched placement the scan
+flops, lockup latches, port buffers and placement's repair make the logic
+about 1.29 times the synthesized area, and the spares (15,222 um2) and taps
+(28,089 um2) come on top, so the floorplan check's placed utilization is
+62.6% in the trial and would be about 63.5% at the budget. The check's limit is 65%
+(``utilization_placed_max``), as the released outline's 52% is six points
+over its starting 46%.
+
+Macro plan
+----------
+
+The 2.5:1 plan does not fit. Its north row of five SRAMs spans
+5 x 479.78 = 2,398.9 um of the 2,662.94 um core and leaves 264 um, where
+six spaces of at least 60 and 100 um need 520. Two rows of four would fit,
+but the ninth SRAM then has no place: a third row takes 397.5 um of a
+1,319.2 um core that two rows and their channels already fill to 921 um, and
+turning an SRAM by 90 degrees turns its met4 supply pins parallel to the met5
+straps that feed every macro. The plan therefore keeps two rows and the
+released order, and narrows the spaces:
+
+=====  ==========================================  ===========  ===========
+row    SRAMs, west to east (x of the lower left)   y (um)       orientation
+=====  ==========================================  ===========  ===========
+north  bank 0 (40.02), bank 1 (570.86), table      866.0        R0
+       SRAM (1,101.70), bank 2 (1,632.08),
+       bank 3 (2,162.92)
+south  bank 4 (40.02), bank 5 (570.86), central    72.5         MX
+       gap, bank 6 (1,632.08), bank 7 (2,162.92)
+=====  ==========================================  ===========  ===========
+
+Each south bank stands under the north SRAM of the same place in the row
+(``south_under``), so the gaps of both rows line up and the central gap under
+the table is 581.4 um wide. The rows' top and bottom edges keep the released
+grid (a top edge 0.8 um above a multiple of 6.9 um).
+
+The data flow fixes the order along the long axis, as in the released plan.
+Cube words enter at the west edge and the reader scatters them through the
+crossbar into port 0 of all eight banks. The engines read through port 1 and
+write through port 0, the table sits at the centre of the north row between
+the reader, which takes its window words on port 0, and the engines, which
+take one twiddle a cycle on port 1. The gather reads every bank's port 0 into
+the aligner and the recompressor, and the CFAR stream leaves at the centre of
+the south edge through the central gap, while the recompressor returns cube
+words to the west edge. The register port and the ``reg_clk`` domain stay at
+the east end, next to their pins.
+
+The orientation is the one change to the released plan's logic. An SRAM has
+74 signal pins on its port 0 face (``din0``, ``dout0``, ``wmask0``,
+``addr0[0]``, ``clk0`` and ``addr1[7:4]``) and 34 on its port 1 face
+(``dout1``, ``addr1[0]``, ``clk1``). Released, the north row is mirrored so
+that port 1 faces the spine, and port 0's 74 wires reach the spine through
+spaces of 157 um. With spaces of about 51 um the plan turns both rows over:
+the north row is unmirrored (R0) and the south row mirrored (MX), so port 0
+of every SRAM faces the spine, beside the crossbar, the reader's scatter and
+the gather. Port 1's read data faces the edge channel, where its capture
+registers stand at the pins (``read_capture``, as in the grade), and only
+their outputs, which have the full period, pass the gaps to the engines.
+
+Channels
+--------
+
+==========================  =========  ====================================================
+channel                     width      carries
+==========================  =========  ====================================================
+side channels, both rows    29.9 and   the end SRAMs' short faces (``addr0[7:1]``,
+                            30.4 um    ``csb0`` and ``web0`` at the west, ``addr1[3:1]``
+                                       and ``csb1`` at the east), two met4 straps
+gaps between SRAMs (6)      50.6 to    port 1 read data and address toward the engines,
+                            51.1 um    the neighbours' select and address pins, three met4
+                                       straps, one column of spare modules
+south central gap           581.4 um   ``cfar_*``, ``core_clk`` and ``core_rst_n`` from the
+                                       south edge, the clock trunk, the CFAR skid buffer
+north edge channel          66.6 um    port 1 capture registers and their wires to the gaps
+south edge channel          61.6 um    the same for the south row, and the CFAR pins
+spine                       396.0 um   all other logic
+==========================  =========  ====================================================
+
+A gap of 51 um holds 111 met2 and 55 met4 tracks. With the router's reserve
+(35% on met2, 10% on met4) and the three straps, about 110 vertical tracks
+are left. The read data take the gap nearest the engines, not the nearest
+gap, so the load of a gap is measured, not bounded by its neighbours. Nets
+across the middle of each channel in the trial's routed layout (run A1):
+
+========================  ========  ======  =======
+channel                   width     nets    on met4
+========================  ========  ======  =======
+north, bank 0 to bank 1   51.1 um   6       2
+north, bank 1 to table    51.1 um   13      5
+north, table to bank 2    50.6 um   81      38
+north, bank 2 to bank 3   51.1 um   78      39
+north, west side          29.9 um   4       3
+north, east side          30.4 um   16      11
+south, bank 4 to bank 5   51.1 um   10      6
+south, central gap        581.4 um  128     85
+south, bank 6 to bank 7   51.1 um   55      35
+south, west side          29.9 um   3       2
+south, east side          30.4 um   2       1
+========================  ========  ======  =======
+
+The busiest gap, between the table and bank 2, carries the read data of
+banks 0, 1 and 2, which run east along the north edge channel to it because
+the engines lie east of the centre. The north-east side channel carries 11
+of bank 3's read data wires, its ``csb1`` and two scan links. Detailed routing
+of every channel ended without a violation.
+
+Pins
+----
+
+Every interface keeps its edge and its pin order. The west edge holds the
+132 cube pins on met3 at 2.72 um (four tracks), from y = 489.3 to 845.6 um,
+inside the spine's 396 um face. The east edge holds the 105 register port,
+``reg_clk``, reset, test and scan pins, from y = 526.0 to 808.9 um. The south
+edge holds the 38 CFAR, ``core_clk`` and ``core_rst_n`` pins on met2 at
+1.84 um, centred at x = 1,341.6 um in the central gap, with the clock and
+reset at the middle. The long edges of the slot are 679 um shorter than
+before and the short edges 19 um, so no edge needed a wider pitch. A spread
+over the whole short edge would put cube pins in front of the side channels,
+whose 30 um carry the end SRAMs' own pins.
+
+Power grid
+----------
+
+The grid is the released one on the new core: met1 rails, met4 vertical
+straps of 1.6 um at 27.14 um per net, met5 horizontal straps of 1.6 um at
+27.2 um per net, with the supply pins on met5 for the SoC to join. Every gap
+between SRAMs holds three met4 straps and each side channel two, and the met5
+straps cross every SRAM and drop onto its met4 supply pins. The SRAMs take a
+larger share of the core (49%, against 38%), and the nine SRAMs at 4 mW each
+feed from the same met5 mesh as before.
+
+Spare cells
+-----------
+
+Spare modules follow release 1.3's module and rule: no point of a row further
+than 150 um along x plus y from a module centre, and 100 um in the spine
+between the west edge of bank 1 and the east edge of bank 2, with the grid
+planned 3 um short of those figures (``D``). In the new outline that gives
+154 modules (``spare_modules``), against 190:
+
+========================  ====================  ===  =======  =============
+region                    size (um)             D    modules  planned reach
+========================  ====================  ===  =======  =============
+north edge channel        2,662.9 x 59.8        147  12       140.9 um
+south edge channel        2,662.9 x 54.4        147  12       138.2 um
+spine, west of bank 1     560.7 x 383.5         147  12       134.0 um
+spine, bank 1 to bank 2   1,541.0 x 383.5       97   64       96.1 um
+spine, east of bank 2     561.2 x 383.5         147  12       134.1 um
+side channels, both rows  24.8 to 25.3 x 410.7  147  12       81.1 um
+gaps between SRAMs (6)    40.5 to 40.9 x 410.7  147  18       88.9 um
+south central gap         571.3 x 410.7         147  12       139.9 um
+total                                                154      140.9 um
+========================  ====================  ===  =======  =============
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the south edge and runs up the central
+gap, which holds no SRAM, to the trunk at the spine centre. The tree is the
+released stage's, which finds the macro rows, the spine between them and the
+channels across them by query, and builds one tree a branch in each region
+over the box of the branch's sinks. The die is 679 um shorter, so the
+furthest sink (the far corner of an edge channel) lies about 1,330 um along
+x from the entry, against 1,670 um. On the routed layout of run S14 the own
+clock check gives 3.212 ns of insertion at the latest register midway
+between early and late and 3.373 ns late with the derate (targets 3.35 and
+3.5 ns), with a mean arrival of 2.882 ns, and sign-off gives 0.569 ns of
+skew. 121 of the 154 spare registers lie within 250 um of a free sink, whose
+leaf keeps room for them.
+
+Exponent loop and gather
+------------------------
+
+The exponent loop keeps its six registered cycles. The engines and the block
+exponent unit lie in the spine, about 1,100 um apart along x (engines at
+x = 1,830 to 2,340 um, exponent unit at 680 to 790 um in the trial's
+placement), as in the released layout (1,000 um), and each of the loop's
+stages runs from one register to the next. The gather and the aligner lie in
+the spine's west half beside port 0 of banks 0, 1, 4 and 5, and the far
+banks' read data come along the spine, up to about 1,800 um, registered at
+both ends. The kit update's capacitance is in every stage of the flow and in
+the extraction, so these delays are measured with it.
+
+Metal density
+-------------
+
+The kit's density rule holds the clear area of each metal, li1 included, to
+at least 40% of the die. The SRAM's layout has 15.1% li1, and the standard
+cell area, with its decap and fill cells, about 75% (from release 1.4's
+frozen-design GDS, whose clear area on li1 is 0.474). In the compact die the
+SRAMs cover 47.7% of the area against 37.5%, so the plan expected the li1
+density to fall to about 46.5%, a clear area of about 0.535. Run S14
+measured 0.570 on li1 and 0.782 to 0.904 on met1 to met5, so no fill stage
+is needed.
+
+Timing budgets for the derivative
+---------------------------------
+
+===================================  =====================================  ==================
+path                                 budget at ss_100C_1v60                 worst slack (S14)
+===================================  =====================================  ==================
+cube port to first register          12.5 - 5.6 - 0.4 = 6.5 ns less         1.948 ns
+                                     derates
+CFAR output and ready                12.5 - 4.4 - 0.4 = 7.7 ns less         2.812 ns
+                                     derates
+register port                        50 - 20 - 0.4 = 29.6 ns less derates   23.648 ns
+SRAM read data to capture register   6.25 ns less the access time, typical  2.939 ns (estimate)
+                                     view with 10% derate
+SRAM address, data, write enable     12.5 ns less the macro's setup time,   8.238 ns (estimate)
+and select                           typical view with 10% derate
+port 1 capture register to the       one cycle, registered at both ends     8.547 ns
+crossbar
+bank to gather                       one cycle, registered at both ends     9.300 ns
+exponent loop                        three cycles to the shift, local to    4.414 ns
+                                     the spine
+worst of the block                                                          1.492 ns
+===================================  =====================================  ==================
+
+The block's worst path is inside the engines (``add_difference_i`` to
+``compress_sum_q``, 1.492 ns), as in revision 2 at release 1.3 (1.602 ns).
+The worst read is on port 0 (bank 7's ``dout0`` into ``return_data``), whose
+registers stand in the spine next to the macro's spine face. Port 1's capture
+registers stand at their pins in the edge channels, and the long wire to the
+engines lies after them, with the full period. The SRAM figures rest on the
+typical-only view with its 10% derate and are estimates. The slack figures
+are from a timing session on the layout and sign-off's extraction of run S14,
+apart from the SRAM groups, which are the own check's.

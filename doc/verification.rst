@@ -202,3 +202,17 @@ two (an engine's ``input_valid`` reset and the test-mode term of
 that the proofs name are proved on the grade's copy as well. The bench is
 locked, so no test is added for the grade, and tb/pending lists nothing for
 it.
+
+Compact derivative
+==================
+
+The compact derivative's sources are revision 2's patched copy without
+further change, and its bench is revision 2's, unchanged. The sign-off
+command's bench check passes in all sixteen items on the derivative's copy
+(runs S14 and S15), with 1,135 cycles a bin and 291,741 cycles a frame, and
+its gate-level runs pass on the synthesized and the final netlist. The
+default draw of the mutation check catches 90% of all and of the control
+mutants and leaves revision 2's five survivors of that draw, with the reasons
+given above, and the runs reach 99.3% of the lines and 98.4% of the
+branches. Seeds 2 and 3 were not drawn on the derivative, since its RTL is
+revision 2's. tb/pending lists nothing for it.
