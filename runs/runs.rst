@@ -54,6 +54,10 @@ R6   859ac2a  release      0.00      0.00      +0.050 ff  0         0      486,7
 R6   859ac2a  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
 R6   859ac2a  fix release  0.00      0.00      +0.056 ff  0         0      486,718
 R6   859ac2a  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
+A1   (trial)  glob. route  0.00      0.00      +0.072 ff  0         n/a    n/a
+A1   (trial)  route        0.00      0.00      +0.064 ff  0         0      n/a
+S14  c929095  signoff      0.00      0.00      +0.055 ff  0         0      478,974
+S15  c9ffcf6  signoff      0.00      0.00      +0.055 ff  0         0      478,974
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -62,7 +66,9 @@ a copy of it with banned cells planted. Rows P2 to P4 give the flow's own
 final report, since no whole sign-off ran on them; P2 and P3 ran from
 uncommitted trials of the spare stage (record P2 to P5). Rows C1 and C2 give the
 flow's own final report; C1 ran from an uncommitted trial of the tree stage
-(record C1 and C2).
+(record C1 and C2). Rows A1 give the flow's own reports of the compact
+derivative's trial, and S14 and S15 are its sign-off runs (record A1 and
+S14).
 
 Records
 =======
@@ -120,7 +126,13 @@ Records
   grade's sign-off (picture: final-g6.png).
 - `R6 <r6-release.rst>`_: release 1.4, ``make signoff`` with ``--release``
   from a clean checkout, SIGNOFF PASS for all four configurations.
+- `A1 and S14 <a1-compact.rst>`_: the compact derivative's first macro plan
+  at global route, routed and signed off, and its recorded sign-off S15
+  (pictures: final-a1.png, place-a1.png).
+- `N1 <n1-rebuild.rst>`_: the released configurations rebuilt byte for byte
+  after the derivative's changes to shared files, and the metal density of
+  their layouts.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
-(``dpe_eco``), S11 (``dpe_fix``) and S13 (``dpe_100``), written by the
-sign-off command's ``--record`` option.
+(``dpe_eco``), S11 (``dpe_fix``), S13 (``dpe_100``) and S15
+(``dpe_compact``), written by the sign-off command's ``--record`` option.

@@ -32,6 +32,22 @@ dpe_100,setup_slack_ns,0.96569
 dpe_100,synth_cells,33402
 dpe_100,timed_endpoints,33594
 dpe_100,wire_length_um,3.58844e+06
+dpe_compact,bench_bin_cycles,1135
+dpe_compact,bench_frame_cycles,291741
+dpe_compact,cell_area_um2,478974
+dpe_compact,core_area_um2,3.51295e+06
+dpe_compact,die_area_um2,3.59804e+06
+dpe_compact,excepted_endpoints,3276
+dpe_compact,exceptions,14
+dpe_compact,frame_ms,3.64676
+dpe_compact,hold_slack_ns,0.055004
+dpe_compact,max_delays_ns,42.5
+dpe_compact,period_ns,12.5
+dpe_compact,power_mw,117.774
+dpe_compact,setup_slack_ns,1.49206
+dpe_compact,synth_cells,32213
+dpe_compact,timed_endpoints,33535
+dpe_compact,wire_length_um,2.96902e+06
 dpe_eco,bench_bin_cycles,1135
 dpe_eco,bench_frame_cycles,291741
 dpe_eco,cell_area_um2,486718
