@@ -9,39 +9,82 @@ the CFAR block. It is one flat block, `dpe`, in sky130hd at 80 MHz, with nine
 256 x 32 SRAMs and about 32,000 standard cells, and it carries spare cells
 for fixes in metal alone. Revision 2 of the block, which adds a status bit and
 a new ID, is made as such a fix. A 100 MHz grade of revision 2, laid out anew
-on the updated kit in the same outline, is the fourth configuration.
+on the updated kit in the same outline, is the fourth configuration, and a
+compact derivative of revision 2 at 80 MHz, laid out anew in a second SoC's
+2:1 slot, the fifth.
 
 ![routed dpe, run S9](runs/final-s9.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes, with
-the four hand-off sets, in [doc/integration.rst](doc/integration.rst).
+the five hand-off sets, in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.4 adds the 100 MHz grade (specification, section 100 MHz grade):
-revision 2 with `core_clk` at 10 ns, the same function, registers, `ID`,
-pins, outline and cycles, synthesized and laid out anew by the released flow
-on the updated kit (signoff/dpe_100.toml, build/dpe_100). A trial of revision
-2's RTL at 10 ns met every path (run G1), so no pipeline stage was added. The
-grade's one RTL patch (grade/rtl.patch) releases the core reset by one
-register for each of twelve regions, and placement puts each of them among the
-registers it resets and the SRAM port 1 capture registers at their pins. The
-three released configurations, the frozen design, the kit update's ECO and
-revision 2's fix, are unchanged: their four DEFs rebuild byte for byte as in
-release 1.3 (run R5).
+Release 1.5 adds the compact derivative (specification, section Compact
+derivative): revision 2 at 80 MHz with the same function, registers, `ID`,
+cycles, port edges and pin order, laid out anew by the released flow on the
+updated kit in the second SoC's 2:1 slot of 2,683.2 by 1,341.6 um
+(signoff/dpe_compact.toml with its locked limits, compact/, build/dpe_compact).
+The five SRAMs of the north row stand 51 um apart with 30 um side channels,
+and both rows are turned over so that port 0 faces the spine and only port
+1's read data pass the gaps. The first macro plan met every target at global
+route and at sign-off (runs A1 and S14), so no second plan was needed. Every
+configuration now signs off with the kit's metal density rules. The four
+released configurations are unchanged: the stitched DEF of the frozen design
+and the final DEFs of all four rebuild byte for byte as in release 1.4 (run
+N1).
 
-Release 1.4 is commit 859ac2a. `make signoff SIGNOFF_OPTIONS=--release` from
-a clean checkout of it (run R6, 103 minutes) rebuilt the four configurations
-and gave SIGNOFF PASS with `--release` for signoff/dpe.toml,
-signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml, goals
-and record included. Every own check passed on the four layouts, as did the
-equivalence of the ECO's, the fix's and the grade's netlists and the fix's
-mask check. The three released configurations' four DEFs came out
-byte-identical to run R5's, and the grade's to run S13's. Later commits change
-documents only. The open list is empty. Runs are recorded in
-[runs/](runs/runs.rst).
+The release candidate is signed off by run S15 (SIGNOFF PASS for
+signoff/dpe_compact.toml, record written) and by the density runs of N1; the
+release run of all five configurations from a clean checkout is R7. Until R7
+passes, release 1.4 (commit 859ac2a, run R6) stays the signed-off release.
+The open list is empty. Runs are recorded in [runs/](runs/runs.rst).
+
+### Compact derivative
+
+| target | required | compact derivative, updated kit | runs |
+| --- | --- | --- | --- |
+| outline | the 2:1 slot of 2,683.2 x 1,341.6 um, 2:1 within 1%, 3,564,000 to 3,600,000 um2 | 2,683.18 x 1,340.96 um, aspect 2.001, 3,598,037 um2 | S15 |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.492 ns (func), +10.84 ns (shift at 50 ns) | S15 |
+| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.310 ns at ss | S15 |
+| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 1.948 ns, CFAR 2.812 ns of slack inside | S15 |
+| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.939 ns, address 9.085 ns, write 8.238 ns, select 8.695 ns (own check) | S15 |
+| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms | 1,135 cycles; 291,741 cycles, 3.65 ms | S15 |
+| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.882 ns mean; 3.212 ns at the latest register midway, 3.373 ns late (own check) | S15 |
+| clock skew and slew | within 0.7 ns; the constraints' slew limits at every tree pin | 0.569 ns at ss; 0.268 ns of clock slew at worst against 0.45 ns (own check) | S15 |
+| power | at most 19.2 mW of clock and 119.4 mW in all at tt_025C_1v80 on the workload | 17.88 mW of 117.77 mW (revision 2 in release 1.3: 18.32 of 119.38) | S15 |
+| global route | no overflow | none at the layers' capacity | A1 |
+| cell area at the floorplan | at most 368,000 um2 | 341,176 um2; 32,202 logic cells, revision 2's netlist (32,202) | S15 |
+| utilization | reported | 58.6% at the floorplan; 62.5% routed by the project's count | S15 |
+| banned cells of the kit update | none, clock tree included | 0 | S15 |
+| static IR drop | 3% per rail, 4 mW per active SRAM | 0.033% (0.59 mV) | S15 |
+| DRC, LVS, antennas, layers | clean; signals on met1 to met4, met5 for the grid | 0 markers with density, LVS clean, no antenna violation, nothing above met4 | S15 |
+| scan and clock gating | full scan, every chain shifts; the four-state check; floorplan and chain check | 9 chains, 7,766 stages (own check); no unknown control output; floorplan check passes | S15, CI |
+| equivalence | final netlist against revision 2's RTL | EQUIVALENT | S15 |
+| spare cells | release 1.3's plan and reach in the new outline | 154 modules, 1,540 cells; 140.9 um and 95.9 um at worst; 121 spare registers within 250 um of a free sink, whose leaf keeps room | CI floorplan check; S15 |
+
+The derivative's figures are those of run S15, which repeated S14's layout
+byte for byte. SRAM figures rest on the typical-only view with its 10% derate
+and are estimates. The derivative's bench, mutants and coverage (90% of all
+and of the control mutants, 99.3% of lines, as for revision 2) and the
+equivalence of its final netlist with revision 2's RTL run in `make
+signoff`, not in `make ci`, which runs its flow through scan stitching, the floorplan check
+and the early sign-off.
+
+### Metal density
+
+| configuration | li1 clear area | met1 to met5 clear area | runs |
+| --- | --- | --- | --- |
+| frozen design | 0.474 | 0.788 to 0.911 | N1 |
+| ECO, updated kit | 0.474 | 0.788 to 0.911 | N1 |
+| revision 2 fix | 0.474 | 0.788 to 0.910 | N1 |
+| 100 MHz grade | 0.476 | 0.786 to 0.904 | N1 |
+| compact derivative | 0.570 | 0.782 to 0.904 | S15 |
+
+The kit's density deck bounds each metal's density from above over the whole
+die, so the clear area must be at least 0.4. No layout needs fill.
 
 ### 100 MHz grade
 
@@ -102,8 +145,25 @@ and ties, which is what its size check holds to the plan. Of the power, the
 power check gives the nine SRAMs 60.1 mW: their typical Liberty on the
 workload and the 4 mW each that the specification sets for IR analysis,
 which the check adds. SRAM timing and power rest on typical-only views and
-are estimates. The IR drop leaves out the SoC grid's share of the 3%, and
-metal density is not checked.
+are estimates. The IR drop leaves out the SoC grid's share of the 3%.
+
+### Changes from release 1.4
+
+- A fifth configuration, the compact derivative: signoff/dpe_compact.toml
+  with the locked limits of signoff/dpe_compact.limits.toml and a goal of
+  119.4 mW of total power; compact/ holds its settings and its make targets,
+  and its sources are revision 2's patched copy (`make compact`). Records A1
+  (the trial, routed) and S14; the review of the plan is in
+  doc/design_review.rst (K1 to K7).
+- The floorplan script takes a side channel, south SRAMs under named north
+  ones and a slot by setting, and the floorplan check holds the die to the
+  slot and its aspect ratio and measures channels from the core's edges.
+- Every sign-off configuration runs the kit's density rules.
+- Placement's read-capture match is a plain procedure, and the grade's RTL
+  patch aligns the connections of `u_fft` (spaces only).
+- For the SoC: the four released hand-off sets are unchanged; the
+  derivative's set has its own abstract and timing views
+  (doc/integration.rst, section Compact derivative).
 
 ### Changes from release 1.3
 
@@ -127,17 +187,18 @@ metal density is not checked.
   set has the same abstract and its own timing views at 10 ns
   (doc/integration.rst, section 100 MHz grade).
 
-Release 1.3 is commit c3b77c2 (run R5), release 1.2 is commit 2daf765 (run
+Release 1.4 is commit 859ac2a (run R6), release 1.3 is commit c3b77c2 (run
+R5), release 1.2 is commit 2daf765 (run
 R4), release 1.1 is commit 7c3f72d (run R2) and release 1.0 is commit 5d35a63
 (run R1, without spare cells). To rebuild one, check its commit out in a
 checkout of its own and run `make signoff` there, for example `git worktree
-add ../dpe-1.3 c3b77c2` and then `make -C ../dpe-1.3 signoff`.
+add ../dpe-1.4 859ac2a` and then `make -C ../dpe-1.4 signoff`.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, revision 2's model tests, bench and proofs, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run; for the grade its design and bench checks, its flow through scan stitching with the floorplan check, the equivalence of that netlist and its early sign-off run |
+| `make ci` | the test command: model checks, the sign-off command's lock, design, bench, mutants and coverage checks, revision 2's model tests, bench and proofs, the flow through scan stitching with its floorplan and chain checks, equivalence of the stitched netlist with the RTL, and the early sign-off run; for the grade its design and bench checks, its flow through scan stitching with the floorplan check, the equivalence of that netlist and its early sign-off run; for the compact derivative its flow through scan stitching with the floorplan and chain checks and its early sign-off run |
 | `make test` | model checks, the bench and the proofs of surviving mutants |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make synth`, `make place`, `make route`, `make gds`, `make handoff` | the flow's stages, to GDS and the hand-off views; results under build/dpe |
@@ -146,7 +207,9 @@ add ../dpe-1.3 c3b77c2` and then `make -C ../dpe-1.3 signoff`.
 | `make fix-bench`, `make fix-proofs`, `make fix-equiv`, `make fix-masks` | revision 2's model tests and bench, its proofs, the fix's netlist against the patched RTL, and the masks that the fix changes |
 | `make grade` | the 100 MHz grade: the patched sources, the flow's stages on the updated kit at 10 ns, and its hand-off set under build/dpe_100 |
 | `make grade-bench`, `make grade-proofs`, `make grade-equiv`, `make grade-final-equiv`, `make grade-own-checks` | the grade's bench, its proofs, its stitched and final netlists against its RTL, and the own checks on its layout |
-| `make signoff` | builds the four configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml, signoff/dpe_fix.toml and signoff/dpe_100.toml, three at a time, the own checks of each and the grade's final equivalence; `SIGNOFF_OPTIONS=--release` for a release |
+| `make compact` | the compact derivative: revision 2's patched sources, the flow's stages on the updated kit in the 2:1 slot, and its hand-off set under build/dpe_compact |
+| `make compact-bench`, `make compact-equiv`, `make compact-final-equiv`, `make compact-own-checks` | the derivative's bench, its stitched and final netlists against revision 2's RTL, and the own checks on its layout |
+| `make signoff` | builds the five configurations to their hand-off views, runs the whole sign-off of signoff/dpe.toml, signoff/dpe_eco.toml, signoff/dpe_fix.toml, signoff/dpe_100.toml and signoff/dpe_compact.toml, three at a time, the own checks of each and the final equivalence of the grade and the derivative; `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
@@ -167,6 +230,7 @@ be a link to a cache folder.
 | tools/ | everything that names a tool |
 | eco/ | the ECO stage of the kit update and its change count, and revision 2: its patches, edit list and fix stage |
 | grade/ | the 100 MHz grade: its settings, RTL patch and make targets |
-| signoff/ | the sign-off configurations of the four configurations, the locked limits and the own checks |
+| compact/ | the compact derivative: its settings and make targets |
+| signoff/ | the sign-off configurations of the five configurations, the locked limits and the own checks |
 | doc/ | specification, interface, review and integration notes |
 | runs/ | run table, run records and pictures |
