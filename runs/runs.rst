@@ -58,6 +58,12 @@ A1   (trial)  glob. route  0.00      0.00      +0.072 ff  0         n/a    n/a
 A1   (trial)  route        0.00      0.00      +0.064 ff  0         0      n/a
 S14  c929095  signoff      0.00      0.00      +0.055 ff  0         0      478,974
 S15  c9ffcf6  signoff      0.00      0.00      +0.055 ff  0         0      478,974
+R7   f70498b  release      0.00      0.00      +0.050 ff  0         0      486,718
+R8   f70498b  release      0.00      0.00      +0.050 ff  0         0      486,718
+R8   f70498b  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R8   f70498b  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+R8   f70498b  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
+R8   f70498b  compact rel  0.00      0.00      +0.055 ff  0         0      478,974
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -68,7 +74,8 @@ uncommitted trials of the spare stage (record P2 to P5). Rows C1 and C2 give the
 flow's own final report; C1 ran from an uncommitted trial of the tree stage
 (record C1 and C2). Rows A1 give the flow's own reports of the compact
 derivative's trial, and S14 and S15 are its sign-off runs (record A1 and
-S14).
+S14). R7 stopped in its own checks (record R7 and R8); its row gives the
+frozen design's sign-off.
 
 Records
 =======
@@ -129,6 +136,10 @@ Records
 - `A1 and S14 <a1-compact.rst>`_: the compact derivative's first macro plan
   at global route, routed and signed off, and its recorded sign-off S15
   (pictures: final-a1.png, place-a1.png).
+- `R7 and R8 <r7-release.rst>`_: release 1.5, ``make signoff`` with
+  ``--release`` from a clean checkout: R7's five sign-offs passed and its own
+  checks ran out of disk; R8 repeated it and passed for all five
+  configurations.
 - `N1 <n1-rebuild.rst>`_: the released configurations rebuilt byte for byte
   after the derivative's changes to shared files, and the metal density of
   their layouts.

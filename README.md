@@ -36,42 +36,50 @@ released configurations are unchanged: the stitched DEF of the frozen design
 and the final DEFs of all four rebuild byte for byte as in release 1.4 (run
 N1).
 
-The release candidate is signed off by run S15 (SIGNOFF PASS for
-signoff/dpe_compact.toml, record written) and by the density runs of N1; the
-release run of all five configurations from a clean checkout is R7. Until R7
-passes, release 1.4 (commit 859ac2a, run R6) stays the signed-off release.
-The open list is empty. Runs are recorded in [runs/](runs/runs.rst).
+Release 1.5 is commit f70498b. `make signoff SIGNOFF_OPTIONS=--release` from
+a clean checkout of it (run R8, 130 minutes) rebuilt the five
+configurations and gave SIGNOFF PASS with `--release` for signoff/dpe.toml,
+signoff/dpe_eco.toml, signoff/dpe_fix.toml, signoff/dpe_100.toml and
+signoff/dpe_compact.toml, density, goals and record included. Every own check
+passed on the five layouts, as did the equivalence of the ECO's, the fix's,
+the grade's and the derivative's netlists and the fix's mask check, and the
+six DEFs came out byte-identical to those of runs R6 and S15. An earlier
+attempt (run R7) gave the same five verdicts but ran out of disk in its own
+checks; a release run writes about 20 GB under build/. Later commits change
+documents only. The open list is empty. Runs are recorded in
+[runs/](runs/runs.rst).
 
 ### Compact derivative
 
 | target | required | compact derivative, updated kit | runs |
 | --- | --- | --- | --- |
-| outline | the 2:1 slot of 2,683.2 x 1,341.6 um, 2:1 within 1%, 3,564,000 to 3,600,000 um2 | 2,683.18 x 1,340.96 um, aspect 2.001, 3,598,037 um2 | S15 |
-| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.492 ns (func), +10.84 ns (shift at 50 ns) | S15 |
-| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.310 ns at ss | S15 |
-| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 1.948 ns, CFAR 2.812 ns of slack inside | S15 |
-| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.939 ns, address 9.085 ns, write 8.238 ns, select 8.695 ns (own check) | S15 |
-| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms | 1,135 cycles; 291,741 cycles, 3.65 ms | S15 |
-| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.882 ns mean; 3.212 ns at the latest register midway, 3.373 ns late (own check) | S15 |
-| clock skew and slew | within 0.7 ns; the constraints' slew limits at every tree pin | 0.569 ns at ss; 0.268 ns of clock slew at worst against 0.45 ns (own check) | S15 |
-| power | at most 19.2 mW of clock and 119.4 mW in all at tt_025C_1v80 on the workload | 17.88 mW of 117.77 mW (revision 2 in release 1.3: 18.32 of 119.38) | S15 |
+| outline | the 2:1 slot of 2,683.2 x 1,341.6 um, 2:1 within 1%, 3,564,000 to 3,600,000 um2 | 2,683.18 x 1,340.96 um, aspect 2.001, 3,598,037 um2 | R8 (S15) |
+| clock, core_clk | 12.5 ns at ss_100C_1v60 | setup slack +1.492 ns (func), +10.84 ns (shift at 50 ns) | R8 (S15) |
+| hold | 50 ps uncertainty, at ss and ff | +0.055 ns at ff, +0.310 ns at ss | R8 (S15) |
+| port budgets | cube 5.6 ns, CFAR 4.4 ns, register port 20 ns on reg_clk | sdc check passes; cube streams 1.948 ns, CFAR 2.812 ns of slack inside | R8 (S15) |
+| SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 2.939 ns, address 9.085 ns, write 8.238 ns, select 8.695 ns (own check) | R8 (S15) |
+| throughput | at most 1,152 cycles a bin; a 256-bin frame under 4 ms | 1,135 cycles; 291,741 cycles, 3.65 ms | R8 (S15) |
+| clock insertion delay | at most 3.5 ns; 3.35 ns midway at the latest register, under 3.5 ns late | 2.882 ns mean; 3.212 ns at the latest register midway, 3.373 ns late (own check) | R8 (S15) |
+| clock skew and slew | within 0.7 ns; the constraints' slew limits at every tree pin | 0.569 ns at ss; 0.268 ns of clock slew at worst against 0.45 ns (own check) | R8 (S15) |
+| power | at most 19.2 mW of clock and 119.4 mW in all at tt_025C_1v80 on the workload | 17.88 mW of 117.77 mW (revision 2 in release 1.3: 18.32 of 119.38) | R8 (S15) |
 | global route | no overflow | none at the layers' capacity | A1 |
-| cell area at the floorplan | at most 368,000 um2 | 341,176 um2; 32,202 logic cells, revision 2's netlist (32,202) | S15 |
-| utilization | reported | 58.6% at the floorplan; 62.5% routed by the project's count | S15 |
-| banned cells of the kit update | none, clock tree included | 0 | S15 |
-| static IR drop | 3% per rail, 4 mW per active SRAM | 0.033% (0.59 mV) | S15 |
-| DRC, LVS, antennas, layers | clean; signals on met1 to met4, met5 for the grid | 0 markers with density, LVS clean, no antenna violation, nothing above met4 | S15 |
-| scan and clock gating | full scan, every chain shifts; the four-state check; floorplan and chain check | 9 chains, 7,766 stages (own check); no unknown control output; floorplan check passes | S15, CI |
-| equivalence | final netlist against revision 2's RTL | EQUIVALENT | S15 |
-| spare cells | release 1.3's plan and reach in the new outline | 154 modules, 1,540 cells; 140.9 um and 95.9 um at worst; 121 spare registers within 250 um of a free sink, whose leaf keeps room | CI floorplan check; S15 |
+| cell area at the floorplan | at most 368,000 um2 | 341,176 um2; 32,202 logic cells, the same netlist as revision 2 (32,202) | R8 (S15) |
+| utilization | reported | 58.6% at the floorplan; 62.5% routed by the project's count | R8 (S15) |
+| banned cells of the kit update | none, clock tree included | 0 | R8 (S15) |
+| static IR drop | 3% per rail, 4 mW per active SRAM | 0.033% (0.59 mV) | R8 (S15) |
+| DRC, LVS, antennas, layers | clean; signals on met1 to met4, met5 for the grid | 0 markers with density, LVS clean, no antenna violation, nothing above met4 | R8 (S15) |
+| scan and clock gating | full scan, every chain shifts; the four-state check; floorplan and chain check | 9 chains, 7,766 stages (own check); no unknown control output; floorplan check passes | R8 (S15), CI |
+| equivalence | final netlist against revision 2's RTL | EQUIVALENT | R8 (S15) |
+| spare cells | release 1.3's plan and reach in the new outline | 154 modules, 1,540 cells; 140.9 um and 95.9 um at worst; 121 spare registers within 250 um of a free sink, whose leaf keeps room | CI floorplan check; R8 (S15) |
 
 The derivative's figures are those of run S15, which repeated S14's layout
-byte for byte. SRAM figures rest on the typical-only view with its 10% derate
-and are estimates. The derivative's bench, mutants and coverage (90% of all
+byte for byte and which run R8 repeated exactly. SRAM figures rest on the
+typical-only view with its 10% derate and are estimates. The derivative's bench, mutants and coverage (90% of all
 and of the control mutants, 99.3% of lines, as for revision 2) and the
 equivalence of its final netlist with revision 2's RTL run in `make
-signoff`, not in `make ci`, which runs its flow through scan stitching, the floorplan check
-and the early sign-off.
+signoff`, not in `make ci`, which runs its flow through scan stitching, the
+floorplan check and the early sign-off. CI took 17 minutes 40 seconds from a
+clean clone of commit f70498b.
 
 ### Metal density
 
