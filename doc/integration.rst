@@ -63,13 +63,31 @@ without driving cells: ``ss_100C_1v60``, ``tt_025C_1v80`` and
 ``ff_n40C_1v95``. The SRAMs have a typical view only, so every figure that
 passes through them is an estimate.
 
+The SDF of each corner is written in a session of its own from the final
+database, that corner's Liberty in the configuration's kit (the updated one
+for all but the frozen design), the SRAM's typical view, the routed SPEF of
+the corner and the same constraints as the views, with propagated clocks.
+Each row holds the minimum and the maximum delay of the corner, so a chip
+simulation takes the maximum at ss and the minimum at ff. Delays of arcs that
+static timing leaves out, from inputs held by case analysis (``scan_en``,
+``test_mode``) and from the resets, are written too. The SDF carries no
+derate and no uncertainty, the SRAM's delays and checks are typical at every
+corner, and crosstalk and IR drop are not in it. Select rows of the kit's
+muxes are written twice (once for each sense of the arc) with the same
+values. Rows from an asynchronous reset to an output leave the rising delay
+empty, since a reset only clears. Every final netlist passes a simulation
+with these files at both corners (doc/verification.rst, section Timing
+simulation).
+
 Hand-off sets
 =============
 
 ``make handoff`` writes the frozen design's set under build/dpe/handoff,
 ``make eco`` the ECO's set under build/dpe_eco/handoff, ``make fix`` the
 set of revision 2 under build/dpe_fix/handoff, and ``make grade`` the set of
-the 100 MHz grade under build/dpe_100/handoff. All four hold the same files.
+the 100 MHz grade under build/dpe_100/handoff, and ``make compact`` that of
+the compact derivative under build/dpe_compact/handoff. All five hold the same
+files.
 
 =============================  ===============================================
 file                           contents
@@ -83,6 +101,9 @@ file                           contents
 ``dpe.v``                      netlist
 ``dpe_<corner>.spef``          parasitics of each corner (max, nom and min
                                rules at ss, tt and ff)
+``dpe_ss_100C_1v60.sdf``,      delays and timing checks of the netlist at the
+``dpe_ff_n40C_1v95.sdf``       slow corner with max RC and at the fast corner
+                               with min RC
 ``dpe_func.sdc``,              constraints of each mode
 ``dpe_shift.sdc``
 ``dpe_spares.tsv``             every spare cell: instance, cell, module,

@@ -173,7 +173,16 @@ $(FLOW_VIEW_SDC): $(FLOW_SDC) flow_force
 $(FLOW_HANDOFF)/$(FLOW_TOP)_%.lib: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/handoff.tcl) $(FLOW_SPEFS) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
 	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) $(PNR) flow/handoff.tcl > $(FLOW_LOGS)/7_handoff_$*.log 2>&1
 
-handoff: $(FLOW_VIEWS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_final_clock_power.txt
+# SDF of the slow and the fast corner, and beside the results the mean clock arrivals and the synchronizers' first
+# stages, which the timing simulation reads
+FLOW_SDF_CORNERS = ss_100C_1v60 ff_n40C_1v95
+FLOW_SDFS = $(foreach corner,$(FLOW_SDF_CORNERS),$(FLOW_HANDOFF)/$(FLOW_TOP)_$(corner).sdf)
+$(FLOW_HANDOFF)/$(FLOW_TOP)_%.sdf: $(call flow_hash,$(FLOW_RESULTS)/6_final.odb flow/sdf.tcl) $(FLOW_SPEFS) $(FLOW_VIEW_SDC) $(FLOW_COMMON)
+	FLOW_CORNER=$* FLOW_HANDOFF=$(FLOW_HANDOFF) FLOW_VIEW_SDC=$(FLOW_VIEW_SDC) FLOW_SDF_INFO=$(FLOW_RESULTS)/6_final_$*_sdf.txt \
+	  $(PNR) flow/sdf.tcl > $(FLOW_LOGS)/7_sdf_$*.log 2>&1 || { tail $(FLOW_LOGS)/7_sdf_$*.log; exit 1; }
+	tail -1 $(FLOW_LOGS)/7_sdf_$*.log
+
+handoff: $(FLOW_VIEWS) $(FLOW_SDFS) $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_final_clock_power.txt
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/$(FLOW_TOP).odb
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_HANDOFF)/$(FLOW_TOP).def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds
