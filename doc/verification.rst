@@ -216,3 +216,149 @@ mutants and leaves revision 2's five survivors of that draw, with the reasons
 given above, and the runs reach 99.3% of the lines and 98.4% of the
 branches. Seeds 2 and 3 were not drawn on the derivative, since its RTL is
 revision 2's. tb/pending lists nothing for it.
+
+Timing simulation
+=================
+
+Every final netlist is also simulated with the delays of its layout, at the
+slow and the fast corner, by a testbench of its own (tb/timing). The
+sign-off command's gate-level runs, the scan shift check and the four-state
+check all run without delays, so this is the only simulation in which a
+wrong timing exception, a path that static timing does not see, or a reset
+that is released unsafely can show. Nothing in it changes a layout.
+
+Netlists and delays
+-------------------
+
+===============  ========  ======  =================  =================
+configuration    kit       period  slow run           fast run
+===============  ========  ======  =================  =================
+``dpe``          original  12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_eco``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_fix``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_100``      updated   10.0    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_compact``  updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+===============  ========  ======  =================  =================
+
+The netlist is each configuration's final netlist (``6_final.v``, the
+hand-off's ``dpe.v``). Its SDF is written by the timer in a session of its
+own for each corner, from the final database, the Liberty of that corner in
+the configuration's kit, the SRAM's typical Liberty, the routed parasitics of
+that corner (maximum RC at ss, minimum at ff) and the constraints of the
+timing views, with propagated clocks. The slow run takes the SDF's maximum
+values and the fast run its minimum values. Arcs that static timing leaves
+out, those from inputs held by case analysis (``scan_en``, ``test_mode``) and
+those from asynchronous resets to outputs, are written with their own
+delays, so that the reset and shift tests are timed as well. The same
+session writes the mean clock arrival at the registers of each clock, the
+reference of every port budget in the constraints.
+
+The SDF leaves out the 5% derates and the uncertainties, which are margins
+of static timing and not delays (an SDF written with and without the derates
+is the same file). The SRAM has a typical view only, so its delays and
+checks in the SDF are typical at every corner, and results at its pins are
+estimates. Its model is the kit's behavioural model, in a run-time copy with
+its messages off and its own fixed read delay of 3 ns set to 0, so that read
+data change at the falling edge plus the SDF's delay. The simulator applies
+the macro's delays and checks at its pins. The model also makes its read
+data unknown 1 ns after each rising edge, which the typical view does not
+state, so a capture register clocked more than 1 ns after its SRAM would
+take an unknown value. Crosstalk and IR drop are not in the delays.
+
+Ports
+-----
+
+The port budgets of the constraints are given against the mean arrival of
+their clock at the registers, so the testbench drives and samples every port
+against that arrival. With ``L`` the mean arrival in the run's SDF and ``E``
+an edge of the clock at its port:
+
+* an input changes at ``E + L + d``, where ``d`` is the input's maximum
+  delay in the slow run (cube streams 5.6 ns, ``cfar_ready`` 4.4 ns,
+  register port 20 ns) and its minimum delay, 0, in the fast run;
+* an output is sampled at ``E + L - d`` of the capturing edge, with ``d``
+  its maximum output delay (5.6, 4.4 and 20 ns), and must not change from
+  then until ``E + L``, its minimum output delay of 0;
+* in shift mode both clocks run at 50 ns and ``scan_in`` and ``scan_out``
+  have 20 ns on each side.
+
+``core_rst_n`` is asserted at any phase. Its first register samples it
+through the D input, so its release is also taken at any phase.
+``reg_rst_n`` is asserted at any phase and released at a ``reg_clk`` edge at
+the port, as its input delay of 0 states. Both registers of its synchronizer
+take it on their asynchronous reset, and the second would fail its recovery
+check for a release near an edge although its D input is then 0.
+
+``reg_clk`` runs at 50.0 ns with a start phase drawn from the seed, except
+in the register test, where it runs at 50.1 ns, so that its edges slip by
+0.1 ns against ``core_clk`` each cycle and the crossings are sampled at every
+phase of ``core_clk`` in steps of 0.1 ns (12.5 ns in 125 ``reg_clk`` cycles).
+
+Timing checks
+-------------
+
+Every cell model keeps its timing checks, with the SDF's limits and with
+negative limits acting. A violation is reported with its instance, check and
+time, and does not make the register unknown, so the run goes on and every
+violation of the run is counted. The first register of each synchronizer is
+the only exception. These registers are found in the SDF session by query:
+the registers of the synchronizer wrapper's first stage whose D or reset
+input is reached, with no register between, from a register of the other
+clock or from a reset port. A first stage samples such a signal at any phase
+by design and gives its output a full cycle to settle before the second
+stage takes it, so its violations are counted and reported but do not fail
+the run.
+
+A run fails on:
+
+* a timing-check violation at any other register, latch, clock gate or SRAM
+  pin;
+* an output word or register read that differs from the expected one;
+* an unknown on ``cube_rd_ready``, ``cube_wr_valid``, ``cfar_valid``,
+  ``cfar_bin_start``, ``cfar_frame_start`` or ``csr_ack`` after the resets
+  have acted, or in a word that is taken;
+* an output that changes inside its sampling window;
+* a test that does not end within its watchdog;
+* an incomplete annotation. The simulator's counts of matched cells and of
+  applied delay, interconnect and check rows must equal the SDF's, with no
+  unresolved name and no parse error. Every cell of the netlist with a timing
+  arc in its Liberty must have an entry in the SDF. Cells without an arc
+  (taps, decaps, fill, antenna diodes) are listed by type. Rows that repeat a
+  select arc of the other sense must carry the same values, and empty values
+  (the rising delay of a reset to an output, which a reset never causes) are
+  counted by kind.
+
+Tests
+-----
+
+Each of the ten runs (five netlists, two corners) runs these tests in one
+simulation, in this order, and prints its simulated cycles and, for the
+stream test, the cycles a bin.
+
+===================  =====================================================================
+test                 what it does
+===================  =====================================================================
+``resets``           each domain's reset alone in mid-traffic, then both together, at the
+                     minimum lengths of the interface description (4 ``core_clk`` cycles,
+                     2 ``reg_clk`` cycles), with a register access presented in the first
+                     cycle after each reset ends; the stream resumes at the next bin start
+                     and its words are checked
+``registers``        every register written where writable and read back, the table
+                     written and read back in full, with ``reg_clk`` at 50.1 ns
+``stream``           four consecutive range bins of the ``random`` case at the sustained
+                     rate, with back-pressure on both output streams, every output word
+                     checked; prints the cycles between completed bins
+``revision``         on revision 2's netlists ``ID`` reads 0x44504502, and ``INPUT_HELD``
+                     is set by a word offered with four bins held and cleared by a write
+                     of 1; on revision 1's ``ID`` reads 0x44504501
+``scan``             shift mode at 50 ns on both clocks: every chain is filled and
+                     emptied with a pseudo-random pattern, and each ``scan_out`` must
+                     repeat its ``scan_in`` exactly the chain's length later
+===================  =====================================================================
+
+The harness is run once on bad inputs, and both must fail: the frozen
+netlist at ss with a ``core_clk`` period of 9.0 ns, below its minimum (12.5
+ns less the sign-off setup slack of 1.74 ns is 10.76 ns, and about 9.9 ns
+without the uncertainty and the derates), must fail on setup checks; and the
+frozen netlist at ff with an SDF in which the delays along the worst hold
+path (+0.050 ns at sign-off) are set to 0 must fail on a hold check.
