@@ -24,7 +24,7 @@ vectors:
 	$(PYTHON) model/gen_cases.py
 
 clean:
-	rm -rf build/dpe build/dpe_eco build/dpe_fix build/dpe_100 build/dpe_compact build/signoff
+	rm -rf build/dpe build/dpe_eco build/dpe_fix build/dpe_100 build/dpe_compact build/signoff build/timing_sim
 
 include flow/flow.mk
 include signoff/scripts.mk
@@ -43,9 +43,9 @@ ci: test fix-bench fix-proofs ci-flow equiv early grade-bench grade-ci-flow grad
 
 # the whole sign-off of the five configurations, the frozen design, the kit update's ECO, revision 2's
 # metal-only fix, the 100 MHz grade and the compact derivative: every stage to GDS and the views, the sign-off
-# command on the five, and the own checks; SIGNOFF_OPTIONS=--release for a release. At most three sign-off runs go
-# side by side, since each holds several GB, so the grade's starts when the frozen design's ends and the
-# derivative's when the kit update's ends
+# command on the five, the own checks and the ten timing simulations; SIGNOFF_OPTIONS=--release for a release.
+# At most three sign-off runs go side by side, since each holds several GB, so the grade's starts when the frozen
+# design's ends and the derivative's when the kit update's ends. The timing simulations run beside the own checks
 SIGNOFF_ECO_CONFIG := signoff/dpe_eco.toml
 SIGNOFF_FIX_CONFIG := signoff/dpe_fix.toml
 SIGNOFF_OPTIONS ?=
@@ -61,6 +61,7 @@ signoff: handoff eco fix grade compact
 	signoff run $(COMPACT_CONFIG) -j 5 $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/dpe_compact.log 2>&1 & compact=$$!; \
 	wait $$fix || status=1; wait $$grade || status=1; wait $$compact || status=1; \
 	cat $(foreach name,dpe dpe_eco dpe_fix dpe_100 dpe_compact,$(SIGNOFF_LOGS)/$(name).log); \
+	$(MAKE) --no-print-directory timing-sim-runs > $(SIGNOFF_LOGS)/timing_sim.log 2>&1 & timing=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CONFIG=$(SIGNOFF_ECO_CONFIG) OWN_ECO=1 \
 	  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
@@ -74,4 +75,7 @@ signoff: handoff eco fix grade compact
 	$(MAKE) --no-print-directory grade-final-equiv || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-final-equiv || status=1; \
+	wait $$timing || status=1; \
+	cat $(SIGNOFF_LOGS)/timing_sim.log; \
+	$(MAKE) --no-print-directory timing-sim-self-test || status=1; \
 	exit $$status

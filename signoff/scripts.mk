@@ -71,3 +71,29 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
+
+# timing simulation of the five final netlists at ss and ff with their SDF, side by side at one thread each;
+# timing-sim-runs takes the hand-off sets as they stand, timing-sim builds them first
+TSIM_OUT = build/timing_sim
+TSIM_RUNS = $(foreach config,dpe dpe_eco dpe_fix dpe_100 dpe_compact,$(config):slow $(config):fast)
+
+.PHONY: timing-sim timing-sim-runs timing-sim-self-test
+timing-sim: handoff eco fix grade compact
+	$(MAKE) --no-print-directory timing-sim-runs
+
+timing-sim-runs:
+	@mkdir -p $(TSIM_OUT)
+	@status=0; jobs=""; \
+	for run in $(TSIM_RUNS); do \
+	  python3 $(OWN_SCRIPTS)/timing_sim.py --simulator "$(TIMING_SIMULATE)" --out $(TSIM_OUT) \
+	    --config $${run%:*} --corner $${run#*:} > $(TSIM_OUT)/$${run%:*}-$${run#*:}.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for run in $(TSIM_RUNS); do tail -1 $(TSIM_OUT)/$${run%:*}-$${run#*:}.log; done; \
+	python3 $(OWN_SCRIPTS)/timing_sim.py --summary --out $(TSIM_OUT) || status=1; \
+	exit $$status
+
+# the harness on bad inputs: a period below the frozen netlist's minimum, a late capture on its worst ff hold path,
+# an SDF with an entry missing or a repeated row changed, and an SDF naming an instance that does not exist
+timing-sim-self-test:
+	python3 $(OWN_SCRIPTS)/timing_sim.py --simulator "$(TIMING_SIMULATE)" --out $(TSIM_OUT) --self-test
