@@ -352,3 +352,89 @@ the furthest, module 33 in the south-east corner, is 770 um from a free leaf.
 The kit-update check, the scan shift, the four-state check, the early
 sign-off and the hand-off views were not run by the reviewer, and the layout
 was not tried at the 368,000 um2 budget.
+
+Timing simulation review
+========================
+
+The plan of the timing simulation (doc/verification.rst, section Timing
+simulation) was reviewed before the testbench was written, by a reviewer who
+had no part in it, with the requirements, the specification, the interface
+description, the constraints and the plan. The reviewer timed the cases
+below on the final databases with the timer, with derates at 1.0 so that
+the figures match the SDF, and read the cell and SRAM models. Where a
+finding rested on timing that the simulation then showed to be otherwise,
+the row says so.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+D1    the hold self-test cannot fail: the  serious   the self-test takes the worst hold      ``make timing-sim-self-test``
+      worst ff hold path                             path between two ``core_clk``           (934 hold violations at that
+      (``csr_wdata[4]`` into                         registers, a scan link of +0.092 ns     register)
+      ``u_csr.cross_wdata[4]``) ends at a            that the scan test shifts through in
+      register whose clock gate pulses               every cycle, and raises the hold
+      only while the master holds                    limits at its end by its slack plus
+      ``csr_wdata``, and its path delay              0.3 ns
+      (0.10 to 0.15 ns) is too short to
+      push past the hold window when set
+      to 0
+D2    a core reset's assertion reaches     serious   none needed: the skid buffers flush     resets test, which asserts the
+      ``u_unload.u_cube_skid.out_valid``   (not      their valids on the SRAM deselect one   core reset once with both
+      through 14 reset buffers, so         borne     edge before the logic reset, so         streams offering a word; all
+      ``cube_wr_valid`` would fall 0.26    out)      ``cube_wr_valid`` fell 5.04 ns after    ten runs (runs T3 and R9)
+      ns (dpe) to 0.98 ns (dpe_100)                  its edge at the port (dpe, ss), 4.58
+      inside its output window at ss;                ns before the next window opened; the
+      static timing leaves reset-to-Q                clear reaches only the data, while
+      arcs out                                       valid is low, and data count in their
+                                                     window only with valid high
+D3    the same assertion changes the D     serious   no exception added: a violation there   all ten runs: no violation
+      input of 34 registers without a      (not      fails the run                           outside the synchronizers'
+      reset (``u_reader.s1_i``, ``s1_q``,  seen)                                             first stages at any of 12
+      gather and engine sums) and of four                                                    resets a run
+      clock gates between 12.97 and 16.52
+      ns after the reset edge, across
+      their capture at 15.22 ns, which
+      would fail a good design
+D4    a minimum core reset that cuts a     serious   none in this release: the core side     open; not in the testbench; a
+      ``STATUS`` acknowledge short while             would have to hold ``cross_ack`` and    probe of 1,080 tries a corner
+      a ``reg_clk`` edge catches the                 ``cross_rdata`` until the request       (run T4) found no violation
+      acknowledge lets                               falls, across a core reset, which is    but cannot show that it met
+      ``u_csr.csr_rdata`` sample                     an RTL change                           the window
+      ``cross_rdata`` as the repeated
+      access reloads it (a ``reg_clk``
+      edge 2.37 to 2.78 ns after the core
+      edge that drops the reset), outside
+      the exception list
+D5    the resets test runs before any      minor     every test starts with the tables       resets test: a whole bin
+      table write, so ``cube_rd_ready``              loaded and ``TABLES_READY`` set, set    checked after each reset
+      stays low and the test checks no               again after each register reset
+      words
+D6    a 0.1 ns phase sweep is coarser      minor     ``reg_clk`` at 50.01 ns, in 0.01 ns     registers test
+      than the crossing registers'                   steps
+      windows (0.021 ns at ff)
+D7    in shift mode the resets reach all   minor     the scan test holds both resets         scan test
+      562 reset pins directly, so the                inactive and changes mode with both
+      shift constraints' reason for their            clocks stopped; the constraints keep
+      exceptions (released through the               their text, since a change of the
+      synchronizers) does not hold                   shift constraints would rebuild every
+                                                     layout
+D8    ``csr_ack`` drops at any phase when  minor     the register port's outputs are not     resets test
+      ``reg_rst_n`` falls, inside its                judged from the fall of ``reg_rst_n``
+      window for 40% of phases, and the              until its release; no violation at the
+      crossing gate's enable can change              crossing gate was seen
+      then
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the handshake's data registers (the 41 that take
+``cross_*`` into ``core_clk`` load only while ``capture`` is 1, one
+``reg_clk`` cycle before the request rises), the SRAM read (capture
+registers clocked -0.095 to +0.321 ns from their macro at ss, at least
+0.68 ns inside the model's 1 ns output hold), the exponent loop (4.72 ns of
+slack at ss on every stage, no exception on it), the core reset's release at
+all 562 reset pins (1.95 to 7.22 ns after their clock at ss, 0.68 to 2.51
+ns at ff, against removal limits of 0.617 and 0.185 ns), the release of
+``reg_rst_n`` at a port edge (0.92 ns before the second stage's clock at ss
+on the frozen layout), scan shift at ff through the lockup latches (0.212 ns
+of hold and more), the annotation counts (41,891 cell entries, 7,378
+repeated select rows with equal values, 791 empty reset-rise values) and the
+first bad-input run (cube-port paths miss setup by about 0.4 ns at 9 ns).

@@ -283,16 +283,26 @@ an edge of the clock at its port:
   have 20 ns on each side.
 
 ``core_rst_n`` is asserted at any phase. Its first register samples it
-through the D input, so its release is also taken at any phase.
-``reg_rst_n`` is asserted at any phase and released at a ``reg_clk`` edge at
-the port, as its input delay of 0 states. Both registers of its synchronizer
-take it on their asynchronous reset, and the second would fail its recovery
-check for a release near an edge although its D input is then 0.
+through the D input, so its release is also taken at any phase. The core
+asserts its logic reset on a clock edge three edges later, so the outputs of
+the core domain are judged against their windows in reset too, since the
+interface description defines them from the second edge after
+``core_rst_n`` is sampled low. The resets test asserts the core reset once
+while both output streams offer a word, so that the withdrawal of both
+valids is timed. ``reg_rst_n`` is asserted at any phase and
+released at a ``reg_clk`` edge at the port, as its input delay of 0 states.
+Both registers of its synchronizer take it on their asynchronous reset, and
+the second would fail its recovery check for a release near an edge although
+its D input is then 0. The register domain acts on ``reg_rst_n`` at once
+(``csr_ack`` is low from the moment it falls), so the register port's
+outputs are not judged from its fall until it has been released.
 
 ``reg_clk`` runs at 50.0 ns with a start phase drawn from the seed, except
-in the register test, where it runs at 50.1 ns, so that its edges slip by
-0.1 ns against ``core_clk`` each cycle and the crossings are sampled at every
-phase of ``core_clk`` in steps of 0.1 ns (12.5 ns in 125 ``reg_clk`` cycles).
+in the register test, where it runs at 50.01 ns, so that its edges slip by
+0.01 ns against ``core_clk`` each cycle. The crossings are then sampled at
+every phase of ``core_clk`` in steps of 0.01 ns (12.5 ns in 1,250
+``reg_clk`` cycles), finer than the setup and hold windows of their
+registers (0.021 ns and more at ff, 0.081 ns and more at ss).
 
 Timing checks
 -------------
@@ -317,16 +327,18 @@ A run fails on:
 * an unknown on ``cube_rd_ready``, ``cube_wr_valid``, ``cfar_valid``,
   ``cfar_bin_start``, ``cfar_frame_start`` or ``csr_ack`` after the resets
   have acted, or in a word that is taken;
-* an output that changes inside its sampling window;
+* an output that changes inside its sampling window (a data output, such as
+  ``cube_wr_data`` or ``cfar_data``, only at an edge where its valid is high,
+  since the receiver takes data only then);
 * a test that does not end within its watchdog;
 * an incomplete annotation. The simulator's counts of matched cells and of
   applied delay, interconnect and check rows must equal the SDF's, with no
   unresolved name and no parse error. Every cell of the netlist with a timing
   arc in its Liberty must have an entry in the SDF. Cells without an arc
-  (taps, decaps, fill, antenna diodes) are listed by type. Rows that repeat a
-  select arc of the other sense must carry the same values, and empty values
-  (the rising delay of a reset to an output, which a reset never causes) are
-  counted by kind.
+  (taps, decaps, fill, antenna diodes, ties) are listed by type. Rows that
+  repeat a select arc of the other sense must carry the same values, and
+  empty values (the rising delay of a reset to an output, which a reset never
+  causes) are counted by kind.
 
 Tests
 -----
@@ -338,13 +350,15 @@ stream test, the cycles a bin.
 ===================  =====================================================================
 test                 what it does
 ===================  =====================================================================
-``resets``           each domain's reset alone in mid-traffic, then both together, at the
-                     minimum lengths of the interface description (4 ``core_clk`` cycles,
-                     2 ``reg_clk`` cycles), with a register access presented in the first
-                     cycle after each reset ends; the stream resumes at the next bin start
-                     and its words are checked
+``resets``           with the tables loaded and ``TABLES_READY`` set (again after each
+                     register reset), each domain's reset alone in mid-traffic, then both
+                     together, at the minimum lengths of the interface description (4
+                     ``core_clk`` cycles, 2 ``reg_clk`` cycles), with a register access
+                     presented and a cube word offered in the first cycle after each
+                     reset ends; the stream resumes at the next frame start, and at least
+                     one whole bin after each reset is checked word by word
 ``registers``        every register written where writable and read back, the table
-                     written and read back in full, with ``reg_clk`` at 50.1 ns
+                     written and read back in full, with ``reg_clk`` at 50.01 ns
 ``stream``           four consecutive range bins of the ``random`` case at the sustained
                      rate, with back-pressure on both output streams, every output word
                      checked; prints the cycles between completed bins
@@ -353,12 +367,124 @@ test                 what it does
                      of 1; on revision 1's ``ID`` reads 0x44504501
 ``scan``             shift mode at 50 ns on both clocks: every chain is filled and
                      emptied with a pseudo-random pattern, and each ``scan_out`` must
-                     repeat its ``scan_in`` exactly the chain's length later
+                     repeat its ``scan_in`` exactly the chain's length later; the mode
+                     changes with both clocks stopped, and both resets stay inactive,
+                     since in test mode they reach every register directly
 ===================  =====================================================================
 
-The harness is run once on bad inputs, and both must fail: the frozen
-netlist at ss with a ``core_clk`` period of 9.0 ns, below its minimum (12.5
-ns less the sign-off setup slack of 1.74 ns is 10.76 ns, and about 9.9 ns
-without the uncertainty and the derates), must fail on setup checks; and the
-frozen netlist at ff with an SDF in which the delays along the worst hold
-path (+0.050 ns at sign-off) are set to 0 must fail on a hold check.
+The harness is run on bad inputs, and each must fail (``make
+timing-sim-self-test``):
+
+* The frozen netlist at ss with a ``core_clk`` period of 9.0 ns, below its
+  minimum (12.5 ns less the sign-off setup slack of 1.74 ns is 10.76 ns, and
+  about 9.9 ns without the uncertainty and the derates), must fail on setup
+  checks in the stream test.
+* The frozen netlist at ff with a hold limit raised past the slack of its
+  worst hold path must fail on a hold check at that register. The worst hold
+  path of all (+0.050 ns at sign-off, from ``csr_wdata[4]`` into the
+  crossing register) cannot be shown this way: that register's clock gate
+  pulses only while the register port holds ``csr_wdata``. The harness
+  therefore takes the worst hold path between two ``core_clk`` registers in
+  the SDF session (a scan link of +0.092 ns, which the scan test shifts
+  through in every cycle) and raises the hold limits at its end by its slack
+  plus 0.3 ns.
+* An SDF without the entry of one register must fail the entry check, one
+  whose repeated select rows differ must fail the row check, and one that
+  names an instance the netlist lacks must fail the simulator's counts.
+
+Timing exceptions
+-----------------
+
+The constraints hold 14 timing exceptions, seven in each mode. The
+simulation keeps every timing check at the registers that they cover, so it
+shows each exception to hold where a test drives the paths behind it.
+
+================================  =====  ==================  ====================================================
+exception                         mode   exercised by        what the runs show
+================================  =====  ==================  ====================================================
+case analysis 0 on ``scan_en``,   func   every test but      both inputs are held at 0 throughout
+``test_mode``                            scan
+``set_max_delay 10`` from the     func   resets              ``core_rst_n`` reaches only the core reset's
+reset ports                                                  sampling register, whose violations are a first
+                                                             stage's; ``reg_rst_n`` is released at an edge and no
+                                                             recovery or removal check fails at any register
+false hold from the reset ports   func   resets              as above: no removal check fails
+``set_max_delay`` of one          func   registers, resets   no check fails at the 41 registers that take the
+``core_clk`` period from                                     crossing's address and data; violations occur only
+``reg_clk`` to ``core_clk``                                  at the request synchronizer's first stage
+false hold from ``reg_clk`` to    func   registers, resets   as above
+``core_clk``
+``set_max_delay`` of one          func   registers           no check fails at the 32 ``csr_rdata`` registers;
+``core_clk`` period from                                     violations occur only at the acknowledge
+``core_clk`` to ``reg_clk``                                  synchronizer's first stage (a core reset that cuts
+                                                             an access short is design review D4)
+false hold from ``core_clk`` to   func   registers           as above
+``reg_clk``
+case analysis 1 on ``scan_en``,   shift  scan                both inputs are held at 1 while both clocks run;
+``test_mode``                                                every chain repeats its input exactly its length
+                                                             later
+``set_max_delay 20`` from the     shift  scan                nothing: both resets stay inactive in shift mode
+reset ports                                                  (design review D7)
+false hold from the reset ports   shift  scan                as above
+``set_max_delay 20`` from         shift  scan                nothing that a check can show: every crossing
+``reg_clk`` to ``core_clk``                                  endpoint is a scan register whose data check is off
+                                                             while ``SCE`` is 1
+false hold from ``reg_clk`` to    shift  scan                as above
+``core_clk``
+``set_max_delay 20`` from         shift  scan                as above
+``core_clk`` to ``reg_clk``
+false hold from ``core_clk`` to   shift  scan                as above
+``reg_clk``
+================================  =====  ==================  ====================================================
+
+Results
+-------
+
+``make timing-sim-runs`` runs the ten simulations side by side, one thread
+each, in about 4 minutes (3 min 54 s in run T3). Every run passes. The
+counts below are from the release run R9 and equal those of run T3, since a
+run repeats exactly for a given seed.
+
+===============  ======  ===========  ==========  ===========  ==========  ========  ==========
+configuration    corner  core cycles  violations  first stage  mismatches  unknowns  bin cycles
+===============  ======  ===========  ==========  ===========  ==========  ========  ==========
+``dpe``          ss      47,352       0           19           0           0         1,052.0
+``dpe``          ff      47,184       0           6            0           0         1,052.0
+``dpe_eco``      ss      47,356       0           20           0           0         1,052.0
+``dpe_eco``      ff      47,188       0           5            0           0         1,052.0
+``dpe_fix``      ss      47,356       0           18           0           0         1,052.0
+``dpe_fix``      ff      47,188       0           5            0           0         1,052.0
+``dpe_100``      ss      51,789       0           20           0           0         1,052.7
+``dpe_100``      ff      51,789       0           6            0           0         1,052.7
+``dpe_compact``  ss      47,480       0           18           0           0         1,052.0
+``dpe_compact``  ff      47,224       0           5            0           0         1,052.0
+===============  ======  ===========  ==========  ===========  ==========  ========  ==========
+
+Violations are those outside the synchronizers' first stages, and the first
+stage column counts those at them (at the request and acknowledge
+synchronizers and the core reset's sampling register, 122 over the ten
+runs). Each run checks 2,399 to 2,401
+output words and 314 register reads over 12 resets. No output changed inside
+its window, and every annotation was complete: on the frozen netlist 41,892
+cell entries, 107,221 delay, 120,029 interconnect and 115,028 check rows all
+applied, 791 empty reset-rise values, and no entry for 231 ties and the
+physical cells (taps, decaps, fill, 104 antenna diodes), which have no timing
+arc. The bin cycles are the mean interval between the completions of the
+stream test's four bins with about 9% back-pressure on each output. The last
+bin's unload has no transform beside it, so the figure lies below the 1,135
+cycles of the full-frame workload run, which remains the throughput figure.
+
+The self-test (``make timing-sim-self-test``, about a minute) passes: at
+9.0 ns the frozen netlist stops after 200 setup violations (the first at
+``u_reader.s2_q_high[21]``), the raised hold limits of the scan link from
+``u_fft.u_xbar.load_data[10]`` to ``load_data[14]`` give 934 hold violations
+there, and the SDF without one register's entry, with a changed repeated
+row, and with an unknown instance each fail their checks.
+
+Not covered by the timing simulation: a core reset that cuts a crossing
+access short (design review D4, open; a probe of 1,080 tries a corner in
+run T4 found no violation, but cannot show that it met the window), the register read that a register
+reset interrupts, a table write that meets a bin's first word, the SRAMs'
+real delays (their typical view is used at both corners, so results at their
+pins are estimates), crosstalk and IR drop. The combined reset lands at one
+``reg_clk`` to ``core_clk`` phase a seed, and only seed 1 is run.

@@ -64,6 +64,15 @@ R8   f70498b  ECO release  0.00      0.00      +0.056 ff  0         0      486,7
 R8   f70498b  fix release  0.00      0.00      +0.056 ff  0         0      486,718
 R8   f70498b  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
 R8   f70498b  compact rel  0.00      0.00      +0.055 ff  0         0      478,974
+T1   (trial)  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
+T2   (trial)  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
+T3   12b6e4c  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
+T4   (probe)  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
+R9   12b6e4c  release      0.00      0.00      +0.050 ff  0         0      486,718
+R9   12b6e4c  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R9   12b6e4c  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+R9   12b6e4c  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
+R9   12b6e4c  compact rel  0.00      0.00      +0.055 ff  0         0      478,974
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -143,6 +152,16 @@ Records
 - `N1 <n1-rebuild.rst>`_: the released configurations rebuilt byte for byte
   after the derivative's changes to shared files, and the metal density of
   their layouts.
+- `T1 to T4 <t1-timing-sim.rst>`_: the timing simulation of the five final
+  netlists at ss and ff with their SDF: the testbench's first draft (data
+  judged with valid low at a core reset), the harness with 70 port wire rows
+  unapplied at ff, all ten runs passing with the self-test, and a probe of
+  design review D4. Rows T1 to T4 judge no layout, so their columns are
+  empty; T1, T2 and T4 ran from uncommitted drafts.
+- `R9 <r9-release.rst>`_: release 1.6, ``make signoff`` with ``--release``
+  from a clean checkout, with the ten timing simulations and their
+  self-test: SIGNOFF PASS for all five configurations, the layouts of R8
+  byte for byte.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``), S11 (``dpe_fix``), S13 (``dpe_100``) and S15
