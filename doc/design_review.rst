@@ -438,3 +438,93 @@ on the frozen layout), scan shift at ff through the lockup latches (0.212 ns
 of hold and more), the annotation counts (41,891 cell entries, 7,378
 repeated select rows with equal values, 791 empty reset-rise values) and the
 first bad-input run (cube-port paths miss setup by about 0.4 ns at 9 ns).
+
+Revision 3 review
+=================
+
+The plan of revision 3 (specification, section Revision 3, with the interface
+description's sections Register port, Requests that meet and Resets) was
+reviewed by a reviewer who had no part in it. The reviewer ran the patched RTL
+of revisions 2 and 3 with a minimum core reset asserted in each ``core_clk``
+cycle from before the request's rise to after the acknowledge's fall, for
+reads and writes of ``STATUS`` and of a table word, at four ``reg_clk``
+phases. The same runs were repeated with both resets at their minimum lengths
+and with the register reset alone. The reviewer also derived the next state of
+``cross_ack`` from the final netlist, compared the masks and the frozen layers
+of revisions 2 and 3, ran the four-state check with the latest reset order
+that the interface allows, and timed the core reset's arrival on the final
+databases with the reset-to-output arcs enabled and derates at 1.0.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+E1    the fix removes the met4 wiring of   serious   the fix stage cuts back only the        ``make rev3-masks``: via3 and
+      the core reset net. ``net5291``                wiring that serves the lost pins        met4 unchanged, and sign-off's
+      loses three pins, so the fix stage             (eco/trim.py) and holds the rest of     frozen check of dpe_rev3 (run
+      routes it again whole on met1 to               the net; a net that the cut splits is   V2)
+      met3, and its 8 met4 wires (122 um)            joined again by the router below met4
+      and 11 via3 are gone. Sign-off's
+      frozen check fails on via3 and met4
+      at (2223.64, 729.30), and the mask
+      comparison fails on the same layers
+E2    a table write whose ``csr_req``      minor     both say that such a write finds the    bench run ``core_reset`` with
+      rises in the last ``core_clk``                 core idle while ``TABLES_READY`` is 0,  a table write in the last
+      cycle of a minimum core reset, with            and is dropped if a word is taken       cycle of a core reset and a
+      ``TABLES_READY`` set and a frame's             before its check                        first word waiting (to be
+      first word waiting, is captured 6                                                      added)
+      or 7 edges after the release. The
+      reader takes the word first, and
+      the write is dropped with
+      ``TABLE_DROP`` (3 of 21 reset
+      offsets at each of four phases,
+      revisions 2 and 3). The interface
+      and the specification say that it
+      finds the core idle
+E3    the shift constraints give the       minor     the reasons say so. A change of that    the crossing paths of dpe_rev3
+      handshake as the reason of their               text reruns repair, global route and    in shift mode; the stage
+      four crossing exceptions, but in               the final stage of every layout, which  hashes of dpe, dpe_eco and
+      shift mode every register takes its            gave the same databases byte for byte   dpe_fix
+      scan input. The 76 paths that they             after this plan's change of the reset
+      cover (43 into ``core_clk``, 33                reasons
+      into ``reg_clk``) end at functional
+      D pins that no shift edge takes
+E4    with an access in progress, the      none      none needed. At ss the change reaches   the timing simulations'
+      core reset's arrival raises the      (not      the gate 0.75 ns before its setup       crossing test, which asserts
+      enable of ``u_register_gate``        borne     limit in dpe_rev3 (1.06 ns in dpe_100,  the reset in every cycle of a
+      (``capture``), and it now also       out)      3.41 ns in dpe_compact) and the D       ``STATUS`` read: a violation
+      changes the D input of                         input of ``cross_ack`` 3.8 ns before    at the gate or at
+      ``cross_ack``, which has no reset.             the next edge. Every register behind    ``cross_ack`` fails the run
+      Static timing leaves these                     the gate then has D equal to Q, so      (to be run on dpe_rev3,
+      reset-to-output paths out, and D3              even a cut clock pulse changes nothing  dpe_100 and dpe_compact)
+      put such arrivals at 12.97 to 16.52
+      ns after the reset edge
+====  ===================================  ========  ======================================  ==============================
+
+
+The reviewer found sound the outcomes of the patched RTL in all 2,460 runs of
+revision 3. Each launch got one acknowledge of the core and one ``csr_ack``, a
+``STATUS`` read returned 0x0000000A when the logic reset came at or after the
+acknowledge and 0x00000001 otherwise, and every access completed at most 9
+``reg_clk`` cycles after the later of its start and the core's release.
+Revision 2 acknowledged twice in 32 of its 820 runs with the core reset alone.
+The netlist's next state of ``cross_ack`` equals revision 3's for all 512
+values of its nine inputs, the unused state codes included, so the fix does
+not rest on the states that the equivalence check reaches. The ``mux2_2`` and
+the tie cell of module 140 are the nearest free ones (79 and 45 um away). The
+new nets carry 105 um (next state) and 79 um (tie) of wire, and revision 2's
+next state gains 89 um. Hold into ``cross_ack`` at ff is 0.518 ns, setup at ss
+is 5.595 ns, and the block's worst slacks stay at 1.599 and 0.081 ns. ``ID``
+bit 0 is back on ``_22810_`` as in revision 1, and the final netlist reads
+0x44504503. Sign-off's structure, crossing and equivalence checks pass on
+dpe_rev3. The four-state check is clean on the RTL and on the final netlist
+with the core reset alone and the register reset falling as it rises, both at
+their minimum lengths. With the register reset six edges later, both revisions
+leave the table's select unknown twice, so the order rule is not new. The scan
+chains are revision 2's, with ``cross_ack`` and the two request stages at
+positions 486 to 488 of chain 2. At ss the core reset reaches the registers of
+``u_csr_core`` 6.6 ns after its edge in dpe_rev3. The reasons of the
+functional constraints hold for revision 3. In revisions 1 and 2 the reason of
+the exception into ``reg_clk`` fails only in D4's case, which the integration
+notes carry as an erratum. The gate-level simulation of these cases, DRC, LVS
+and the rest of sign-off of dpe_rev3, the proofs, and the sign-off of the
+grade and the derivative were not part of the review.

@@ -41,9 +41,9 @@ port                    dir    clock     function
 ``scan_out[8:0]``       out              scan chain outputs
 ======================  =====  ========  ==============================================
 
-The 100 MHz grade of revision 2 behaves exactly as revision 2 at its ports
-and registers, cycle by cycle, and reads the same ``ID``. Only the period of
-``core_clk`` differs.
+The 100 MHz grade and the compact derivative are built from revision 3 and
+behave exactly as it does at the ports and registers, cycle by cycle, with the
+same ``ID``. The grade differs only in the period of ``core_clk``.
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are 0.
 ``scan_out`` then shows the last register of each chain and has no defined
@@ -84,8 +84,10 @@ present the next access in the cycle after the acknowledge. ``csr_rdata``
 holds the read data in the acknowledge cycle of a read, and is 0 in all other
 cycles. An access to a register of the register domain takes at most four
 cycles. An access to a core register or to the tables crosses into
-``core_clk`` and takes at most 16 ``reg_clk`` cycles while the core domain is
-out of reset.
+``core_clk``. It completes at most 16 ``reg_clk`` cycles after it starts, or
+after the core domain last leaves reset if that is later. In revision 3 an
+access that the core acknowledged before a core reset completes as it would
+without the reset, which can be while the core domain is still in reset.
 
 Every address is acknowledged. Addresses not in the table below read 0 and
 ignore writes.
@@ -97,7 +99,8 @@ Registers
 address         name          domain  access
 ==============  ============  ======  =================================================
 0x0000          ``ID``        reg     read only, 0x44504501 (revision 1),
-                                      0x44504502 (revision 2)
+                                      0x44504502 (revision 2),
+                                      0x44504503 (revision 3)
 0x0001          ``CTRL``      reg     read/write, reset 0
 0x0002          ``STATUS``    core    read; write 1 to clear a sticky bit
 0x1000-0x107F   ``TABLE``     core    read/write, table words 0 to 127
@@ -125,8 +128,8 @@ bit   name              function
                         dropped
 4     ``MARKER_ERR``    sticky: a bin's first word lacked bit 60, or a later
                         word had it
-5     ``INPUT_HELD``    revision 2, sticky: a cube word was offered while the
-                        load slot was not open; 0 in revision 1
+5     ``INPUT_HELD``    revisions 2 and 3, sticky: a cube word was offered
+                        while the load slot was not open; 0 in revision 1
 31:6                    0
 ====  ================  ========================================================
 
@@ -189,23 +192,57 @@ arrives in the same cycle
 table read during a transform               served; the transform is not disturbed
 register-domain access during a core        completes as usual
 reset
-core register or table access during a      completes after the core reset ends; a table
-core reset                                  write then finds the core idle
+core register or table access               completes after the core domain leaves reset,
+presented during a core reset               performed once; a table write then finds the
+                                            core idle, unless ``TABLES_READY`` is 1 and
+                                            a cube word is taken before its check, in
+                                            which case it is dropped and sets
+                                            ``TABLE_DROP``
 any access during a register reset          ``csr_ack`` stays low; the master must start
                                             again after the reset
 register reset while a core access is       the core completes the access it has seen;
 crossing                                    a write is performed once or not at all
-core reset while a core access is           the access is performed after the reset,
-crossing                                    possibly a second time
+core reset while a core access is           revision 3: acknowledged once, and performed
+crossing                                    after the reset if the core had not
+                                            acknowledged it before (table below);
+                                            revisions 1 and 2: performed after the reset,
+                                            possibly a second time, and a read can
+                                            return a word that is neither value
+                                            (erratum D4)
 write of ``CTRL`` while bins are in flight  bins already taken complete;
                                             ``TABLES_READY`` = 0 only stops input
 ``cube_wr_ready`` and ``cfar_ready`` both   both streams hold their words; input stops
 low                                         when all four slots hold a bin
 ==========================================  ============================================
 
-A second performance of a table write writes the same word, and a second
-performance of a ``STATUS`` write clears bits that are already clear, so a
-repeated access has the same outcome as a single one.
+A core reset that meets a crossing access has these outcomes. Whether the
+core acknowledged the access before its domain entered reset depends on the
+crossing's timing, so the ports do not decide which of two words a
+``STATUS`` read returns.
+
+==============  ==============================================  ==============================================
+access          revision 3                                      revisions 1 and 2
+==============  ==============================================  ==============================================
+``STATUS``      performed once; returns ``STATUS`` as at the    performed once or twice; returns ``STATUS``
+read            acknowledge before the reset if the core had    before or after the reset, or a word that is
+                acknowledged it, and ``STATUS`` after the       neither when a ``reg_clk`` edge meets the
+                reset otherwise                                 second answer (erratum D4, possible with a
+                                                                core reset of minimum length)
+``STATUS``      performed once, before or after the reset; the  performed once or twice; a second performance
+write           reset clears the sticky bits either way         clears bits that are already clear
+table read      returns the table word, which a core reset      the same
+                does not change
+table write     written after the reset if the core had not     written once or twice with the same word; a
+                acknowledged it, possibly for the second time   write dropped before the reset can be written
+                with the same word; one that the core           by its second performance
+                acknowledged was written once or dropped, and
+                a dropped write stays dropped
+==============  ==============================================  ==============================================
+
+In every revision ``csr_ack`` comes once for each access. In revision 3 it
+comes as without the reset for an access that the core acknowledged before
+the reset, which can be during the core reset, and after the core domain
+leaves reset for any other.
 
 Resets
 ======
@@ -228,3 +265,16 @@ after ``core_rst_n`` falls, and is then lost. ``csr_ack`` is low from the
 moment ``reg_rst_n`` falls until two ``reg_clk`` edges after it rises. An
 access may be presented in the first cycle after either reset ends, and is
 served once the domain has left reset.
+
+Both resets must be asserted at power-up and after a scan test, each for at
+least its minimum length, and ``reg_rst_n`` must fall no later than
+``core_rst_n`` rises. In revision 3 the core side's copy of the request and
+its acknowledge have no reset, and become known only once the register reset
+has cleared the register side's request.
+
+A core reset ends every core access that the core has not yet acknowledged,
+and the access is performed after the reset. In revision 3 an access that
+the core acknowledged before its domain entered reset keeps its acknowledge
+and its read data through the reset, is not performed again, and completes
+as it would without the reset. In revisions 1 and 2 the reset took such an
+acknowledge back (section Requests that meet).

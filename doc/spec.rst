@@ -1035,6 +1035,280 @@ The worst paths of the block are those of the kit update. The new load on
 74 ps. The set term reaches the register with a slew of 0.97 ns against the
 1.35 ns limit, from the second repeater at 0.22 pF against its 0.35 pF limit.
 
+Revision 3
+==========
+
+Revision 3 corrects finding D4 of the timing simulation review
+(doc/design_review.rst). In revisions 1 and 2 a core reset that arrives after
+the core has acknowledged a crossing access, and before the register side has
+taken the answer, takes the acknowledge back, and the core then performs the
+access a second time while the register side may be sampling its read data.
+Revision 3 keeps an acknowledge and its read data through a core reset. It
+reads ``ID`` as 0x44504503 and changes only the core side of the crossing
+handshake. Its RTL is revision 2's with one more patch
+(eco/revision3/rtl.patch), and the testbench's patch
+(eco/revision3/bench.patch) changes only the expected ``ID``. It is made in
+metal alone on the routed layout of revision 2, and the 100 MHz grade and the
+compact derivative are laid out again from its sources.
+
+Handshake
+---------
+
+The register side (``u_csr``, on ``reg_clk``) loads ``cross_table``,
+``cross_write``, ``cross_addr`` and ``cross_wdata`` one ``reg_clk`` cycle
+before it raises ``cross_req``. The core side (``u_csr_core``) synchronizes
+``cross_req`` in ``u_req_sync`` to ``request``. In ``READY``, with
+``request`` high and ``cross_ack`` low, it captures the command, then performs
+it, loads ``cross_rdata`` for a read and raises ``cross_ack``. A ``STATUS``
+access is performed and acknowledged on the edge after the capture, and a
+table access after its table read or write. The register side synchronizes
+``cross_ack`` in ``u_ack_sync``, which has no reset, to ``ack_seen``. On the
+first edge with ``ack_seen`` high it takes ``cross_rdata`` into
+``csr_rdata``, raises ``csr_ack`` for the next cycle and drops ``cross_req``.
+The core side drops ``cross_ack`` on the edge after it sees ``request`` low.
+
+Failing case in revision 2
+--------------------------
+
+A ``STATUS`` read meets a core reset of minimum length. Before the read,
+``INPUT_SAT`` and ``TABLE_DROP`` are set and a bin is being loaded, so
+``STATUS`` reads 0x0000000A. The reset clears both bits and drops the bin, so
+``STATUS`` reads 0x00000001 after it. ``core_rst_n`` falls just after c1, the
+core edge that acknowledges the read, and rises between c5 and c6, so that c2
+to c5 sample it low (four cycles). The logic reset follows through the two
+sampling and the two delay stages of ``dpe_core_rst`` (section Clocks and
+resets). The edges are those of 80 MHz, where one ``reg_clk`` period is four
+``core_clk`` periods, so the register side's edges r0 to r3 keep one phase
+``x`` to c1, c5, c9 and c13.
+
+===========  ===================================================  ============================================
+edge         core side                                            register side
+===========  ===================================================  ============================================
+c0           ``capture``: command registers loaded, ``EXECUTE``   ``cross_req`` high since an earlier edge
+c1           ``cross_rdata`` = 0x0000000A, ``cross_ack`` rises,
+             ``DONE``; ``core_rst_n`` falls just after
+r0 = c1+x                                                         ``u_ack_sync`` samples ``cross_ack`` before
+                                                                  it has risen and takes 0
+c2           first sampling stage takes ``core_rst_n`` low
+c3           ``sampled_n`` low, every SRAM deselected
+c4           ``delayed_n[0]`` low
+c5           ``delayed_n[1]`` low: the logic reset clears
+             ``state``, ``cross_ack`` and ``u_req_sync`` a few
+             ns after this edge; last edge to sample the pin low
+r1 = c5+x                                                         ``u_ack_sync`` takes ``cross_ack`` = 1 before
+                                                                  the reset has cleared it
+c6           the pin is sampled high
+c7           ``sampled_n`` high, SRAMs free again
+c8           ``delayed_n[0]`` high
+c9           ``delayed_n[1]`` high: logic reset released
+r2 = c9+x                                                         ``ack_seen`` high; the first stage takes 0
+c10          ``u_req_sync`` first stage takes ``cross_req``
+c11          ``request`` high, and ``capture`` with it
+c12          the same command captured again, ``EXECUTE``
+c13          ``cross_rdata`` = 0x00000001, ``cross_ack`` rises
+r3 = c13+x                                                        ``WAIT`` with ``ack_seen``: ``csr_rdata``
+                                                                  takes ``cross_rdata`` as c13 reloads it,
+                                                                  ``csr_ack`` rises, ``cross_req`` falls
+c15          ``request`` low
+c16          ``cross_ack`` low, before r4 can sample the
+             second acknowledge
+===========  ===================================================  ============================================
+
+D4 puts the failing phase at a ``reg_clk`` edge 2.37 to 2.78 ns after the
+core edge that drops the reset, which is ``x`` whether that edge is taken as
+c5 or c9. There r3 meets the reload of ``cross_rdata``, and each bit of
+``csr_rdata`` that differs between the two words (bits 0, 1 and 3) can
+settle either way, so the master can read a word such as 0x00000009 that
+``STATUS`` never held. Below the window r3 comes before the reload and takes
+0x0000000A, and the core still performs the read a second time. Above it
+``u_ack_sync`` already catches the rise at r0, the register side takes
+0x0000000A at r2 and drops ``cross_req`` before c10, and the core does not
+repeat the read.
+
+Change
+------
+
+======================  ================================================  =============================================
+register                revision 2                                        revision 3
+======================  ================================================  =============================================
+``u_req_sync``, both    cleared by the core reset                         no reset
+stages
+``cross_ack``           cleared by the core reset, set on the edge that   no reset, next state
+                        finishes an access, cleared in ``DONE`` with      ``request && (cross_ack || acknowledge)``
+                        ``request`` low
+``IDENTITY`` in         0x44504502                                        0x44504503
+``u_csr``
+======================  ================================================  =============================================
+
+``acknowledge`` is ``finish && !withdrawn && request``, the condition on
+which revision 2 sets ``cross_ack``. Without a core reset, ``cross_ack`` is
+high exactly while the state machine is in ``DONE`` in both revisions, and it
+rises and falls on the same edges. A core reset still returns the state
+machine to ``READY`` and clears ``withdrawn`` and ``tbl_req``, but it no
+longer reaches ``cross_ack`` or ``request``.
+
+The request synchronizer leaves the core reset for the same reason that
+``u_ack_sync`` stays out of the register reset. A synchronizer that one
+side's reset clears reports a state that the other side does not have. Cleared
+by the core reset, ``u_req_sync`` shows the request low during the reset and
+rising again after it, and revision 2 takes that rise for a new request. Kept
+out of the reset, ``request`` follows ``cross_req`` alone.
+
+``cross_ack`` needs no reset because it is held only while ``request`` is
+high. An acknowledged access therefore keeps ``cross_ack`` high through a core
+reset until the register side drops ``cross_req``, and ``cross_ack`` falls on
+the third core edge after that, as it does without a reset.
+
+``capture`` is ``(state == READY) && request && !cross_ack``. The gate
+``u_register_gate`` clocks the command registers and ``cross_rdata``, and its
+enable is ``capture || respond``. ``respond`` needs ``EXECUTE`` or ``TABLE``,
+which only a capture leads to, so while ``cross_ack`` is high neither term is
+1 and no command register or bit of ``cross_rdata`` is loaded. ``cross_ack``
+falls only after ``request`` has fallen, and the register side drops
+``cross_req`` on the edge at which it takes ``cross_rdata`` into
+``csr_rdata``. The response is therefore stable from the acknowledge's rise
+until the register side has taken it, through any core reset, as section
+Clocks and resets requires of the crossing registers.
+
+An access that the core has not acknowledged when the logic reset is asserted
+leaves ``cross_ack`` low and is performed after the reset, as before.
+``capture`` takes the pending request on the first core edge after the
+release, two edges earlier than in revision 2, because ``request`` is already
+high. During the reset ``capture`` is 1 with such a request pending, so the
+gate loads the command registers from the crossing registers on every edge.
+These are stable while ``request`` is high, so every load repeats the same
+command, and the state machine stays in ``READY`` until the release.
+
+In the failing case above revision 3 keeps ``request`` and ``cross_ack`` high
+through the reset, and ``cross_rdata`` keeps 0x0000000A. At c10 the state
+machine is in ``READY`` with ``cross_ack`` high and captures nothing. The
+register side takes 0x0000000A at r3 and drops ``cross_req``, ``request``
+falls at c15 and ``cross_ack`` at c16. The read is performed once in every
+phase.
+
+Power-up and reset length
+-------------------------
+
+``cross_ack`` and the two stages of ``u_req_sync`` take a known value only
+from ``cross_req``. With ``cross_req`` low, the first stage is 0 after one
+``core_clk`` edge, ``request`` after two and ``cross_ack`` after three.
+``cross_req`` is low while the register reset is asserted, which clears it
+asynchronously, and whenever no core access is in progress.
+
+Both resets must therefore be asserted at power-up, and ``reg_rst_n`` must
+fall no later than ``core_rst_n`` rises. The register reset's minimum of two
+``reg_clk`` cycles (100 ns) is 8 ``core_clk`` cycles at 80 MHz and 10 at
+100 MHz, so the three registers are clear before the register reset ends.
+The core domain leaves reset four edges after ``core_rst_n`` rises, so they
+are clear before the core reset ends as well. ``u_ack_sync`` follows
+``cross_ack`` two ``reg_clk`` edges later, which is still before the register
+domain leaves reset, two edges after ``reg_rst_n`` rises. Revisions 1 and 2
+need the same order, since an unknown ``cross_req`` after the core reset
+could start an access, but revision 3 also takes its acknowledge from it.
+
+The core reset's minimum stays 4 ``core_clk`` cycles. Its length serves the
+sampling of ``core_rst_n``, and the deselect comes two edges before the logic
+reset at any length. The logic reset then clears every core register that has a reset,
+asynchronously, and the only core registers without a reset that must hold a
+known value during the reset, the SRAM selects, are forced by the deselect on
+the next edge. Revisions 1 and 2 cleared ``cross_ack`` and ``u_req_sync``
+asynchronously in the same way, so the crossing never drew on the reset's
+length. At the minimum length the logic reset lasts four edges (c6 to c9
+above), and nothing that it still clears needs more than one.
+
+Core reset during a crossing access
+-----------------------------------
+
+The outcome depends on where the access stands when the logic reset is
+asserted.
+
+=========================  ==========================================  ============================================  =====================================
+logic reset asserted       ``STATUS`` read or write                    table read or write                           ``csr_ack``
+=========================  ==========================================  ============================================  =====================================
+before the core captures   performed once, after the reset; a read     performed once, after the reset; a write      after the core domain leaves reset
+the request                returns ``STATUS`` as the core reads it     is written if the core is idle at its
+                           then                                        check, which a cube word taken first
+                                                                       prevents while ``TABLES_READY`` is 1
+after the capture, before  performed once, after the reset, since      the table may have been read or written       after the core domain leaves reset
+the acknowledge            a ``STATUS`` access acts on the             before the reset; the access is performed
+                           acknowledge's edge                          after it, with the same word
+at or after the            performed once, before the reset; a read    performed once, before the reset; a read      as without the reset, which can be
+acknowledge's rise, with   returns ``STATUS`` as at the acknowledge    returns the table word; a write is written,   while the core is still in reset
+``cross_req`` high                                                     or was dropped and is not tried again
+after the register side    performed once, before the reset            performed once, before the reset              already given
+dropped ``cross_req``
+=========================  ==========================================  ============================================  =====================================
+
+Every access is acknowledged by one rise of ``cross_ack``: after the reset in
+the first two rows, before it in the last two. No second capture follows,
+because ``capture`` needs ``cross_ack`` low, and ``cross_ack`` falls only
+after ``request``. No access is lost, since a request that is still high when
+the core leaves reset is performed then. A read returns one whole word. For a
+``STATUS`` read the master cannot tell from the ports which row applies, so
+it gets either ``STATUS`` as at the acknowledge before the reset or
+``STATUS`` after the reset, depending on the crossing's timing. A table word
+is the same in both. The reset clears the sticky bits in every row, so a
+``STATUS`` write leaves the same bits set whether it was performed before or
+after. A table write that the core dropped before the reset stays dropped,
+and the reset clears its ``TABLE_DROP``.
+
+Unchanged
+---------
+
+Pins, pin order, the register map apart from ``ID``, every other result that
+the testbench checks and the cycles of a bin and a frame are revision 2's.
+The only change in cycles is that an access pending over a core reset is
+captured two ``core_clk`` edges sooner after the release.
+
+Layouts
+-------
+
+``dpe_rev3`` is revision 3 made as a metal-only fix on the routed database of
+``dpe_fix``, with spare cells alone, as revision 2 was made on the kit
+update's layout (eco/revision3/edits.tcl). The next state of ``cross_ack``
+becomes the AND of ``request`` and revision 2's next state. Revision 2's next
+state is ``acknowledge || (cross_ack && !(state == DONE && !request))``, which
+with ``request`` high is ``acknowledge || cross_ack``, so the AND is revision
+3's function in every state. The ``mux2_2`` of spare module 140 forms it, with
+``request`` on its select, revision 2's next state on ``A1`` and ``A0`` left on
+the module's ``LO``. The ``RESET_B`` pins of ``cross_ack`` and of both stages
+of ``u_req_sync`` move from the core reset net to the ``HI`` output of module
+140's ``conb_1``. Module 139 is nearer, but its tie cell's ``HI`` pin has no
+free access among revision 2's wires. For ``ID``, input ``B1`` of the
+``o21ai`` that forms bit 0 goes back from revision 2's tie to the ``ID``
+address decode, as in revision 1.
+
+A net that loses a pin keeps the rest of its wiring. The fix stage first lists
+the pins that leave their nets, then cuts back in the start DEF every piece of
+wiring that meets such a pin and every dangling end that then leads nowhere,
+up to a branch, another pin or met4 (eco/trim.py). The core reset net keeps
+its met4 and via3 in this way, and only the branch that led to the three
+registers goes. A net that only lost pins is held like every other net while
+the router works. A net that also gained a pin, or that the cut split, is
+completed by the router on met1 to met3, the way revision 2's new connections
+were.
+
+==============================================  ===========================================
+figure                                          ``dpe_rev3`` (run V2)
+==============================================  ===========================================
+pins changed, nets changed                      9 pins on 8 nets, 2 of them new
+spare cells used                                ``mux2_2`` and ``conb_1`` of module 140,
+                                                79 um and 45 um from ``cross_ack``
+wiring cut back                                 53 pieces on 4 nets, of which 30 on the
+                                                core reset net
+masks changed                                   mcon, met1, via, met2, via2, met3
+setup at ss, hold at ff into ``cross_ack``      +5.595 ns, +0.518 ns
+worst setup at ss, hold at ff of the block      +1.599 ns, +0.081 ns (flow's report, as
+                                                revision 2)
+==============================================  ===========================================
+
+``dpe_100`` and ``dpe_compact`` are laid out again from revision 3's sources
+with the flows, settings and floorplans of sections 100 MHz grade and Compact
+derivative, which otherwise describe them as built from revision 2. Their
+function, register map and ``ID`` are revision 3's. In the grade, copy 3 of
+the core reset's release reaches three registers fewer. Their figures: see
+runs.
+
 100 MHz grade
 =============
 
