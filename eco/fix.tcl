@@ -60,11 +60,15 @@ proc expect_master {inst patterns} {
 }
 
 proc mark {name kind} {
-  global changed
+  global changed gained
   if {![dict exists $changed $name] || $kind in {loss new}} {
     dict set changed $name $kind
   }
+  if {$kind ne "loss"} {
+    dict set gained $name 1
+  }
 }
+set gained [dict create]
 
 proc new_net {name} {
   if {[[ord::get_db_block] findNet $name] ne "NULL"} {
@@ -88,14 +92,17 @@ proc attach {inst pin name} {
 }
 
 # a pin leaves its net for another; on a spare that net must be the module's tie
+set detached {}
 proc move {inst pin name} {
-  global edits spare_prefix
+  global edits spare_prefix detached
   set iterm [[find_inst $inst] findITerm $pin]
   set old [$iterm getNet]
   if {$old eq "NULL"} {
     error "fix: $inst/$pin is open"
   }
   set old [$old getName]
+  set box [$iterm getBBox]
+  lappend detached [list $old $inst $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[string match ${spare_prefix}* $inst] && ![regexp "^${spare_prefix}m\[0-9\]+_lo\$" $old]} {
     error "fix: spare pin $inst/$pin is on $old, not on its tie"
   }
@@ -213,6 +220,32 @@ foreach edit $edits {
   puts $report [join $edit \t]
 }
 close $report
+
+# the pins that leave a net, with their boxes, from which the wiring that serves only them can be cut back
+set report [open $results/1_fix_detach.tsv w]
+puts $report "net\tinstance\tpin\tx_min\ty_min\tx_max\ty_max"
+foreach row $detached {
+  puts $report [join $row \t]
+}
+close $report
+if {[info exists ::env(FIX_PHASE)] && $::env(FIX_PHASE) eq "edits"} {
+  exit
+}
+
+# a net whose wiring to its lost pins was cut back keeps the rest: held if it lost pins only, and routed like a
+# net that gained a pin where it also gained one or the cut split its wiring
+if {[info exists ::env(FIX_TRIMMED)]} {
+  set stream [open $::env(FIX_TRIMMED)]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name kind
+    if {[dict exists $changed $name] && [dict get $changed $name] eq "loss"} {
+      set join [expr {[dict exists $gained $name] || $kind eq "reconnect"}]
+      dict set changed $name [expr {$join ? "gain" : "trim"}]
+    }
+  }
+  close $stream
+}
 set report [open $results/1_fix_nets.tsv w]
 puts $report "net\tchange"
 dict for {name kind} $changed {
@@ -272,7 +305,9 @@ set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $changed [$net getName]]} {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]
+      || [dict exists $changed $name] && [dict get $changed $name] ne "trim"} {
     continue
   }
   set wire [$net getWire]

@@ -41,6 +41,17 @@ def connections(statement):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
 
 
+def trimmed(routed, start):
+    """A held net that lost pins: its connections from the fix, its wiring as the start has it."""
+    text = "".join(routed).rstrip()
+    if not text.endswith(";"):
+        sys.exit(f"splice: statement of {routed[0].split()[1]} does not end")
+    wiring = [index for index, line in enumerate(start) if line.lstrip().startswith("+ ROUTED")]
+    if not wiring:
+        return routed
+    return [text[:-1].rstrip() + "\n"] + start[wiring[0]:]
+
+
 def section(lines, name):
     inside, out = False, []
     for line in lines:
@@ -82,13 +93,16 @@ def main():
             sys.exit(f"splice: changed net {name} is missing from the routed DEF")
         if (kind == "new") == (name in start_nets):
             sys.exit(f"splice: net {name} is listed as {kind}")
-        if not any("ROUTED" in line for line in routed_nets[name]):
+        if kind != "trim" and not any("ROUTED" in line for line in routed_nets[name]):
             sys.exit(f"splice: changed net {name} has no wiring")
+        if kind == "trim" and any("ROUTED" in line for line in routed_nets[name]):
+            sys.exit(f"splice: net {name} was held but has the fix's wiring")
 
     # the router's last check also lists held wires against the met4 obstructions; only the changed nets count
     with open(args.drc) as stream:
         sources = re.findall(r"srcs:(.*)", stream.read())
-    faults = [line for line in sources if any(f"net:{name}" in line.split() for name in changed)]
+    faults = [line for line in sources
+              if any(f"net:{name}" in line.split() for name, kind in changed.items() if kind != "trim")]
     if faults:
         sys.exit(f"splice: {len(faults)} routing violations on changed nets, the first with{faults[0]}")
 
@@ -99,7 +113,10 @@ def main():
                 line = f"NETS {len(start_order) + len(new)} ;\n"
             out.write(line)
         for name in start_order + new:
-            out.writelines(routed_nets[name] if name in changed else start_nets[name])
+            if changed.get(name) == "trim":
+                out.writelines(trimmed(routed_nets[name], start_nets[name]))
+            else:
+                out.writelines(routed_nets[name] if name in changed else start_nets[name])
         out.writelines(start_tail)
     print(f"splice: {len(changed)} nets from the fix's routing, {len(new)} of them new, "
           f"{len(start_order) - len(changed) + len(new)} as they were")
