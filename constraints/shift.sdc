@@ -69,17 +69,20 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[8]}]
 # asynchronous resets
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
-# the resets are asserted at any time and released through their synchronizers, so only their delay is bounded
+# in test mode the resets bypass their synchronizers and reach every reset pin directly; the tester holds them
+# inactive while the chains shift and changes them only with both clocks stopped, so only their delay is bounded
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# the resets are asserted at any time and released through their synchronizers, so hold does not apply
+# the resets change only with both clocks stopped, so hold does not apply
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # clock crossings
-# the handshake holds the data stable until two-flop synchronizers have taken the request, so only the delay is bounded
+# in shift mode every register takes its scan input, and these paths end at functional data pins, so none is taken;
+# only their delay is bounded
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# the handshake holds the data stable until two-flop synchronizers have taken the acknowledge, so only the delay is bounded
+# in shift mode every register takes its scan input, and these paths end at functional data pins, so none is taken;
+# only their delay is bounded
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

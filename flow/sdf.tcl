@@ -63,9 +63,16 @@ foreach cell [get_cells -hierarchical *_sync.stage1*] {
   puts $info "first_stage $name $own [join [lsort -unique $sources] ,]"
 }
 # the worst hold path between core_clk registers, whose capture the timing simulation's self-test delays; the worst
-# path of all starts at a register port input and ends at a register whose clock pulses only while that input is held
+# path of all starts at a register port input and ends at a register whose clock pulses only while that input is held.
+# The capture is a register of the kit's cells, since an SRAM has a clock pin for each port
+set data_pins {}
+foreach pin [all_registers -clock core_clk -data_pins] {
+  if {![string match *sram* [get_property [$pin instance] ref_name]]} {
+    lappend data_pins $pin
+  }
+}
 set path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 \
-  -from [all_registers -clock core_clk -clock_pins] -to [all_registers -clock core_clk -data_pins]] 0]
+  -from [all_registers -clock core_clk -clock_pins] -to $data_pins] 0]
 set endpoint [get_property $path endpoint]
 set capture [get_pins -of_objects [$endpoint instance] -filter "is_register_clock == 1"]
 puts $info "hold_path [format %.4f [get_property $path slack]] [get_full_name [get_property $path startpoint]]\
