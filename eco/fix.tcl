@@ -228,6 +228,18 @@ foreach row $detached {
   puts $report [join $row \t]
 }
 close $report
+
+# and the pins that stay on those nets, where a cut must stop
+set report [open $results/1_fix_keep.tsv w]
+puts $report "net\tpin\tx_min\ty_min\tx_max\ty_max"
+foreach name [lsort -unique [lmap row $detached { lindex $row 0 }]] {
+  set net [find_net $name]
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    puts $report "$name\t[$term getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+  }
+}
+close $report
 if {[info exists ::env(FIX_PHASE)] && $::env(FIX_PHASE) eq "edits"} {
   exit
 }

@@ -31,6 +31,19 @@ $(REV3_SOURCE)/design.json: $(call flow_hash,$(FLOW_RTL) $(wildcard tb/*.sv tb/p
 rev3-bench: $(REV3_SOURCE)/design.json eco-kit
 	signoff run $(REV3_CONFIG) --only design,bench -j 8 --out build/signoff/rev3_bench
 
+# the register crossing's proof across both resets: proved on revision 3, failing with design review D4's
+# case on revision 2 and on revision 3 with the core reset put back on cross_ack; the three side by side
+REV3_PROVE = $(PYTHON) eco/revision3/prove_crossing.py
+rev3-proofs: $(REV3_SOURCE)/design.json $(FIX_SOURCE)/design.json
+	@mkdir -p $(REV3_BUILD)/proofs
+	@$(REV3_PROVE) --rtl $(REV3_SOURCE)/rtl --out $(REV3_BUILD)/proofs/rev3 > $(REV3_BUILD)/proofs/rev3.log 2>&1 & rev3=$$!; \
+	$(REV3_PROVE) --rtl $(FIX_SOURCE)/rtl --out $(REV3_BUILD)/proofs/rev2 --expect fail \
+	  > $(REV3_BUILD)/proofs/rev2.log 2>&1 & rev2=$$!; \
+	$(REV3_PROVE) --rtl $(REV3_SOURCE)/rtl --out $(REV3_BUILD)/proofs/mutant --mutant --expect fail \
+	  > $(REV3_BUILD)/proofs/mutant.log 2>&1 & mutant=$$!; \
+	status=0; wait $$rev3 || status=1; wait $$rev2 || status=1; wait $$mutant || status=1; \
+	cat $(REV3_BUILD)/proofs/rev3.log $(REV3_BUILD)/proofs/rev2.log $(REV3_BUILD)/proofs/mutant.log; exit $$status
+
 # synthesis of the patched RTL: the reference of the fix's equivalence
 $(REV3_RESULTS)/1_synth.v: $(REV3_SOURCE)/design.json
 	$(MAKE) --no-print-directory REV3_NESTED=1 FIX_NESTED=1 FLOW_BUILD=$(REV3_BUILD) FLOW_RTL="$(REV3_RTL)" synth
@@ -47,7 +60,7 @@ $(REV3_RESULTS)/5_3_fill.odb: $(call flow_hash,$(FIX_RESULTS)/6_final.def eco/fi
 	$(REV3_FIX) FIX_START=$(FIX_RESULTS)/6_final.def FIX_PHASE=edits \
 	  $(PNR) eco/fix.tcl > $(REV3_LOGS)/1_fix_edits.log 2>&1 || { tail $(REV3_LOGS)/1_fix_edits.log; exit 1; }
 	python3 eco/trim.py --def $(FIX_RESULTS)/6_final.def --detach $(REV3_RESULTS)/1_fix_detach.tsv \
-	  --out $(REV3_RESULTS)/1_fix_start.def --nets $(REV3_RESULTS)/1_fix_trimmed.tsv
+	  --keep $(REV3_RESULTS)/1_fix_keep.tsv --out $(REV3_RESULTS)/1_fix_start.def --nets $(REV3_RESULTS)/1_fix_trimmed.tsv
 	$(REV3_FIX) FIX_START=$(REV3_RESULTS)/1_fix_start.def FIX_TRIMMED=$(REV3_RESULTS)/1_fix_trimmed.tsv \
 	  $(PNR) eco/fix.tcl > $(REV3_LOGS)/1_fix.log 2>&1 || { tail $(REV3_LOGS)/1_fix.log; exit 1; }
 	grep '^fix:' $(REV3_LOGS)/1_fix.log

@@ -72,8 +72,9 @@ def pieces(items):
     return result
 
 
-def components(edges, removed):
-    """Connected parts of the wiring, pin landings counted as nodes."""
+def pin_groups(edges, removed, keep_boxes):
+    """Connected parts of the wiring that hold the pins that stay, each pin joining the nodes inside it, and the
+    number of those pins that no wiring reaches."""
     parent = {}
 
     def root(node):
@@ -87,10 +88,20 @@ def components(edges, removed):
         if number not in removed:
             first, second = edge["ends"]
             parent[root(first)] = root(second)
-    return len({root(node) for node in list(parent)})
+    groups, unreached = set(), 0
+    for x0, y0, x1, y1 in keep_boxes:
+        nodes = [node for node in list(parent)
+                 if node[0] in PIN_LAYERS and x0 <= node[1] <= x1 and y0 <= node[2] <= y1]
+        if not nodes:
+            unreached += 1
+            continue
+        for node in nodes[1:]:
+            parent[root(node)] = root(nodes[0])
+        groups.add(nodes[0])
+    return len({root(node) for node in groups}), unreached
 
 
-def trim(lines, pin_boxes):
+def trim(lines, pin_boxes, keep_boxes):
     """The net's lines with the wiring that serves only the detached pins removed, and what went."""
     items = parse(lines)
     edges = []
@@ -119,19 +130,22 @@ def trim(lines, pin_boxes):
         return layer in PIN_LAYERS and any(min(ax, bx) <= x1 and max(ax, bx) >= x0 and min(ay, by) <= y1
                                            and max(ay, by) >= y0 for x0, y0, x1, y1 in pin_boxes)
 
-    components_before = components(edges, set())
     removed = {number for number, edge in enumerate(edges) if meets(edge)}
     if not removed:
         sys.exit(f"trim: no wiring meets the {len(pin_boxes)} detached pins")
     if any(edges[number]["layer"] in KEPT for number in removed):
         sys.exit("trim: a detached pin is reached on a kept layer")
 
-    # then every dangling end that leads nowhere else, up to a branch, a pin landing or a kept layer
+    # then every dangling end that leads nowhere else, up to a branch, a pin that stays or a kept layer
+    def stays(node):
+        return node[0] == "li1" or node[0] in PIN_LAYERS and any(
+            x0 <= node[1] <= x1 and y0 <= node[2] <= y1 for x0, y0, x1, y1 in keep_boxes)
+
     kept_dangling = 0
     ends = [node for number in removed for node in edges[number]["ends"]]
     while ends:
         node = ends.pop()
-        if node[0] == "li1":
+        if stays(node):
             continue
         live = [number for number in touching[node] if number not in removed]
         if len(live) != 1:
@@ -142,7 +156,9 @@ def trim(lines, pin_boxes):
             continue
         removed.add(live[0])
         ends.extend(edge["ends"])
-    reconnect = components(edges, removed) > components_before
+    # the router joins a net whose remaining pins the cut has split apart or left without wiring
+    groups, unreached = pin_groups(edges, removed, keep_boxes)
+    reconnect = groups > 1 or unreached > 0
 
     # lines whose every piece stays are kept as written; the others are written again piece by piece
     gone_nodes = set()
@@ -187,6 +203,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="start", required=True)
     parser.add_argument("--detach", required=True, help="table of net, instance, pin and the pin's box in DEF units")
+    parser.add_argument("--keep", required=True, help="table of net, pin and box of the pins that stay on those nets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--nets", required=True, help="table of the cut nets, and whether the router must join them")
     args = parser.parse_args()
@@ -196,6 +213,12 @@ def main():
         for line in stream.read().splitlines()[1:]:
             net, instance, pin, *box = line.split("\t")
             boxes[net].append(tuple(int(value) for value in box))
+
+    keeps = defaultdict(list)
+    with open(args.keep) as stream:
+        for line in stream.read().splitlines()[1:]:
+            net, pin, *box = line.split("\t")
+            keeps[net].append(tuple(int(value) for value in box))
 
     with open(args.start) as stream:
         text = stream.readlines()
@@ -211,7 +234,7 @@ def main():
             return
         name = current[0].split()[1]
         if name in boxes:
-            lines, count, dangling, reconnect = trim(current, boxes[name])
+            lines, count, dangling, reconnect = trim(current, boxes[name], keeps[name])
             out.extend(lines)
             done.add(name)
             kinds[name] = "reconnect" if reconnect else "trim"
