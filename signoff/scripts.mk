@@ -72,13 +72,13 @@ own-checks:
 	done; \
 	exit $$status
 
-# timing simulation of the five final netlists at ss and ff with their SDF, side by side at one thread each;
+# timing simulation of the six final netlists at ss and ff with their SDF, side by side at one thread each;
 # timing-sim-runs takes the hand-off sets as they stand, timing-sim builds them first
 TSIM_OUT = build/timing_sim
-TSIM_RUNS = $(foreach config,dpe dpe_eco dpe_fix dpe_100 dpe_compact,$(config):slow $(config):fast)
+TSIM_RUNS = $(foreach config,dpe dpe_eco dpe_fix dpe_rev3 dpe_100 dpe_compact,$(config):slow $(config):fast)
 
-.PHONY: timing-sim timing-sim-runs timing-sim-self-test
-timing-sim: handoff eco fix grade compact
+.PHONY: timing-sim timing-sim-runs timing-sim-self-test timing-sim-erratum
+timing-sim: handoff eco fix rev3 grade compact
 	$(MAKE) --no-print-directory timing-sim-runs
 
 timing-sim-runs:
@@ -94,6 +94,21 @@ timing-sim-runs:
 	exit $$status
 
 # the harness on bad inputs: a period below the frozen netlist's minimum, a late capture on its worst ff hold path,
-# an SDF with an entry missing or a repeated row changed, and an SDF naming an instance that does not exist
+# an SDF with an entry missing or a repeated row changed, an SDF naming an instance that does not exist, and the
+# crossing test on revision 2's netlist where that shows mixed reads
 timing-sim-self-test:
 	python3 $(OWN_SCRIPTS)/timing_sim.py --simulator "$(TIMING_SIMULATE)" --out $(TSIM_OUT) --self-test
+
+# the crossing test on revision 2's netlist at ss and ff (design review D4), outside make signoff: what it shows is
+# recorded under $(TSIM_OUT)/erratum, and only a run that did not finish fails
+timing-sim-erratum:
+	@mkdir -p $(TSIM_OUT)/erratum
+	@status=0; jobs=""; \
+	for corner in slow fast; do \
+	  python3 $(OWN_SCRIPTS)/timing_sim.py --simulator "$(TIMING_SIMULATE)" --out $(TSIM_OUT) --erratum \
+	    --corner $$corner > $(TSIM_OUT)/erratum/dpe_fix-$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in slow fast; do tail -1 $(TSIM_OUT)/erratum/dpe_fix-$$corner.log; done; \
+	python3 $(OWN_SCRIPTS)/timing_sim.py --summary --erratum --out $(TSIM_OUT) || status=1; \
+	exit $$status

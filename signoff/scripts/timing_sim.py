@@ -17,11 +17,16 @@ CONFIGS = {
     "dpe": ("build/dpe", 12.5, 1),
     "dpe_eco": ("build/dpe_eco", 12.5, 1),
     "dpe_fix": ("build/dpe_fix", 12.5, 2),
-    "dpe_100": ("build/dpe_100", 10.0, 2),
-    "dpe_compact": ("build/dpe_compact", 12.5, 2),
+    "dpe_rev3": ("build/dpe_rev3", 12.5, 3),
+    "dpe_100": ("build/dpe_100", 10.0, 3),
+    "dpe_compact": ("build/dpe_compact", 12.5, 3),
 }
 CORNERS = {"slow": ("ss_100C_1v60", "max"), "fast": ("ff_n40C_1v95", "min")}
-TESTS = ["resets", "registers", "stream", "revision", "scan"]
+TESTS = ["resets", "registers", "stream", "revision", "read_reset", "table_meet", "scan"]
+# revision 3 keeps a crossing access's acknowledge through a core reset, which the crossing test checks
+REVISION3_TESTS = TESTS[:-1] + ["crossing"] + TESTS[-1:]
+# the erratum run: the crossing test alone on revision 2's netlist, whose outcome is recorded, not judged
+ERRATUM_CONFIG = "dpe_fix"
 
 SDF_CELL = re.compile(r'^ \(CELL\n  \(CELLTYPE "([^"]+)"\)\n  \(INSTANCE ?([^)]*)\)', re.M)
 SDF_IOPATH = re.compile(r"^\s+\(IOPATH (\S+) (\S+) (.*)\)$")
@@ -33,10 +38,16 @@ SUMMARY_LINE = re.compile(r"^TSIM SUMMARY core_cycles (\d+) reg_cycles (\d+) wor
 FIGURE_LINE = re.compile(r"^TSIM FIGURE bin_cycles ([\d.]+)\s*$", re.M)
 VERDICT_LINE = re.compile(r"^TSIM (PASS|FAIL)\s*$", re.M)
 RESET_LINE = re.compile(r"^TSIM RESET (core|reg) (\d+) (\d+)\s*$", re.M)
+CROSSING_LINE = re.compile(r"^TSIM CROSSING tries (\d+) before (\d+) after (\d+) other (\d+) reversed (\d+) "
+                           r"cycles (\d+) phases (\d+) from ([\d.]+) to ([\d.]+)\s*$", re.M)
+CROSSING_READ = re.compile(r"TSIM ERROR crossing: STATUS read across a core reset at cycle (\d+), reg_clk ([\d.]+) ns "
+                           r"after core_clk, returned (\w+)")
 
 # self-test: the hold limit at the end of the worst hold path is raised by its slack and this much more
 HOLD_PUSH_NS = 0.3
 SELF_TEST_PERIOD_NS = 9.0
+# self-test: reg_clk phases after core_clk at which revision 2's netlist gives mixed reads at ss
+HAZARD_PHASES_NS = (1.75, 1.80)
 
 
 def sdf_name(name):
@@ -187,7 +198,17 @@ def read_bench(log, status):
     verdict = VERDICT_LINE.findall(text)
     figure = FIGURE_LINE.search(text)
     errors = [line for line in text.splitlines() if "TSIM ERROR" in line]
-    return tests, summary, verdict[-1] if verdict else None, float(figure.group(1)) if figure else None, errors, status
+    crossing = CROSSING_LINE.search(text)
+    return (tests, summary, verdict[-1] if verdict else None, float(figure.group(1)) if figure else None, errors,
+            status, crossing)
+
+
+def crossing_outcome(crossing):
+    """the crossing test's tries and reads in short, or - where it did not run"""
+    if not crossing:
+        return "-"
+    tries, before, after, other = crossing.groups()[:4]
+    return f"{tries} tries: {before} before, {after} after, {other} other"
 
 
 def prepare(config, corner, work, sdf=None):
@@ -264,14 +285,17 @@ def judge(config, corner, work, setup, status):
         faults.append(f"{len(elsewhere)} timing-check violations outside the synchronizers' first stages "
                       f"({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))}), first "
                       f"{first[3]} at {first[1]} at {float(first[0]) / 1000:.3f} ns")
-    tests, summary, verdict, bin_cycles, errors, status = read_bench(work / "sim.log", status)
+    tests, summary, verdict, bin_cycles, errors, status, crossing = read_bench(work / "sim.log", status)
     if status != 0:
         faults.append(f"simulation exit {status}")
     if errors:
         faults.append(f"{len(errors)} bench errors, first: {errors[0].strip()[:160]}")
     if verdict != "PASS":
         faults.append(f"bench verdict {verdict or 'missing'}")
-    failed = [name for name in TESTS if tests.get(name, ("missing",))[0] != "PASS"]
+    expected = tests_of(config)
+    if "crossing" in expected and not crossing:
+        faults.append("no crossing figures")
+    failed = [name for name in expected if tests.get(name, ("missing",))[0] != "PASS"]
     if failed:
         faults.append(f"tests not passed: {', '.join(failed)}")
     if summary is None:
@@ -284,6 +308,7 @@ def judge(config, corner, work, setup, status):
            "violations": str(len(elsewhere)), "first_stage_violations": str(len(at_first)),
            "resets": str(len(resets)),
            "bin_cycles": f"{bin_cycles:.1f}" if bin_cycles is not None else "-",
+           "crossing": crossing_outcome(crossing),
            "no_entry": ",".join(f"{name.split('__')[-1]}:{count}" for name, count in sorted(missing.items())),
            "empty_values": str(sum(empty.values())),
            "verdict": "FAIL" if faults else "PASS"}
@@ -291,12 +316,17 @@ def judge(config, corner, work, setup, status):
     (work / "result.tsv").write_text(header + "\n" + "\t".join(row.values()) + "\n")
     if faults:
         raise Failure(f"{config} {corner}: " + "; ".join(faults))
-    return (f"{config} {corner}: {row['core_cycles']} core cycles, tests {', '.join(TESTS)} passed, "
+    crossed = f"; crossing {row['crossing']}" if crossing else ""
+    return (f"{config} {corner}: {row['core_cycles']} core cycles, tests {', '.join(expected)} passed, "
             f"{row['words']} words and {row['reads']} reads checked, 0 mismatches, 0 unknowns, 0 violations outside "
             f"the synchronizers' first stages ({row['first_stage_violations']} at them) over {row['resets']} resets, "
-            f"{row['bin_cycles']} cycles a bin; annotation complete ({annotation['iopath_applied']} delay, "
+            f"{row['bin_cycles']} cycles a bin{crossed}; annotation complete ({annotation['iopath_applied']} delay, "
             f"{annotation['interconnect_applied']} interconnect and {annotation['check_applied']} check rows); "
             f"no SDF entry for {row['no_entry'] or 'none'} (no timing arc), {row['empty_values']} empty values")
+
+
+def tests_of(config):
+    return REVISION3_TESTS if CONFIGS[config][2] >= 3 else TESTS
 
 
 def check(arguments):
@@ -304,6 +334,53 @@ def check(arguments):
     setup = prepare(arguments.config, arguments.corner, work)
     status = simulate(arguments.simulator, setup, work, threads=arguments.threads, timeout=arguments.timeout)
     return judge(arguments.config, arguments.corner, work, setup, status)
+
+
+def erratum(arguments):
+    """the crossing test alone on revision 2's netlist; what it shows is recorded, and only a run that did not
+    finish or was not fully annotated fails"""
+    config, corner = ERRATUM_CONFIG, arguments.corner
+    work = ROOT / arguments.out / "erratum" / f"{config}-{corner}"
+    setup = prepare(config, corner, work)
+    status = simulate(arguments.simulator, setup, work, extra=["+test=crossing"], threads=arguments.threads,
+                      timeout=arguments.timeout)
+    sdf_cells, counts, differing, empty = read_sdf(setup["sdf"])
+    check_entries(setup["netlist"], sdf_cells, setup["info"]["liberty"])
+    read_annotation(work / "annotation.txt", counts, empty)
+    if differing:
+        raise Failure(f"{len(differing)} repeated IOPATH rows differ, e.g. {differing[0]}")
+    text = (work / "sim.log").read_text()
+    _, summary, _, _, errors, _, crossing = read_bench(work / "sim.log", status)
+    if not crossing or summary is None:
+        raise Failure(f"the crossing test did not finish (exit {status}): "
+                      f"{errors[0].strip()[:160] if errors else 'no bench error'}")
+
+    # mixed reads and violations outside the first stages are the hazard of design review D4
+    reads = CROSSING_READ.findall(text)
+    others = [line.strip() for line in errors if "crossing:" not in line]
+    at_first, elsewhere = read_violations(work / "violations.tsv", setup["info"])
+    places = {}
+    for fields in elsewhere:
+        key = f"{fields[1]} {fields[3]}"
+        places[key] = places.get(key, 0) + 1
+    phases = sorted(float(phase) for _, phase, _ in reads)
+    row = {"config": config, "corner": corner, "tries": crossing.group(1), "before": crossing.group(2),
+           "after": crossing.group(3), "other": crossing.group(4), "reversed": crossing.group(5),
+           "words": ",".join(sorted({word for _, _, word in reads})) or "-",
+           "phases": f"{phases[0]:.2f}-{phases[-1]:.2f}" if phases else "-",
+           "cycles": ",".join(sorted({cycle for cycle, _, _ in reads}, key=int)) or "-",
+           "violations": str(len(elsewhere)),
+           "at": "; ".join(f"{key} {count}" for key, count in sorted(places.items())) or "-",
+           "first_stage_violations": str(len(at_first)), "other_errors": str(len(others)),
+           "outcome": "hazard" if reads or elsewhere or others or int(crossing.group(5)) else "none"}
+    (work / "result.tsv").write_text("\t".join(row) + "\n" + "\t".join(row.values()) + "\n")
+    shown = f"; first other error: {others[0][:160]}" if others else ""
+    return (f"{config} {corner} (revision 2), outcome recorded, {row['outcome']}: {row['tries']} tries, "
+            f"{row['before']} reads gave the word before the reset, {row['after']} the word after it and "
+            f"{row['other']} another word ({row['words']}, reg_clk {row['phases']} ns after core_clk, resets "
+            f"{row['cycles']} cycles after the request); {row['reversed']} gave the word after the reset where an "
+            f"earlier reset gave the word before it; {row['violations']} violations outside the synchronizers' "
+            f"first stages ({row['at']}), {row['first_stage_violations']} at them{shown}")
 
 
 def raise_hold(sdf, out, endpoint, delta):
@@ -402,34 +479,61 @@ def self_test(arguments):
         if "passed the annotation count" in str(failure):
             raise
         results.append(f"unknown instance caught ({str(failure)[:80]})")
+
+    # the crossing test must find the hazard of revision 2's netlist where it lies
+    work = base / "crossing"
+    setup = prepare(ERRATUM_CONFIG, "slow", work)
+    first, last = HAZARD_PHASES_NS
+    status = simulate(arguments.simulator, setup, work,
+                      extra=["+test=crossing", f"+crossing_first_ns={first}", f"+crossing_last_ns={last}"],
+                      threads=arguments.threads, timeout=arguments.timeout)
+    reads = CROSSING_READ.findall((work / "sim.log").read_text())
+    _, elsewhere = read_violations(work / "violations.tsv", setup["info"])
+    rdata = [fields for fields in elsewhere if fields[1].startswith("u_csr.csr_rdata")]
+    if not reads or not rdata:
+        raise Failure(f"on {ERRATUM_CONFIG} at ss with reg_clk {first:.2f} to {last:.2f} ns after core_clk the "
+                      f"crossing test found {len(reads)} mixed reads and {len(rdata)} violations at csr_rdata "
+                      f"(exit {status})")
+    results.append(f"{ERRATUM_CONFIG} at ss, reg_clk {first:.2f} to {last:.2f} ns after core_clk: {len(reads)} "
+                   f"mixed reads and {len(rdata)} violations at csr_rdata")
     return "; ".join(results)
 
 
 def summary(arguments):
-    """the ten runs' rows as a table; a run without a row fails"""
+    """the runs' rows as a table; a run without a row fails"""
     rows, faults = [], []
-    for config in CONFIGS:
+    configs = [ERRATUM_CONFIG] if arguments.erratum else list(CONFIGS)
+    folder = ROOT / arguments.out / ("erratum" if arguments.erratum else "")
+    for config in configs:
         for corner in ("slow", "fast"):
-            path = ROOT / arguments.out / f"{config}-{corner}/result.tsv"
+            path = folder / f"{config}-{corner}/result.tsv"
             if not path.is_file():
                 faults.append(f"{config} {corner}: no result")
                 continue
             header, values = path.read_text().splitlines()[:2]
             row = dict(zip(header.split("\t"), values.split("\t")))
             rows.append(row)
-            if row["verdict"] != "PASS":
+            if not arguments.erratum and row["verdict"] != "PASS":
                 faults.append(f"{config} {corner}: {row['verdict']}")
-    columns = ["config", "corner", "core_cycles", "violations", "first_stage_violations", "mismatches", "unknowns",
-               "bin_cycles", "verdict"]
+    if arguments.erratum:
+        columns = ["config", "corner", "tries", "before", "after", "other", "reversed", "words", "phases",
+                   "violations", "first_stage_violations", "outcome"]
+    else:
+        columns = ["config", "corner", "core_cycles", "words", "reads", "violations", "first_stage_violations",
+                   "mismatches", "unknowns", "bin_cycles", "crossing", "verdict"]
+    if not rows:
+        raise Failure("; ".join(faults))
     widths = [max(len(column), *(len(row[column]) for row in rows)) for column in columns]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(column.ljust(width) for column, width in zip(columns, widths)), rule]
     lines += ["  ".join(row[column].ljust(width) for column, width in zip(columns, widths)) for row in rows]
     lines.append(rule)
-    (ROOT / arguments.out / "results.rst").write_text("\n".join(lines) + "\n")
+    (folder / "results.rst").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if faults:
         raise Failure("; ".join(faults))
+    if arguments.erratum:
+        return f"{len(rows)} runs recorded, outcomes {', '.join(row['outcome'] for row in rows)}"
     return f"{len(rows)} runs passed"
 
 
@@ -443,9 +547,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--summary", action="store_true")
+    parser.add_argument("--erratum", action="store_true", help="the crossing test on revision 2's netlist, recorded")
     arguments = parser.parse_args()
     if arguments.summary:
-        finish("timing-sim", lambda: summary(arguments))
+        finish("timing-sim-erratum" if arguments.erratum else "timing-sim", lambda: summary(arguments))
+    if arguments.erratum:
+        if not arguments.corner or not arguments.simulator:
+            parser.error("--simulator and --corner are needed")
+        finish(f"timing-sim-erratum-{ERRATUM_CONFIG}-{arguments.corner}", lambda: erratum(arguments))
     if arguments.self_test and not arguments.simulator:
         parser.error("--simulator is needed")
     if arguments.self_test:

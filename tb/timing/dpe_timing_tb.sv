@@ -170,6 +170,8 @@ module dpe_timing_tb;
   bit core_stopped = 1;
   bit reg_stopped = 1;
   real reg_start_delay = 0.0;
+  real reg_stretch = 0.0;
+  realtime core_rise_time = 0.0;
   longint core_edges = 0;
   longint reg_edges = 0;
   logic core_reference = 0;
@@ -183,6 +185,7 @@ module dpe_timing_tb;
       core_stopped = 0;
       period = core_clock_period;
       core_edges++;
+      core_rise_time = $realtime;
       core_clk = 1;
       #(period / 2.0) core_clk = 0;
       #(period / 2.0);
@@ -204,6 +207,10 @@ module dpe_timing_tb;
       reg_clk = 1;
       #(period / 2.0) reg_clk = 0;
       #(period / 2.0);
+      if (reg_stretch > 0.0) begin
+        #(reg_stretch);
+        reg_stretch = 0.0;
+      end
     end
   end
 
@@ -228,10 +235,27 @@ module dpe_timing_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // the next reg_clk edges at the port come offset ns after a core_clk edge, by one longer low phase
+  task automatic set_reg_phase(real offset);
+    real phase;
+    real stretch;
+    @(posedge reg_clk);
+    #0;
+    phase = $realtime - core_rise_time;
+    stretch = offset - phase;
+    while (stretch < 0.0) stretch += core_clock_period;
+    while (stretch >= core_clock_period) stretch -= core_clock_period;
+    reg_stretch = stretch;
+    @(posedge reg_clk);
+  endtask
+
   // stream source
   int source_index = 0;
   int source_offered_index = 0;
   int source_words = 0;
+  longint source_from = 0;
+  bit source_override = 0;
+  logic [63:0] override_word;
   bit source_restart = 0;
   int source_restart_words = -1;
   int marker_word = -1;
@@ -251,6 +275,9 @@ module dpe_timing_tb;
   longint bin_done_edges [$];
   bit cube_waiting = 0;
   bit cfar_waiting = 0;
+  int inputs_taken = 0;
+  longint take_edge = -1;
+  longint ready_edge = -1;
   logic [63:0] cube_waiting_word;
   logic [33:0] cfar_waiting_word;
 
@@ -373,8 +400,8 @@ module dpe_timing_tb;
 
   function automatic void drive_source();
     logic [63:0] word;
-    if (source_words != 0) begin
-      word = frame_input[source_index];
+    if (source_words != 0 && core_edges >= source_from) begin
+      word = source_override ? override_word : frame_input[source_index];
       if (source_index == marker_word) word[60] = 1'b1;
       source_offered_index = source_index;
       cube_rd_valid <= #(cube_input_delay) 1'b1;
@@ -545,7 +572,10 @@ module dpe_timing_tb;
     cfar_waiting_word = cfar_word;
 
     track_held();
+    if (rd_ready === 1'b1) ready_edge = clock_edge;
     if (input_taken) begin
+      inputs_taken++;
+      take_edge = clock_edge;
       take_input(cube_rd_data, now);
       held_run = 0;
     end
@@ -1030,6 +1060,334 @@ module dpe_timing_tb;
     status_check(4'b0000, "revision: INPUT_HELD cleared");
   endtask
 
+  // words and counts of the crossing tests
+  localparam int READ_RESET_CYCLES = 10;
+  // frame start and bin start, exponent 0
+  localparam logic [63:0] FIRST_WORD = 64'h3000_0000_0000_0000;
+  // frame start without bin start, exponent 15: INPUT_SAT and MARKER_ERR are set and IDLE falls
+  localparam logic [63:0] LOADING_WORD = 64'h2f00_0000_0000_0000;
+  localparam logic [31:0] STATUS_LOADING = 32'h0000_0012;
+  localparam logic [31:0] STATUS_CLEARED = 32'h0000_0001;
+
+  // reg_clk edges 0 to 3 ns after core_clk at the registers, which holds the phases at which revision 2's netlist
+  // fails (1.73 to 2.75 ns at ss, 0.49 to 0.77 ns at ff)
+  real crossing_first = 0.0;
+  real crossing_last = 3.0;
+  real crossing_step = 0.01;
+  int crossing_tries = 0;
+  int crossing_before = 0;
+  int crossing_after = 0;
+  int crossing_other = 0;
+  int crossing_reversed = 0;
+  int crossing_after_at [];
+  int read_reset_completed = 0;
+  int read_reset_cut = 0;
+
+  // one cube word, offered from the given core_clk edge until it is taken
+  task automatic offer_word(logic [63:0] word, longint from_edge);
+    int taken = inputs_taken;
+    override_word = word;
+    source_override = 1;
+    source_from = from_edge;
+    source_index = 0;
+    source_words = 1;
+    wait (inputs_taken != taken);
+    source_override = 0;
+    source_from = 0;
+  endtask
+
+  // register reads cut short by a minimum register reset
+  task automatic read_reset_try(logic [15:0] address, logic [31:0] expected, int cycle, logic [15:0] next_address,
+                                logic [31:0] next_expected);
+    logic [31:0] value;
+    int done = csr_done;
+
+    fork
+      csr_access(0, address, 32'h0, value);
+    join_none
+    wait (csr_req === 1'b1);
+    repeat (cycle) @(posedge reg_clk);
+    #(draw_phase(REG_PERIOD));
+
+    // a read acknowledged before the reset counts as a normal one
+    if (csr_done != done && !csr_aborted) begin
+      reads_checked++;
+      read_reset_completed++;
+      if ($isunknown(csr_result) || csr_result !== expected)
+        fail($isunknown(csr_result) ? UNKNOWN : MISMATCH,
+             $sformatf("read_reset: read of %h acknowledged before the reset returned %h, expected %h",
+                       address, csr_result, expected));
+    end else begin
+      read_reset_cut++;
+    end
+    reg_reset_assert();
+    #(2.0 * REG_PERIOD);
+
+    // the next read is presented in the first cycle after the reset
+    fork
+      csr_expect(next_address, next_expected,
+                 $sformatf("read_reset: read of %h after a reset %0d cycles into a read of %h", next_address, cycle,
+                           address));
+    join_none
+    @(posedge reg_clk);
+    reg_reset_release();
+    wait fork;
+  endtask
+
+  task automatic test_read_reset();
+    logic [15:0] first = TABLE_ADDRESS + 16'd17;
+    logic [15:0] second = TABLE_ADDRESS + 16'd90;
+    read_reset_completed = 0;
+    read_reset_cut = 0;
+    bring_up(1);
+    if (table_model[17] === table_model[90])
+      fail(OTHER, "read_reset: table words 17 and 90 are equal, so a stale answer would pass");
+
+    for (int cycle = 0; cycle < READ_RESET_CYCLES; cycle++) begin
+      read_reset_try(first, table_model[17], cycle, second, table_model[90]);
+      read_reset_try(second, table_model[90], cycle, first, table_model[17]);
+      read_reset_try(ID_ADDRESS, id_value, cycle, first, table_model[17]);
+    end
+    $display("TSIM NOTE read_reset: %0d reads cut short, %0d acknowledged before the reset", read_reset_cut,
+             read_reset_completed);
+  endtask
+
+  // a core reset of minimum length, half a cycle after a core_clk edge
+  task automatic core_reset_minimum();
+    @(posedge core_clk);
+    #(core_clock_period / 2.0);
+    core_reset_assert();
+    #(4.0 * core_clock_period);
+    core_reset_release();
+    wait (!core_resetting);
+  endtask
+
+  // a table write against a bin's first word offered for the pulse-th ready after the request rises
+  task automatic meet_try(int alignment, int pulse, int index, logic [31:0] data, output bit dropped,
+                          output longint taken);
+    longint request_edge;
+    longint target;
+    logic [31:0] ignored;
+    logic [31:0] result;
+    logic [31:0] status;
+    int residue;
+    int done;
+
+    // the reader's rhythm, then reg_clk moved by whole core_clk cycles against it
+    core_cycles(12);
+    if (core_edges - ready_edge > 4 || ready_edge < 0)
+      fail(OTHER, $sformatf("table_meet: cube_rd_ready last high %0d cycles ago with the core idle",
+                            core_edges - ready_edge));
+    @(posedge reg_clk);
+    #0;
+    residue = (core_edges - ready_edge) % 4;
+    reg_stretch = ((alignment - residue + 8) % 4) * core_clock_period;
+    @(posedge reg_clk);
+
+    done = csr_done;
+    fork
+      csr_access(1, TABLE_ADDRESS + index, data, ignored);
+    join_none
+    wait (csr_req === 1'b1);
+    request_edge = core_edges;
+    // the word is driven from the edge before its target, which must still lie ahead
+    target = ready_edge + 4;
+    while (target <= request_edge + 1) target += 4;
+    target += 4 * pulse;
+    offer_word(FIRST_WORD, target - 1);
+    taken = take_edge - request_edge;
+    wait (csr_done != done);
+    core_cycles(8);
+
+    // TABLE_DROP and the table word tell a dropped write from a performed one
+    csr_access(0, STATUS_ADDRESS, 32'h0, status);
+    csr_access(0, TABLE_ADDRESS + index, 32'h0, result);
+    reads_checked += 2;
+    dropped = status[3];
+    if (status !== (dropped ? 32'h8 : 32'h0))
+      fail(MISMATCH, $sformatf("table_meet: STATUS %h after a first word taken %0d cycles after the write's request",
+                               status, taken));
+    if (result !== (dropped ? table_model[index] : data))
+      fail(MISMATCH, $sformatf("table_meet: table word %0d reads %h after a write of %h %s", index, result, data,
+                               dropped ? "that was dropped" : "that was performed"));
+    if (!dropped) table_model[index] = data;
+    if (dropped != (take_edge == target))
+      fail(MISMATCH, $sformatf("table_meet: word offered for edge %0d after the request, taken at %0d, write %s",
+                               target - request_edge, taken, dropped ? "dropped" : "performed"));
+    $display("TSIM NOTE table_meet: alignment %0d, word offered for cycle %0d, taken at %0d, write %s", alignment,
+             target - request_edge, taken, dropped ? "dropped" : "performed");
+    core_reset_minimum();
+  endtask
+
+  task automatic test_table_meet();
+    int index = 5;
+    longint last [4];
+    longint latest = -1;
+    longint earliest_performed = NEVER;
+    longint taken;
+    bit dropped;
+    int tries = 0;
+
+    bring_up(1);
+    set_reg_phase(port_offset(core_period / 2.0));
+    for (int alignment = 0; alignment < 4; alignment++) begin
+      last[alignment] = -1;
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        meet_try(alignment, pulse, index, case_table[index] ^ ((tries + 1) * 32'h9e37_79b9), dropped, taken);
+        tries++;
+        if (!dropped) begin
+          if (taken < earliest_performed) earliest_performed = taken;
+          break;
+        end
+        last[alignment] = taken;
+        if (taken > latest) latest = taken;
+      end
+    end
+
+    // each alignment's last dropped write meets its word one cycle apart, up to the last cycle before the hold
+    for (int alignment = 0; alignment < 4; alignment++) begin
+      bit found = 0;
+      foreach (last[other]) if (last[other] == latest - alignment) found = 1;
+      if (!found)
+        fail(OTHER, $sformatf("table_meet: no write dropped for a word taken %0d cycles after the request (latest %0d)",
+                              latest - alignment, latest));
+    end
+    if (earliest_performed <= latest)
+      fail(MISMATCH, $sformatf("table_meet: a write performed with its word taken at %0d, a write dropped at %0d",
+                               earliest_performed, latest));
+    $display("TSIM NOTE table_meet: %0d tries, the last word that drops the write is taken %0d cycles after the request",
+             tries, latest);
+
+    csr_write_word(TABLE_ADDRESS + index, case_table[index]);
+    table_model[index] = case_table[index];
+    csr_expect(TABLE_ADDRESS + index, case_table[index], "table_meet: table word restored");
+  endtask
+
+  // reg_clk's offset after core_clk at the ports for a given offset at the registers
+  function automatic real port_offset(real at_registers);
+    real offset = at_registers + core_latency - reg_latency;
+    while (offset < 0.0) offset += core_period;
+    while (offset >= core_period) offset -= core_period;
+    return offset;
+  endfunction
+
+  // STATUS reads across a minimum core reset in each core_clk cycle of the access
+  task automatic start_status_read(output longint request_edge);
+    logic [31:0] ignored;
+    fork
+      csr_access(0, STATUS_ADDRESS, 32'h0, ignored);
+    join_none
+    wait (csr_req === 1'b1);
+    request_edge = core_edges;
+  endtask
+
+  task automatic crossing_try(real after_core, int cycle, inout bit before_seen, output bit stop);
+    longint request_edge;
+    int done = csr_done;
+    bit late = 0;
+    logic [31:0] value;
+    stop = 0;
+
+    offer_word(LOADING_WORD, 0);
+    start_status_read(request_edge);
+    while (core_edges < request_edge + 1 + cycle) @(posedge core_clk);
+    #(core_clock_period / 2.0);
+    core_reset_assert();
+    #(4.0 * core_clock_period);
+    core_reset_release();
+
+    fork
+      wait (csr_done != done);
+      begin
+        wait (!core_resetting);
+        repeat (16) @(posedge reg_clk);
+        late = 1;
+      end
+    join_any
+    disable fork;
+    if (late) begin
+      fail(OTHER, $sformatf("crossing: no acknowledge within 16 reg_clk cycles of the core reset at cycle %0d, reg_clk %.2f ns after core_clk",
+                            cycle, after_core));
+      csr_active = 0;
+      csr_aborted = 1;
+      csr_done++;
+      stop = 1;
+      return;
+    end
+
+    value = csr_result;
+    reads_checked++;
+    crossing_tries++;
+    if ($isunknown(value)) begin
+      crossing_other++;
+      fail(UNKNOWN, $sformatf("crossing: STATUS read across a core reset at cycle %0d, reg_clk %.2f ns after core_clk, returned %h",
+                              cycle, after_core, value));
+    end else if (value === STATUS_LOADING) begin
+      crossing_before++;
+      before_seen = 1;
+    end else if (value === STATUS_CLEARED) begin
+      crossing_after++;
+      crossing_after_at[cycle]++;
+      // from revision 3 on, an access that the core answered before the reset is not performed again
+      if (before_seen) begin
+        crossing_reversed++;
+        if (revision >= 3)
+          fail(MISMATCH, $sformatf("crossing: reset at cycle %0d, reg_clk %.2f ns after core_clk, gave the word after the reset, an earlier reset the word before it",
+                                   cycle, after_core));
+      end
+    end else begin
+      crossing_other++;
+      fail(MISMATCH, $sformatf("crossing: STATUS read across a core reset at cycle %0d, reg_clk %.2f ns after core_clk, returned %h, expected %h or %h",
+                               cycle, after_core, value, STATUS_LOADING, STATUS_CLEARED));
+    end
+    wait (!core_resetting);
+    core_cycles(2);
+  endtask
+
+  task automatic test_crossing();
+    longint request_edge;
+    int done;
+    int span;
+    int steps = $rtoi((crossing_last - crossing_first) / crossing_step + 0.5);
+    bit stop = 0;
+    crossing_tries = 0;
+    crossing_before = 0;
+    crossing_after = 0;
+    crossing_other = 0;
+    crossing_reversed = 0;
+    bring_up(1);
+
+    // an undisturbed read gives the cycles from the request's rise to the acknowledge's fall
+    set_reg_phase(port_offset(crossing_first));
+    offer_word(LOADING_WORD, 0);
+    core_cycles(4);
+    done = csr_done;
+    start_status_read(request_edge);
+    wait (csr_done != done);
+    span = core_edges - request_edge;
+    reads_checked++;
+    if (csr_result !== STATUS_LOADING)
+      fail($isunknown(csr_result) ? UNKNOWN : MISMATCH,
+           $sformatf("crossing: STATUS with a bin loading read %h, expected %h", csr_result, STATUS_LOADING));
+    core_reset_minimum();
+    crossing_after_at = new[span + 1];
+    foreach (crossing_after_at[cycle]) crossing_after_at[cycle] = 0;
+
+    for (int step = 0; step <= steps && !stop; step++) begin
+      real after_core = crossing_first + step * crossing_step;
+      bit before_seen = 0;
+      set_reg_phase(port_offset(after_core));
+      for (int cycle = 0; cycle <= span && !stop; cycle++) crossing_try(after_core, cycle, before_seen, stop);
+    end
+
+    foreach (crossing_after_at[cycle])
+      $display("TSIM NOTE crossing: reset %0d cycles after the request, %0d of %0d reads gave the word after the reset",
+               cycle, crossing_after_at[cycle], steps + 1);
+    $display("TSIM CROSSING tries %0d before %0d after %0d other %0d reversed %0d cycles %0d phases %0d from %.2f to %.2f",
+             crossing_tries, crossing_before, crossing_after, crossing_other, crossing_reversed, span + 1, steps + 1,
+             crossing_first, crossing_last);
+  endtask
+
   task automatic test_scan();
     int longest = 0;
     port_checks = 0;
@@ -1077,6 +1435,8 @@ module dpe_timing_tb;
   // leaves the bench ready for the next test's bring-up
   task automatic recover();
     source_words = 0;
+    source_override = 0;
+    source_from = 0;
     sink_mode = READY_HIGH;
     csr_queued = 0;
     if (scan_active || core_stopped || reg_stopped) begin
@@ -1105,6 +1465,9 @@ module dpe_timing_tb;
           "registers": test_registers();
           "stream": test_stream();
           "revision": test_revision();
+          "read_reset": test_read_reset();
+          "table_meet": test_table_meet();
+          "crossing": test_crossing();
           "scan": test_scan();
           default: fail(OTHER, $sformatf("unknown test %s", name));
         endcase
@@ -1125,8 +1488,9 @@ module dpe_timing_tb;
   endtask
 
   // run
-  string tests [5] = '{"resets", "registers", "stream", "revision", "scan"};
-  real limits [5] = '{20000.0, 40000.0, 14000.0, 14000.0, 12000.0};
+  string tests [$] = '{"resets", "registers", "stream", "revision", "read_reset", "table_meet", "scan"};
+  real limits [string] = '{"resets": 20000.0, "registers": 40000.0, "stream": 14000.0, "revision": 14000.0,
+                           "read_reset": 10000.0, "table_meet": 12000.0, "crossing": 600000.0, "scan": 12000.0};
 
   initial begin
     int file;
@@ -1143,7 +1507,10 @@ module dpe_timing_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = seed * 32'h9e37_79b9 + 32'h6a09_e667;
     if (random_state == 0) random_state = 1;
-    id_value = (revision == 2) ? 32'h4450_4502 : 32'h4450_4501;
+    void'($value$plusargs("crossing_first_ns=%f", crossing_first));
+    void'($value$plusargs("crossing_last_ns=%f", crossing_last));
+    void'($value$plusargs("crossing_step_ns=%f", crossing_step));
+    id_value = 32'h4450_4500 + revision;
 
     if (corner == "fast") begin
       cube_input_delay = 0.0;
@@ -1180,15 +1547,14 @@ module dpe_timing_tb;
     #(10.0);
     start_clocks(draw_phase(REG_PERIOD));
 
+    // revision 3 keeps a crossing access's acknowledge through a core reset; a named test runs on any netlist
+    if (revision >= 3) tests.insert(tests.size() - 1, "crossing");
     if (test_name == "") begin
-      foreach (tests[i]) run_test(tests[i], limits[i]);
+      foreach (tests[i]) run_test(tests[i], limits[tests[i]]);
+    end else if (limits.exists(test_name)) begin
+      run_test(test_name, limits[test_name]);
     end else begin
-      automatic int found = 0;
-      foreach (tests[i]) if (tests[i] == test_name) begin
-        run_test(tests[i], limits[i]);
-        found = 1;
-      end
-      if (!found) fail(OTHER, $sformatf("unknown test %s", test_name));
+      fail(OTHER, $sformatf("unknown test %s", test_name));
     end
 
     $display("TSIM NOTE access cycles: register domain at most %0d, core domain %0d to %0d",
