@@ -84,9 +84,10 @@ Hand-off sets
 
 ``make handoff`` writes the frozen design's set under build/dpe/handoff,
 ``make eco`` the ECO's set under build/dpe_eco/handoff, ``make fix`` the
-set of revision 2 under build/dpe_fix/handoff, and ``make grade`` the set of
-the 100 MHz grade under build/dpe_100/handoff, and ``make compact`` that of
-the compact derivative under build/dpe_compact/handoff. All five hold the same
+set of revision 2 under build/dpe_fix/handoff, ``make rev3`` the set of
+revision 3 under build/dpe_rev3/handoff, ``make grade`` the set of the
+100 MHz grade under build/dpe_100/handoff, and ``make compact`` that of the
+compact derivative under build/dpe_compact/handoff. All six hold the same
 files.
 
 =============================  ===============================================
@@ -207,6 +208,60 @@ revision 2 set lists the 1,888 cells that are still free, and
 ``dpe_spare_modules.tsv`` the 189 modules whose register is free. Module
 139's register is now ``INPUT_HELD``.
 
+Revision 3
+==========
+
+Revision 3 is a metal-only fix on revision 2's routed database
+(specification, section Revision 3). ``make rev3`` writes its hand-off set
+under build/dpe_rev3/handoff, with the same files as the other sets. The
+100 MHz grade and the compact derivative are built from revision 3 since
+release 1.7.
+
+Erratum D4 of revisions 1 and 2
+-------------------------------
+
+In revisions 1 and 2 a core reset that meets a crossing access after the core
+has acknowledged it takes the acknowledge back, and the core performs the
+access again after the reset. A ``STATUS`` read cut short in this way by a
+core reset of minimum length can return a word that ``STATUS`` never held,
+when a ``reg_clk`` edge meets the second answer (design review D4, interface
+description, section Requests that meet). Every configuration released
+before 1.7 carries it: the frozen design, the kit update's ECO, revision 2,
+and the grade and the derivative of releases 1.4 to 1.6. Software on those
+revisions can avoid it by not asserting ``core_rst_n`` while a ``STATUS``
+read is outstanding, or by reading ``STATUS`` again after a core reset.
+
+Registers and reset
+-------------------
+
+``ID`` reads 0x44504503. Nothing else in the register map changes. An access
+that the core acknowledged before a core reset keeps its acknowledge and read
+data through the reset and completes as without it. Both resets must be
+asserted at power-up and after a scan test, with ``reg_rst_n`` falling no
+later than ``core_rst_n`` rises, since the core side's copy of the request
+and its acknowledge take a known value only from the register side's request
+(interface description, section Resets). A SoC that asserts both resets
+together at power-up meets this already.
+
+Masks, abstract and views
+-------------------------
+
+The fix changes only the routing masks below met4. The base layers, li1, via3,
+met4, via4 and met5 are revision 2's, shape for shape (``make rev3-masks``).
+The abstract is revision 2's, byte for byte. The timing views keep their
+1,087 arcs, and only the setup of ``csr_write`` to ``reg_clk`` changes by
+more than 5 ps: 2.371 to 2.409 ns at ss_100C_1v60, 1.049 to 1.070 ns at
+tt_025C_1v80 and 0.530 to 0.544 ns at ff_n40C_1v95
+(``eco/view_changes.py``, run V1).
+
+Spare cells
+-----------
+
+The ``mux2_2`` and the ``HI`` output of the tie cell of module 140 are used,
+and the ``HI`` output of module 152's tie cell loses one of its loads.
+``dpe_spares.tsv`` of the revision 3 set lists the 1,887 cells that are still
+free, and ``dpe_spare_modules.tsv`` the 189 modules whose register is free.
+
 Release 1.3
 ===========
 
@@ -255,10 +310,14 @@ unchanged. The scan data into that register now passes module 106's buffer.
 100 MHz grade
 =============
 
-The 100 MHz grade is revision 2 with ``core_clk`` at 10 ns (specification,
+The 100 MHz grade is revision 3 with ``core_clk`` at 10 ns (specification,
 section 100 MHz grade). It is a new layout on the updated kit, and its
 hand-off set under build/dpe_100/handoff holds the same files as the others.
-For the SoC it differs from revision 2's set as follows.
+Releases 1.4 to 1.6 built it from revision 2, and release 1.7 lays it out
+again from revision 3 with the same flow and settings (run G7). The figures
+below are those of release 1.6's layout (runs S13 and R9) where not marked
+otherwise, and the README gives release 1.7's. For the SoC it differs from
+revision 2's set as follows.
 
 - Clock: ``core_clk`` at 100 MHz, with the same 0.4 ns setup and 50 ps hold
   uncertainty. ``reg_clk`` and scan shift stay at 20 MHz. The constraints of
@@ -278,22 +337,25 @@ For the SoC it differs from revision 2's set as follows.
   the netlist and the clock tree are new. At ff_n40C_1v95 the moves are under
   0.56 ns. A SoC must time the grade from its own views.
 - Power on the workload at tt_025C_1v80 and 100 MHz: 142.11 mW, of which 22.94 mW is the clock (revision 2 at 80 MHz: 119.38 and 18.32 mW) and 66.0 mW the nine SRAMs by the power check's count.
-- Reset, scan and test behave as in revision 2. The core reset is released by
+- Reset, scan and test behave as in revision 3. The core reset is released by
   twelve registers inside the block, which the SoC does not see.
 - The abstract is a drop-in: outline, pin shapes and order, supply pins and
   obstructions are revision 2's. The antenna figures differ on 244 of the 277
   signal pins, because the nets behind the pins are new.
 - The 190 spare modules stand where release 1.3 put them, and all 1,900 spare
-  cells are free again, since revision 2's logic is in the grade's netlist.
+  cells are free again, since revision 3's logic is in the grade's netlist.
 
 Compact derivative
 ==================
 
-The compact derivative is revision 2 at 80 MHz in the second SoC's 2:1 slot
+The compact derivative is revision 3 at 80 MHz in the second SoC's 2:1 slot
 (specification, section Compact derivative). It is a new layout on the
 updated kit, and its hand-off set under build/dpe_compact/handoff holds the
-same files as the others. For the SoC it differs from revision 2's set as
-follows.
+same files as the others. Releases 1.5 and 1.6 built it from revision 2, and
+release 1.7 lays it out again from revision 3 with the same flow and settings
+(run A2). The figures below are those of release 1.6's layout (runs S14 and
+R9) where not marked otherwise, and the README gives release 1.7's. For the
+SoC it differs from revision 2's set as follows.
 
 - Outline: the die is 2,683.18 by 1,340.96 um (3,598,037 um2), the slot of
   2,683.2 by 1,341.6 um on the placement grid, and the core 2,662.94 by
@@ -325,4 +387,4 @@ follows.
   17.88 mW is the clock and 60.07 mW the nine SRAMs by the power check's
   count (revision 2 in release 1.3: 119.38 and 18.32 mW).
 - Function, registers, ``ID``, reset lengths, scan and test behave as in
-  revision 2. The 154 spare modules hold 1,540 cells, all free.
+  revision 3. The 154 spare modules hold 1,540 cells, all free.

@@ -14,7 +14,8 @@ Ports
 ======================  =====  ========  ==============================================
 port                    dir    clock     function
 ======================  =====  ========  ==============================================
-``core_clk``            in               core clock, 80 MHz (100 MHz grade)
+``core_clk``            in               core clock, 80 MHz (100 MHz grade), never
+                                         slower than ``reg_clk``
 ``core_rst_n``          in               core reset, active low
 ``reg_clk``             in               register clock, 20 MHz
 ``reg_rst_n``           in               register reset, active low
@@ -232,11 +233,12 @@ read            acknowledge before the reset if the core had    before or after 
 write           reset clears the sticky bits either way         clears bits that are already clear
 table read      returns the table word, which a core reset      the same
                 does not change
-table write     written after the reset if the core had not     written once or twice with the same word; a
-                acknowledged it, possibly for the second time   write dropped before the reset can be written
-                with the same word; one that the core           by its second performance
-                acknowledged was written once or dropped, and
-                a dropped write stays dropped
+table write     written after the reset if the core had not     written once more with the same word for each
+                acknowledged it, and once more with the same    core reset that meets it; a write dropped
+                word for each core reset that met it after      before the reset can be written by its next
+                the write; one that the core acknowledged was   performance
+                written once or dropped, and a dropped write
+                stays dropped
 ==============  ==============================================  ==============================================
 
 In every revision ``csr_ack`` comes once for each access. In revision 3 it

@@ -8,6 +8,8 @@ a clean checkout of its commit, and its release run is recorded in runs/.
 =======  =======  ===========  ====================================================
 release  commit   release run  configurations
 =======  =======  ===========  ====================================================
+1.7      (this)   R10          ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_rev3``,
+                               ``dpe_100``, ``dpe_compact``
 1.6      12b6e4c  R9           ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_100``,
                                ``dpe_compact``
 1.5      f70498b  R8           ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_100``,
@@ -24,6 +26,43 @@ and run ``make signoff`` there, for example::
 
     git worktree add ../dpe-1.4 859ac2a
     make -C ../dpe-1.4 signoff
+
+Release 1.7
+===========
+
+Release 1.7 adds revision 3, which makes the register crossing safe across a
+core reset (design review D4), and lays the 100 MHz grade and the compact
+derivative out again from it (specification, section Revision 3).
+
+- Revision 3 takes the core side's request synchronizer and its acknowledge
+  off the core reset, so that an access that the core acknowledged before a
+  core reset keeps its acknowledge and read data until the register side
+  drops the request, and is not performed again. ``ID`` reads 0x44504503.
+  Pins, the other registers and the cycles of a bin are revision 2's.
+- ``dpe_rev3`` is revision 3 as a metal-only fix on revision 2's routed
+  database, with one spare ``mux2_2`` and one spare tie output of module 140:
+  no cell added, moved or resized, and the base layers, li1 and via3 to met5
+  unchanged. The fix stage now cuts back only the wiring that served a pin
+  that leaves its net, so that the net keeps its met4 and via3.
+- ``dpe_100`` and ``dpe_compact`` are built from revision 3's sources with
+  their own flows and settings. Their revision 2 layouts of release 1.6 remain
+  buildable from commit 12b6e4c (see above).
+- The frozen design, the kit update's ECO and revision 2 are unchanged, and
+  their DEFs are byte-identical to release 1.6's. D4 stands against them as an
+  erratum (integration notes, section Revision 3).
+- Verification: a proof of the crossing across both resets (``make
+  rev3-proofs``, run F3) passes on revision 3 and fails with D4's case on
+  revision 2; the RTL testbench of revision 3 asserts a core reset in each
+  cycle of crossing accesses; the timing simulation gains a crossing test on
+  revision 3's netlists, which shows D4 on revision 2's netlist (run T5), and
+  tests of a read cut by a register reset and of a table write against a
+  bin's first word.
+- The shift constraints state the reasons of their reset and crossing
+  exceptions as they hold in shift mode. Only comments changed, and the
+  layouts did not.
+- For the SoC: a new hand-off set for revision 3, new hand-off sets for the
+  grade and the derivative, and both resets asserted together at power-up
+  (interface description, section Resets).
 
 Release 1.6
 ===========

@@ -236,9 +236,13 @@ configuration    kit       period  slow run           fast run
 ``dpe``          original  12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_eco``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_fix``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_rev3``     updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_100``      updated   10.0    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_compact``  updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ===============  ========  ======  =================  =================
+
+``dpe`` and ``dpe_eco`` are revision 1, ``dpe_fix`` is revision 2, and
+``dpe_rev3``, ``dpe_100`` and ``dpe_compact`` are revision 3.
 
 The netlist is each configuration's final netlist (``6_final.v``, the
 hand-off's ``dpe.v``). Its SDF is written by the timer in a session of its
@@ -304,6 +308,15 @@ every phase of ``core_clk`` in steps of 0.01 ns (12.5 ns in 1,250
 ``reg_clk`` cycles), finer than the setup and hold windows of their
 registers (0.021 ns and more at ff, 0.081 ns and more at ss).
 
+The crossing and table tests set the phase of ``reg_clk`` against
+``core_clk`` by one longer low phase of ``reg_clk``, which keeps its period
+of 50.0 ns otherwise. That period is four ``core_clk`` periods at 80 MHz and
+five at 100 MHz, so the phase then holds until the next change. A phase is
+given at the registers, as the time from the mean arrival of ``core_clk`` to
+that of ``reg_clk``. At the ports the ``reg_clk`` edge then lies later by the
+difference of the two arrivals in the run's SDF (1.09 ns at ss and 0.42 ns
+at ff on ``dpe_fix``).
+
 Timing checks
 -------------
 
@@ -343,9 +356,10 @@ A run fails on:
 Tests
 -----
 
-Each of the ten runs (five netlists, two corners) runs these tests in one
+Each of the twelve runs (six netlists, two corners) runs these tests in one
 simulation, in this order, and prints its simulated cycles and, for the
-stream test, the cycles a bin.
+stream test, the cycles a bin. ``crossing`` runs on revision 3's netlists
+only.
 
 ===================  =====================================================================
 test                 what it does
@@ -362,15 +376,76 @@ test                 what it does
 ``stream``           four consecutive range bins of the ``random`` case at the sustained
                      rate, with back-pressure on both output streams, every output word
                      checked; prints the cycles between completed bins
-``revision``         on revision 2's netlists ``ID`` reads 0x44504502, and ``INPUT_HELD``
-                     is set by a word offered with four bins held and cleared by a write
-                     of 1; on revision 1's ``ID`` reads 0x44504501
+``revision``         ``ID`` reads 0x44504501, 0x44504502 or 0x44504503 by revision; on
+                     revisions 2 and 3 ``INPUT_HELD`` is set by a word offered with four
+                     bins held and cleared by a write of 1
+``read_reset``       a read of table word 17, of table word 90 and of ``ID``, each cut by a
+                     register reset of minimum length asserted at a drawn phase of each of
+                     the ten ``reg_clk`` cycles after the request rises; the next access, a
+                     read of the other table word, is presented in the first cycle after
+                     the reset
+``table_meet``       a table write against a bin's first word, offered for successive ready
+                     cycles after the request rises until the write is performed, with the
+                     reader's rhythm moved against the request by one ``core_clk`` cycle at
+                     a time
+``crossing``         a ``STATUS`` read across a core reset of minimum length, asserted in
+                     each ``core_clk`` cycle from the request's rise to the acknowledge,
+                     with ``reg_clk`` 0 to 3 ns after ``core_clk`` in steps of 0.01 ns
+                     (revision 3)
 ``scan``             shift mode at 50 ns on both clocks: every chain is filled and
                      emptied with a pseudo-random pattern, and each ``scan_out`` must
                      repeat its ``scan_in`` exactly the chain's length later; the mode
                      changes with both clocks stopped, and both resets stay inactive,
                      since in test mode they reach every register directly
 ===================  =====================================================================
+
+In ``read_reset`` a read acknowledged before the reset must return its
+word. One that the reset cuts short gets no acknowledge, and the next read
+must return its own word, which differs from the cut one, so that a stale
+answer of the crossing is seen. ``csr_ack`` must stay low from the reset's
+fall until two edges after its release. Of the 30 reads of a run, 20 are cut
+short and 10 acknowledged before the reset (18 and 12 on ``dpe_100``).
+
+In ``table_meet`` the first word (frame and bin start, exponent 0) is driven
+so that the receiver first samples it at a predicted edge with
+``cube_rd_ready`` high. Each try reads ``STATUS`` and the table word. The
+write must be dropped, with ``TABLE_DROP`` set and the word unchanged,
+exactly when the word was taken at that edge, and performed otherwise, with
+the word taken after the hold. Every dropped write must have its word taken
+before every performed one. The reader offers ready once in four cycles while
+idle, so the four rhythms give the last dropped write's word in four
+consecutive cycles, and the rhythm that would offer ready in the next cycle
+finds it held. The latest of the four is therefore the last cycle in which a
+word can be taken ahead of the write's check, the case of section Requests
+that meet in the interface description. It lies 11 cycles after the
+request's rise at the port at ss and 13 at ff (13 and 15 on ``dpe_100``), and
+the test takes 14 to 18 writes.
+
+In ``crossing`` a frame-start word without bin start and with exponent 15 is
+taken before each read, so that ``STATUS`` reads 0x00000012
+(``MARKER_ERR``, ``INPUT_SAT``, not idle) before the reset and 0x00000001
+after it, and the two words differ in three bits. The core reset is asserted
+half a cycle after a ``core_clk`` edge and held for four cycles. The cycles
+from the request's rise to the acknowledge are counted on an undisturbed
+read (28 at ss, 29 at ff, 29 and 31 on ``dpe_100``), and every one of them is
+tried at each of the 301 phases. Each read must be acknowledged once, within
+16 ``reg_clk`` cycles after the core domain leaves reset, and return one of
+the two words. At a given phase a read must return the word before the reset
+for every reset later than one that did, since an access that the core
+acknowledged before a reset is not performed again.
+
+Design review D4 put the failing phase at 2.37 to 2.78 ns at ss. On revision
+2's netlist the test finds mixed reads and setup violations at ``csr_rdata``
+from 1.73 to 2.75 ns at ss and from 0.49 to 0.77 ns at ff, and a sweep of the
+whole period in steps of 0.1 ns found none outside 0 to 3.1 ns (run T5). The
+range of 0 to 3 ns holds both corners' windows. Within it, from 2.00 to
+2.47 ns at ss, revision 2 returned words that mixed the two without any
+timing check failing, so the test judges the whole word as well as the
+checks.
+
+The crossing test takes 8,428 to 9,331 tries and 310,000 to 373,000
+``core_clk`` cycles a run, about 2 minutes. ``read_reset`` and
+``table_meet`` add about 4,000 cycles and a few seconds to every run.
 
 The harness is run on bad inputs, and each must fail (``make
 timing-sim-self-test``):
@@ -391,6 +466,14 @@ timing-sim-self-test``):
 * An SDF without the entry of one register must fail the entry check, one
   whose repeated select rows differ must fail the row check, and one that
   names an instance the netlist lacks must fail the simulator's counts.
+* The crossing test on revision 2's netlist at ss, with ``reg_clk`` 1.75 to
+  1.80 ns after ``core_clk``, must return a word that is neither of the two
+  and fail a setup check at ``csr_rdata`` (6 such reads and 12 violations).
+
+``make timing-sim-erratum`` runs the crossing test alone on ``dpe_fix`` at
+both corners and records what it shows in build/timing_sim/erratum. It fails
+only when a run does not finish or is not fully annotated, and ``make
+signoff`` does not run it. Both corners show design review D4 (run T5).
 
 Timing exceptions
 -----------------
@@ -404,22 +487,24 @@ exception                         mode   exercised by        what the runs show
 ================================  =====  ==================  ====================================================
 case analysis 0 on ``scan_en``,   func   every test but      both inputs are held at 0 throughout
 ``test_mode``                            scan
-``set_max_delay 10`` from the     func   resets              ``core_rst_n`` reaches only the core reset's
+``set_max_delay 10`` from the     func   resets, crossing    ``core_rst_n`` reaches only the core reset's
 reset ports                                                  sampling register, whose violations are a first
                                                              stage's; ``reg_rst_n`` is released at an edge and no
                                                              recovery or removal check fails at any register
-false hold from the reset ports   func   resets              as above: no removal check fails
+false hold from the reset ports   func   resets, crossing    as above: no removal check fails
 ``set_max_delay`` of one          func   registers, resets   no check fails at the 41 registers that take the
 ``core_clk`` period from                                     crossing's address and data; violations occur only
 ``reg_clk`` to ``core_clk``                                  at the request synchronizer's first stage
 false hold from ``reg_clk`` to    func   registers, resets   as above
 ``core_clk``
-``set_max_delay`` of one          func   registers           no check fails at the 32 ``csr_rdata`` registers;
-``core_clk`` period from                                     violations occur only at the acknowledge
-``core_clk`` to ``reg_clk``                                  synchronizer's first stage (a core reset that cuts
-                                                             an access short is design review D4)
-false hold from ``core_clk`` to   func   registers           as above
-``reg_clk``
+``set_max_delay`` of one          func   registers,          no check fails at the 32 ``csr_rdata`` registers,
+``core_clk`` period from                 crossing            also with a core reset in every cycle of a
+``core_clk`` to ``reg_clk``                                  ``STATUS`` read on revision 3; violations occur
+                                                             only at the acknowledge synchronizer's first
+                                                             stage. Revision 2 fails at three of them
+                                                             (design review D4, run T5)
+false hold from ``core_clk`` to   func   registers,          as above
+``reg_clk``                              crossing
 case analysis 1 on ``scan_en``,   shift  scan                both inputs are held at 1 while both clocks run;
 ``test_mode``                                                every chain repeats its input exactly its length
                                                              later
@@ -440,51 +525,66 @@ false hold from ``core_clk`` to   shift  scan                as above
 Results
 -------
 
-``make timing-sim-runs`` runs the ten simulations side by side, one thread
-each, in about 4 minutes (3 min 54 s in run T3). Every run passes. The
-counts below are from the release run R9 and equal those of run T3, since a
-run repeats exactly for a given seed.
+``make timing-sim-runs`` runs the twelve simulations side by side, one
+thread each, in 8 min 54 s (run T5, while other jobs kept the machine at a
+load of about 20). Every run passes. The runs of revisions 1 and 2 took 5.9 to
+6.9 minutes and those of revision 3, with the crossing test, 7.6 to 8.9
+minutes. A run repeats exactly for a given seed.
 
-===============  ======  ===========  ==========  ===========  ==========  ========  ==========
-configuration    corner  core cycles  violations  first stage  mismatches  unknowns  bin cycles
-===============  ======  ===========  ==========  ===========  ==========  ========  ==========
-``dpe``          ss      47,352       0           19           0           0         1,052.0
-``dpe``          ff      47,184       0           6            0           0         1,052.0
-``dpe_eco``      ss      47,356       0           20           0           0         1,052.0
-``dpe_eco``      ff      47,188       0           5            0           0         1,052.0
-``dpe_fix``      ss      47,356       0           18           0           0         1,052.0
-``dpe_fix``      ff      47,188       0           5            0           0         1,052.0
-``dpe_100``      ss      51,789       0           20           0           0         1,052.7
-``dpe_100``      ff      51,789       0           6            0           0         1,052.7
-``dpe_compact``  ss      47,480       0           18           0           0         1,052.0
-``dpe_compact``  ff      47,224       0           5            0           0         1,052.0
-===============  ======  ===========  ==========  ===========  ==========  ========  ==========
+===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
+configuration    corner  core cycles  words  reads  violations  first stage  bin cycles  crossing
+===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
+``dpe``          ss      51,238       2,401  383    0           19           1,052.0     not run
+``dpe``          ff      51,323       2,401  387    0           6            1,052.0     not run
+``dpe_eco``      ss      51,242       2,401  383    0           20           1,052.0     not run
+``dpe_eco``      ff      51,327       2,401  387    0           5            1,052.0     not run
+``dpe_fix``      ss      51,242       2,401  383    0           18           1,052.0     not run
+``dpe_fix``      ff      51,327       2,401  387    0           5            1,052.0     not run
+``dpe_rev3``     ss      362,111      2,401  8,812  0           258          1,052.0     8,428 reads: 6,700
+                                                                                         before, 1,728 after
+``dpe_rev3``     ff      367,515      2,401  9,117  0           30           1,052.0     8,729 reads: 6,622
+                                                                                         before, 2,107 after
+``dpe_100``      ss      409,267      2,399  9,119  0           26           1,052.7     8,729 reads: 6,622
+                                                                                         before, 2,107 after
+``dpe_100``      ff      429,408      2,399  9,725  0           3            1,052.7     9,331 reads: 6,622
+                                                                                         before, 2,709 after
+``dpe_compact``  ss      362,915      2,401  8,812  0           233          1,052.0     8,428 reads: 6,700
+                                                                                         before, 1,728 after
+``dpe_compact``  ff      367,859      2,401  9,117  0           31           1,052.0     8,729 reads: 6,622
+                                                                                         before, 2,107 after
+===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
 
 Violations are those outside the synchronizers' first stages, and the first
 stage column counts those at them (at the request and acknowledge
-synchronizers and the core reset's sampling register, 122 over the ten
-runs). Each run checks 2,399 to 2,401
-output words and 314 register reads over 12 resets. No output changed inside
-its window, and every annotation was complete: on the frozen netlist 41,892
-cell entries, 107,221 delay, 120,029 interconnect and 115,028 check rows all
-applied, 791 empty reset-rise values, and no entry for 231 ties and the
-physical cells (taps, decaps, fill, 104 antenna diodes), which have no timing
-arc. The bin cycles are the mean interval between the completions of the
-stream test's four bins with about 9% back-pressure on each output. The last
-bin's unload has no transform beside it, so the figure lies below the 1,135
-cycles of the full-frame workload run, which remains the throughput figure.
+synchronizers and the core reset's sampling register). The column grows on
+revision 3 with the crossing test's 8,400 to 9,300 core resets. Each run
+checks 2,399 to 2,401 output words, no mismatch and no unknown was seen, and
+no output changed inside its window. In the crossing column no read returned
+another word, and no read returned the word after the reset for a reset later
+than one that gave the word before it. Every annotation was complete: on the
+frozen netlist 41,892 cell entries, 107,221 delay, 120,029 interconnect and
+115,028 check rows all applied, 791 empty reset-rise values, and no entry for
+231 ties and the physical cells (taps, decaps, fill, 104 antenna diodes),
+which have no timing arc. The bin cycles are the mean interval between the
+completions of the stream test's four bins with about 9% back-pressure on
+each output. The last bin's unload has no transform beside it, so the figure
+lies below the 1,135 cycles of the full-frame workload run, which remains
+the throughput figure.
 
-The self-test (``make timing-sim-self-test``, about a minute) passes: at
-9.0 ns the frozen netlist stops after 200 setup violations (the first at
-``u_reader.s2_q_high[21]``), the raised hold limits of the scan link from
-``u_fft.u_xbar.load_data[10]`` to ``load_data[14]`` give 934 hold violations
-there, and the SDF without one register's entry, with a changed repeated
-row, and with an unknown instance each fail their checks.
+The self-test (``make timing-sim-self-test``, about a minute and a half)
+passes: at 9.0 ns the frozen netlist stops after 200 setup violations (the
+first at ``u_reader.s2_q_high[21]``), the raised hold limits of the scan link
+from ``u_fft.u_xbar.load_data[10]`` to ``load_data[14]`` give 934 hold
+violations there, the SDF without one register's entry, with a changed
+repeated row, and with an unknown instance each fail their checks, and on
+revision 2's netlist the crossing test found 6 mixed reads and 12 setup
+violations at ``csr_rdata`` between 1.75 and 1.80 ns.
 
-Not covered by the timing simulation: a core reset that cuts a crossing
-access short (design review D4, open; a probe of 1,080 tries a corner in
-run T4 found no violation, but cannot show that it met the window), the register read that a register
-reset interrupts, a table write that meets a bin's first word, the SRAMs'
-real delays (their typical view is used at both corners, so results at their
-pins are estimates), crosstalk and IR drop. The combined reset lands at one
+Not covered by the timing simulation: the SRAMs' real delays (their typical
+view is used at both corners, so results at their pins are estimates),
+crosstalk and IR drop, and metastability, since a first stage that fails its
+check takes the new value at once. The crossing test asserts the core reset at
+one phase in each cycle, sweeps ``reg_clk`` from 0 to 3 ns only, and reads
+``STATUS`` only; table reads and writes across a core reset, and writes cut
+by a register reset, are not swept. The combined reset lands at one
 ``reg_clk`` to ``core_clk`` phase a seed, and only seed 1 is run.

@@ -73,6 +73,16 @@ R9   12b6e4c  ECO release  0.00      0.00      +0.056 ff  0         0      486,7
 R9   12b6e4c  fix release  0.00      0.00      +0.056 ff  0         0      486,718
 R9   12b6e4c  grade rel.   0.00      0.00      +0.055 ff  0         0      507,718
 R9   12b6e4c  compact rel  0.00      0.00      +0.055 ff  0         0      478,974
+V1   (trial)  fix route    0.00      0.00      +0.081 ff  n/a       0      486,718
+V2   (trial)  fix route    0.00      0.00      +0.081 ff  n/a       0      486,718
+V3   ab0181f  fix route    0.00      0.00      +0.081 ff  n/a       0      486,718
+G7   ec48fc8  route        0.00      0.00      +0.085 ff  0         0      n/a
+A2   ec48fc8  route        0.00      0.00      +0.053 ff  0         0      n/a
+S16  ab0181f  fix signoff  0.00      0.00      +0.056 ff  0         0      486,718
+S17  86a4efc  grade sign.  0.00      0.00      +0.073 ff  0         0      505,841
+S18  86a4efc  compact sig  0.00      0.00      +0.120 ff  0         0      491,065
+F3   201a3fa  proof        n/a       n/a       n/a        n/a       n/a    n/a
+T5   b6cc02b  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -162,7 +172,17 @@ Records
   from a clean checkout, with the ten timing simulations and their
   self-test: SIGNOFF PASS for all five configurations, the layouts of R8
   byte for byte.
+- `V1 to V3, G7, A2 and S16 to S18 <v1-revision3.rst>`_: revision 3 as a
+  metal-only fix on revision 2 (V1 lost the reset net's met4, V2 opened it,
+  V3 passes), the grade and the derivative laid out again from revision 3,
+  and the three sign-offs, SIGNOFF PASS for each (picture: fix-v3.png).
+- `F3 <f3-crossing-proof.rst>`_: the proof of the register crossing across
+  both resets, passing on revision 3 and failing with design review D4's
+  case on revision 2.
+- `T5 <t5-d4-timing.rst>`_: design review D4 on revision 2's final netlist at
+  ss and ff (mixed reads and setup violations at ``csr_rdata``), and revision
+  3's three netlists passing the same test.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
-(``dpe_eco``), S11 (``dpe_fix``), S13 (``dpe_100``) and S15
-(``dpe_compact``), written by the sign-off command's ``--record`` option.
+(``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S17 (``dpe_100``) and
+S18 (``dpe_compact``), written by the sign-off command's ``--record`` option.

@@ -17,37 +17,37 @@ dpe,timed_endpoints,33536
 dpe,wire_length_um,3.35675e+06
 dpe_100,bench_bin_cycles,1135
 dpe_100,bench_frame_cycles,291741
-dpe_100,cell_area_um2,507718
+dpe_100,cell_area_um2,505841
 dpe_100,core_area_um2,4.47226e+06
 dpe_100,die_area_um2,4.57251e+06
-dpe_100,excepted_endpoints,3306
+dpe_100,excepted_endpoints,3298
 dpe_100,exceptions,14
 dpe_100,frame_100_ms,2.91741
 dpe_100,frame_ms,3.64676
-dpe_100,hold_slack_ns,0.05463
+dpe_100,hold_slack_ns,0.073153
 dpe_100,max_delays_ns,30
 dpe_100,period_ns,10
-dpe_100,power_mw,142.112
-dpe_100,setup_slack_ns,0.96569
-dpe_100,synth_cells,33402
-dpe_100,timed_endpoints,33594
-dpe_100,wire_length_um,3.58844e+06
+dpe_100,power_mw,140.605
+dpe_100,setup_slack_ns,1.15751
+dpe_100,synth_cells,33339
+dpe_100,timed_endpoints,33587
+dpe_100,wire_length_um,3.52403e+06
 dpe_compact,bench_bin_cycles,1135
 dpe_compact,bench_frame_cycles,291741
-dpe_compact,cell_area_um2,478974
+dpe_compact,cell_area_um2,491065
 dpe_compact,core_area_um2,3.51295e+06
 dpe_compact,die_area_um2,3.59804e+06
-dpe_compact,excepted_endpoints,3276
+dpe_compact,excepted_endpoints,3270
 dpe_compact,exceptions,14
 dpe_compact,frame_ms,3.64676
-dpe_compact,hold_slack_ns,0.055004
+dpe_compact,hold_slack_ns,0.120144
 dpe_compact,max_delays_ns,42.5
 dpe_compact,period_ns,12.5
-dpe_compact,power_mw,117.774
-dpe_compact,setup_slack_ns,1.49206
-dpe_compact,synth_cells,32213
-dpe_compact,timed_endpoints,33535
-dpe_compact,wire_length_um,2.96902e+06
+dpe_compact,power_mw,118.816
+dpe_compact,setup_slack_ns,0.864225
+dpe_compact,synth_cells,32116
+dpe_compact,timed_endpoints,33529
+dpe_compact,wire_length_um,3.10254e+06
 dpe_eco,bench_bin_cycles,1135
 dpe_eco,bench_frame_cycles,291741
 dpe_eco,cell_area_um2,486718
@@ -82,3 +82,20 @@ dpe_fix,setup_slack_ns,1.60232
 dpe_fix,synth_cells,32213
 dpe_fix,timed_endpoints,33542
 dpe_fix,wire_length_um,3.35965e+06
+dpe_rev3,bench_bin_cycles,1135
+dpe_rev3,bench_frame_cycles,291741
+dpe_rev3,cell_area_um2,486718
+dpe_rev3,core_area_um2,4.47226e+06
+dpe_rev3,die_area_um2,4.57251e+06
+dpe_rev3,excepted_endpoints,3284
+dpe_rev3,exceptions,14
+dpe_rev3,fix_cells_changed,0
+dpe_rev3,frame_ms,3.64676
+dpe_rev3,hold_slack_ns,0.05633
+dpe_rev3,max_delays_ns,42.5
+dpe_rev3,period_ns,12.5
+dpe_rev3,power_mw,119.382
+dpe_rev3,setup_slack_ns,1.60229
+dpe_rev3,synth_cells,32116
+dpe_rev3,timed_endpoints,33536
+dpe_rev3,wire_length_um,3.35986e+06
