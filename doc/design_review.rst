@@ -395,16 +395,16 @@ D3    the same assertion changes the D     serious   no exception added: a viola
       ns after the reset edge, across
       their capture at 15.22 ns, which
       would fail a good design
-D4    a minimum core reset that cuts a     serious   none in this release: the core side     open; not in the testbench; a
-      ``STATUS`` acknowledge short while             would have to hold ``cross_ack`` and    probe of 1,080 tries a corner
-      a ``reg_clk`` edge catches the                 ``cross_rdata`` until the request       (run T4) found no violation
-      acknowledge lets                               falls, across a core reset, which is    but cannot show that it met
-      ``u_csr.csr_rdata`` sample                     an RTL change                           the window
-      ``cross_rdata`` as the repeated
-      access reloads it (a ``reg_clk``
-      edge 2.37 to 2.78 ns after the core
-      edge that drops the reset), outside
-      the exception list
+D4    a minimum core reset that cuts a     serious   revision 3 (specification, section      closed for revision 3: proof F3
+      ``STATUS`` acknowledge short while             Revision 3): ``cross_ack`` and the      (fails on revision 2 with this
+      a ``reg_clk`` edge catches the                 request synchronizer leave the core     case), the timing simulation's
+      acknowledge lets                               reset, so the acknowledge and           crossing test on dpe_rev3,
+      ``u_csr.csr_rdata`` sample                     ``cross_rdata`` hold until the request  dpe_100 and dpe_compact (0
+      ``cross_rdata`` as the repeated                falls; revisions 1 and 2 keep it as an  mixed reads); on revision 2's
+      access reloads it (a ``reg_clk``               erratum                                 netlist that test shows mixed
+      edge 2.37 to 2.78 ns after the core                                                    reads and ``csr_rdata`` setup
+      edge that drops the reset), outside                                                    violations at ss and ff (run
+      the exception list                                                                     T5)
 D5    the resets test runs before any      minor     every test starts with the tables       resets test: a whole bin
       table write, so ``cube_rd_ready``              loaded and ``TABLES_READY`` set, set    checked after each reset
       stays low and the test checks no               again after each register reset
@@ -414,10 +414,10 @@ D6    a 0.1 ns phase sweep is coarser      minor     ``reg_clk`` at 50.01 ns, in
       windows (0.021 ns at ff)
 D7    in shift mode the resets reach all   minor     the scan test holds both resets         scan test
       562 reset pins directly, so the                inactive and changes mode with both
-      shift constraints' reason for their            clocks stopped; the constraints keep
-      exceptions (released through the               their text, since a change of the
-      synchronizers) does not hold                   shift constraints would rebuild every
-                                                     layout
+      shift constraints' reason for their            clocks stopped; release 1.7 states
+      exceptions (released through the               the reason as it holds in test mode,
+      synchronizers) does not hold                   and the layouts came out
+                                                     byte-identical
 D8    ``csr_ack`` drops at any phase when  minor     the register port's outputs are not     resets test
       ``reg_rst_n`` falls, inside its                judged from the fall of ``reg_rst_n``
       window for 40% of phases, and the              until its release; no violation at the
