@@ -461,17 +461,18 @@ id    failing case                         severity  fix                        
 E1    the fix removes the met4 wiring of   serious   the fix stage cuts back only the        ``make rev3-masks``: via3 and
       the core reset net. ``net5291``                wiring that serves the lost pins        met4 unchanged, and sign-off's
       loses three pins, so the fix stage             (eco/trim.py) and holds the rest of     frozen check of dpe_rev3 (run
-      routes it again whole on met1 to               the net; a net that the cut splits is   V2)
+      routes it again whole on met1 to               the net; a net that the cut splits is   V3)
       met3, and its 8 met4 wires (122 um)            joined again by the router below met4
       and 11 via3 are gone. Sign-off's
       frozen check fails on via3 and met4
       at (2223.64, 729.30), and the mask
       comparison fails on the same layers
-E2    a table write whose ``csr_req``      minor     both say that such a write finds the    bench run ``core_reset`` with
-      rises in the last ``core_clk``                 core idle while ``TABLES_READY`` is 0,  a table write in the last
-      cycle of a minimum core reset, with            and is dropped if a word is taken       cycle of a core reset and a
-      ``TABLES_READY`` set and a frame's             before its check                        first word waiting (to be
-      first word waiting, is captured 6                                                      added)
+E2    a table write whose ``csr_req``      minor     both say that such a write finds the    not covered: the bench's sweeps
+      rises in the last ``core_clk``                 core idle while ``TABLES_READY`` is 0,  of a table write with a bin
+      cycle of a minimum core reset, with            and is dropped if a word is taken       started do not offer a first
+      ``TABLES_READY`` set and a frame's             before its check                        word after the reset, and the
+      first word waiting, is captured 6                                                      timing simulation's
+                                                                                             ``table_meet`` has no reset
       or 7 edges after the release. The
       reader takes the word first, and
       the write is dropped with
@@ -494,10 +495,10 @@ E4    with an access in progress, the      none      none needed. At ss the chan
       (``capture``), and it now also       out)      3.41 ns in dpe_compact) and the D       ``STATUS`` read: a violation
       changes the D input of                         input of ``cross_ack`` 3.8 ns before    at the gate or at
       ``cross_ack``, which has no reset.             the next edge. Every register behind    ``cross_ack`` fails the run
-      Static timing leaves these                     the gate then has D equal to Q, so      (to be run on dpe_rev3,
-      reset-to-output paths out, and D3              even a cut clock pulse changes nothing  dpe_100 and dpe_compact)
-      put such arrivals at 12.97 to 16.52
-      ns after the reset edge
+      Static timing leaves these                     the gate then has D equal to Q, so      (dpe_rev3, dpe_100 and
+      reset-to-output paths out, and D3              even a cut clock pulse changes nothing  dpe_compact: no violation
+      put such arrivals at 12.97 to 16.52                                                    outside the first stages, run
+      ns after the reset edge                                                                T5)
 ====  ===================================  ========  ======================================  ==============================
 
 

@@ -1047,7 +1047,8 @@ Revision 3 keeps an acknowledge and its read data through a core reset. It
 reads ``ID`` as 0x44504503 and changes only the core side of the crossing
 handshake. Its RTL is revision 2's with one more patch
 (eco/revision3/rtl.patch), and the testbench's patch
-(eco/revision3/bench.patch) changes only the expected ``ID``. It is made in
+(eco/revision3/bench.patch) expects the new ``ID`` and adds the resets
+against crossing accesses (verification plan, section Revision 3). It is made in
 metal alone on the routed layout of revision 2, and the 100 MHz grade and the
 compact derivative are laid out again from its sources.
 

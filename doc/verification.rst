@@ -588,3 +588,156 @@ one phase in each cycle, sweeps ``reg_clk`` from 0 to 3 ns only, and reads
 ``STATUS`` only; table reads and writes across a core reset, and writes cut
 by a register reset, are not swept. The combined reset lands at one
 ``reg_clk`` to ``core_clk`` phase a seed, and only seed 1 is run.
+
+Revision 3
+==========
+
+Revision 3 is verified by revision 2's bench with the further patch
+eco/revision3/bench.patch, which ``make rev3-sources`` applies with the RTL
+of the revision to a copy of the sources. Every run expects ``ID`` =
+0x44504503. The patch adds a test of resets against crossing accesses, which
+runs at the end of ``core_reset`` with seed 1 and the plusarg ``+crossing``,
+so the bench keeps its twelve runs.
+
+The test is made of sweeps. A sweep takes one kind of access and one kind of
+reset. It first measures the time from ``csr_req`` to ``csr_ack`` of the
+access without a reset, and then asserts the reset in one ``core_clk`` cycle
+of the access at each point. Cycle 0 is the cycle before ``csr_req`` rises,
+and the sweep ends at the first point whose reset comes after ``csr_ack``.
+Each ``STATUS`` access meets a bin started with a saturating first word and a
+marked second word, so that ``STATUS`` reads 0x00000012 before a core reset
+and 0x00000001 after it. Table accesses find the core idle, except the table
+write with a bin started. Whether the core acknowledged an access before its
+domain entered reset depends on when the reset is asserted and not on how
+long it lasts, so a sweep with a long core reset must turn in the same cycle
+as the one with a reset of minimum length.
+
+==============================  ============================================================
+run or check                    what it covers
+==============================  ============================================================
+every run                       ``ID`` reads 0x44504503.
+``core_reset`` (seed 1), core   A reset of 4 cycles in each cycle of a ``STATUS`` read and
+reset                           write, a table read, and a table write to an idle core and
+                                with a bin started. The ``STATUS`` read and the write with
+                                a bin started are swept again with a reset of 24 cycles.
+``core_reset`` (seed 1),        A register reset alone in each cycle of a ``STATUS`` read and
+register reset                  write and a table write, and both resets together in each
+                                cycle of a ``STATUS`` read and a table write, each at its
+                                minimum length.
+acknowledge                     ``csr_ack`` is counted at the port and comes once for each
+                                access. The next access, presented in the cycle after the
+                                acknowledge or in the first cycle after a register reset,
+                                returns its own data. With a core reset the acknowledge
+                                comes at the time measured without the reset, or after the
+                                core domain has left reset and within 16 ``reg_clk``
+                                cycles of that.
+``STATUS`` read                 The whole word from before the reset or from after it. The
+                                word before comes at the time measured without the reset,
+                                the word after only once the core domain has left reset.
+                                The read turns once from the word after to the word before
+                                as the reset moves later, starting with the word after in
+                                cycle 0. A read acknowledged before a register reset
+                                returns the word before.
+``STATUS`` write                A saturating word taken after the acknowledge of a write
+                                that clears every sticky bit leaves ``INPUT_SAT`` set.
+                                With a register reset alone the bits are cleared if the
+                                write was acknowledged, and cleared or kept otherwise.
+table read and write            A read returns the stored word. A write to an idle core
+                                leaves the new word with a core reset in any cycle. A write
+                                with a bin started is dropped before the reset, with the
+                                acknowledge at the time measured without it, or written
+                                after the reset once the core domain has left it, and it
+                                turns once. With a register reset the new word is written
+                                if the write was acknowledged, and the new or the old word
+                                is kept otherwise.
+==============================  ============================================================
+
+==================================  ======  =====================================================
+sweep (seed 1)                      points  outcome by cycle of the reset
+==================================  ======  =====================================================
+``STATUS`` read, core reset         24      word after in cycles 0 to 6, word before from 7, with
+                                            both lengths
+``STATUS`` write, core reset        24      the only outcome allowed
+table read, core reset              32      the only outcome allowed
+table write, idle, core reset       32      written in every cycle
+table write, bin started            28      written in cycles 0 to 9, dropped from 10, with both
+                                            lengths
+``STATUS`` read, register reset     24      not acknowledged in cycles 0 to 22
+``STATUS`` write, register reset    24      not performed in cycles 0 to 7, performed without an
+                                            acknowledge in 8 to 22
+table write, register reset         32      not performed in cycles 0 to 7, performed without an
+                                            acknowledge in 8 to 30
+``STATUS`` read, both resets        24      not acknowledged in cycles 0 to 22
+table write, both resets            32      not performed in cycles 0 to 13, performed without an
+                                            acknowledge in 14 to 30
+==================================  ======  =====================================================
+
+In each sweep with a 4-cycle core reset four accesses are acknowledged during
+the reset, and 16 or 17 with a 24-cycle reset. Revision 3's RTL with the core
+reset put back on ``cross_ack``, or on the request synchronizer, fails the
+test. The ``STATUS`` read then turns in cycle 10 or 8 with the short reset and
+in cycle 8 or 7 with the long one, and the write with a bin started in cycle
+17 or 15 against 12 or 11.
+
+With revision 2's RTL (a copy of build/rev3_base with the patched bench,
+given to the sign-off command with ``-D source=``) the bench fails in six
+runs on ``ID``: both ``core_reset`` runs, both ``reset_min`` runs, ``csr``
+and ``input_held``. The one other failure is the turn of the table write
+with a bin started, in cycle 15 with a 4-cycle reset and in cycle 12 with a
+24-cycle one. With the short reset in cycles 10 to 14, where revision 3
+keeps the write dropped, revision 2 takes the acknowledge back and performs
+the write again on the idle core after the reset, the second performance of
+design review D4. With the long reset this happens only in cycles 10 and 11,
+since in the later ones the register side has dropped its request before the
+reset ends. The ``STATUS`` read turns in cycle 8 on revision 2 with both
+lengths, one cycle later than on revision 3, and the word after the reset
+that the second performance returns is an outcome the ports allow. A word
+that is neither value needs a netlist's delays, so D4's mixed read does not
+show at RTL level.
+
+A ``wait`` on an expression in the bench is evaluated at every time step of
+every run, once for each place in the code that reaches it through a task. A
+first version of the test, which used the register master's tasks, slowed
+every run by about 30%. The test therefore presents its own accesses and
+polls for their end at falling ``reg_clk`` edges. ``core_reset`` with seed 1
+now simulates 820 µs instead of 409 µs. By the sign-off command's count the
+twelve runs took 26.4 s together in one run and 32.7 s in another, as the
+machine's speed varied by about a third during this work. Timed back to back
+with revision 2's bench carrying only the new ``ID``, the bench took 36.4 s
+against 34.6 s. Under valgrind the ``core_reset`` run of seed 1 executes
+9.0 G instructions instead of 4.9 G, and a run without the test executes the
+same number as before.
+
+The three draws of the mutation check (the default and seeds 2 and 3) give
+these results on revision 3, and the runs reach 99.3% of the RTL's lines and
+98.4% of its branches.
+
+=========  ===========  ===========  ===============================================================
+draw       all          control      survivors
+=========  ===========  ===========  ===============================================================
+default    90% (27)     85% (17)     aligner ``length[1]``, table ``port0_reading`` and ``csb0``
+                                     term, sequencer ``credit_ok`` and ``fft_idle`` not reset,
+                                     ``withdrawn`` condition
+seed 2     86.7% (26)   90% (18)     ``next_shift[0]``, bank 7 clock gate scan enable, crossbar
+                                     ``operand_info[7]``, bank 7 ``port0_reading`` not reset,
+                                     ``transform_pointer[1]``, request synchronizer inverted in
+                                     the return to ``READY``
+seed 3     96.7% (29)   90% (18)     engine ``input_valid`` not reset, test-mode SRAM-off term,
+                                     aligner pair field
+=========  ===========  ===========  ===============================================================
+
+Two survivors lie in the register crossing (``dpe_csr_core``), and no test
+at the ports can show either. The ``withdrawn`` condition is proved again on
+revision 3's copy of tb/proofs (proof ``withdrawn``, 19 s), which shows that
+a request that fell while the core served an access is still low when the
+core finishes it. The inverted request in the return to ``READY`` makes the
+core side leave its acknowledged state while the request is still high,
+which changes nothing while ``cross_ack`` holds, and stay in it when the
+request falls in the very next cycle. Only a register reset can clear the
+request that early, and the next access is then captured one ``core_clk``
+cycle later, which the 16 ``reg_clk`` cycles of the interface allow. In the
+register reset sweeps the mutant changes no acknowledge time. ``dpe_csr``
+has no survivor in any draw. The other survivors lie in logic that revision
+3 does not change. All but the sequencer's ``fft_idle`` appear in the
+earlier draws (sections Surviving mutants and Revision 2), and ``fft_idle``
+was not examined.
