@@ -672,8 +672,8 @@ table write, both resets            32      not performed in cycles 0 to 13, per
                                             acknowledge in 14 to 30
 ==================================  ======  =====================================================
 
-In each sweep with a 4-cycle core reset four accesses are acknowledged during
-the reset, and 16 or 17 with a 24-cycle reset. Revision 3's RTL with the core
+In each sweep with a 4-cycle core reset three or four accesses are
+acknowledged during the reset, and 17 with a 24-cycle reset. Revision 3's RTL with the core
 reset put back on ``cross_ack``, or on the request synchronizer, fails the
 test. The ``STATUS`` read then turns in cycle 10 or 8 with the short reset and
 in cycle 8 or 7 with the long one, and the write with a bin started in cycle
@@ -695,18 +695,17 @@ that the second performance returns is an outcome the ports allow. A word
 that is neither value needs a netlist's delays, so D4's mixed read does not
 show at RTL level.
 
-A ``wait`` on an expression in the bench is evaluated at every time step of
-every run, once for each place in the code that reaches it through a task. A
-first version of the test, which used the register master's tasks, slowed
-every run by about 30%. The test therefore presents its own accesses and
-polls for their end at falling ``reg_clk`` edges. ``core_reset`` with seed 1
-now simulates 820 µs instead of 409 µs. By the sign-off command's count the
-twelve runs took 26.4 s together in one run and 32.7 s in another, as the
-machine's speed varied by about a third during this work. Timed back to back
-with revision 2's bench carrying only the new ``ID``, the bench took 36.4 s
-against 34.6 s. Under valgrind the ``core_reset`` run of seed 1 executes
-9.0 G instructions instead of 4.9 G, and a run without the test executes the
-same number as before.
+The test waits for the end of each access through the register master's
+tasks, on an expression that is evaluated at every time step of every run,
+once for each place in the code that reaches it. This costs every run about
+30% (the twelve runs together took 44 to 45 s by the sign-off command's
+count, over its 40 s guide, which slows the gate-level and mutant checks). A
+version that presents its own accesses and polls for their end at falling
+``reg_clk`` edges brought the runs without the test back to their earlier
+cost on revision 3, but it failed on the 100 MHz grade's RTL: there the table
+write with a bin started turned in cycle 12 with the short reset and in cycle
+13 with the long one, because its accesses were timed for four ``core_clk``
+cycles a ``reg_clk`` cycle. It was not taken, and the slower version stays.
 
 The three draws of the mutation check (the default and seeds 2 and 3) give
 these results on revision 3, and the runs reach 99.3% of the RTL's lines and

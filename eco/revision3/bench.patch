@@ -41,7 +41,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
    endtask
  
    task automatic core_reset_with_accesses(input int cycles);
-@@ -1330,6 +1335,370 @@
+@@ -1330,6 +1335,343 @@
        fail("the word offered in the first cycle after a core reset was not taken");
    endtask
  
@@ -58,31 +58,10 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +      acks_seen++;
 +  end
 +
-+  // Poll for the end of an access at falling reg_clk edges rather than wait on an expression, since each
-+  // call site of such a wait adds to the time of every run.
-+  task automatic crossing_wait(input int serial, output logic [31:0] rdata, output logic completed);
-+    while (csr_done_serial < serial)
-+      @(negedge reg_clk);
-+    rdata = csr_result;
-+    completed = !csr_aborted;
-+  endtask
-+
-+  task automatic crossing_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
-+                                 output logic [31:0] rdata);
-+    int   serial;
-+    logic completed;
-+    @(negedge reg_clk);
-+    serial = csr_present(write, addr, wdata);
-+    crossing_wait(serial, rdata, completed);
-+    if (!completed)
-+      fail($sformatf("access to %h was not acknowledged", addr));
-+  endtask
-+
 +  task automatic test_crossing_resets();
-+    logic [31:0] data;
-+    int          read_turn;
-+    int          drop_turn;
-+    int          turn;
++    int read_turn;
++    int drop_turn;
++    int turn;
 +    set_traffic(0, 1, 100, 100);
 +    wait_done(40000);
 +    crossing_sweep(0, 1'b0, 1'b0, 1'b0, 4, read_turn);
@@ -108,9 +87,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +    crossing_sweep(1, 1'b1, 1'b1, 1'b0, 4, turn);
 +    crossing_sweep(2, 1'b0, 1'b0, 1'b0, 4, turn);
 +    crossing_sweep(2, 1'b1, 1'b1, 1'b0, 4, turn);
-+    crossing_access(1'b0, ADDR_STATUS, 32'b0, data);
-+    if (data !== IDLE)
-+      fail($sformatf("STATUS after the resets against crossing accesses read %h", data));
++    check_status(IDLE, "STATUS after the resets against crossing accesses");
 +  endtask
 +
 +  function automatic string access_name(logic table_access, logic write_access, logic busy);
@@ -190,7 +167,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +    start = $realtime;
 +    serial = csr_present(write_access, table_access ? ADDR_TABLE + 16'(index) : ADDR_STATUS,
 +                         table_access ? table_shadow[index] : 32'h0);
-+    crossing_wait(serial, data, completed);
++    wait_serial(serial, data, completed);
 +    duration = csr_ack_time - start;
 +    if (!write_access && data !== (table_access ? table_shadow[index] : STATUS_MARKED))
 +      fail($sformatf("%s: read %h without a reset", what, data));
@@ -270,6 +247,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +      wdata = ~wdata;
 +    follow_address = table_access && !write_access ? ADDR_STATUS : ADDR_TABLE + 16'(index);
 +    main_done = 1'b0;
++    follow = -1;
 +
 +    // csr_req rises at the second falling edge of reg_clk, in the cycle after the third core_clk edge, and
 +    // the previous access has ended a full handshake before
@@ -280,13 +258,11 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +        @(negedge reg_clk);
 +        start = $realtime;
 +        serial = csr_present(write_access, address, wdata);
-+        crossing_wait(serial, data, completed);
++        wait_serial(serial, data, completed);
 +        ack_time = csr_ack_time;
 +        main_done = 1'b1;
-+        if (kind == 0) begin
-+          follow = csr_present(1'b0, follow_address, 32'b0);
-+          crossing_wait(follow, follow_data, follow_completed);
-+        end
++        if (kind == 0)
++          csr_access(1'b0, follow_address, 32'b0, follow_data, follow_completed);
 +      end
 +      begin
 +        repeat (3 + offset) @(posedge core_clk);
@@ -302,8 +278,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +          ready_time = $realtime;
 +          // a saturating word taken after the acknowledge must leave its bit set
 +          if (write_access && !table_access) begin
-+            while (!main_done)
-+              @(negedge core_clk);
++            wait (main_done);
 +            wait_core_ready();
 +            word = {random_word(), random_word()};
 +            word[63:56] = 8'h3f;
@@ -319,7 +294,7 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +            csr_done_serial = csr_active_serial;
 +          end
 +          follow = csr_present(1'b0, follow_address, 32'b0);
-+          crossing_wait(follow, follow_data, follow_completed);
++          wait_serial(follow, follow_data, follow_completed);
 +        end
 +      end
 +    join
@@ -388,12 +363,10 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +      if (kind == 0 && write_access) begin
 +        stop_input();
 +        input_enable = 1'b1;
-+        crossing_access(1'b0, ADDR_STATUS, 32'b0, status_after);
-+        if (status_after !== INPUT_SAT)
-+          fail($sformatf("%s: STATUS read %h after a saturating word, expected %h", what, status_after, INPUT_SAT));
++        expect_register(ADDR_STATUS, INPUT_SAT, {what, ", then a saturating word"});
 +      end
 +      if (kind == 1) begin
-+        crossing_access(1'b0, ADDR_STATUS, 32'b0, status_after);
++        csr_read_word(ADDR_STATUS, status_after);
 +        if (write_access)
 +          outcome = status_after === 32'h0 ? (completed ? "w" : "W") : "o";
 +        if (write_access ? status_after !== 32'h0 && (completed || status_after !== status_before)
@@ -406,13 +379,13 @@ diff -ruN a/tb/dpe_tb.sv b/tb/dpe_tb.sv
 +      end
 +    end
 +    if (kind != 0)
-+      crossing_access(1'b1, ADDR_CTRL, 32'h1, data);
++      csr_write_word(ADDR_CTRL, 32'h1);
 +  endtask
 +
    // register reset alone in mid-traffic
    task automatic test_reg_reset();
      int id;
-@@ -2140,6 +2509,7 @@
+@@ -2140,6 +2482,7 @@
        ;
      if ($value$plusargs("seed=%d", value))
        seed = value;
