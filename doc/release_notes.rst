@@ -8,7 +8,7 @@ a clean checkout of its commit, and its release run is recorded in runs/.
 =======  =======  ===========  ====================================================
 release  commit   release run  configurations
 =======  =======  ===========  ====================================================
-1.7      (this)   R10          ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_rev3``,
+1.7      98b60f2  R10          ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_rev3``,
                                ``dpe_100``, ``dpe_compact``
 1.6      12b6e4c  R9           ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_100``,
                                ``dpe_compact``
@@ -63,6 +63,13 @@ derivative out again from it (specification, section Revision 3).
 - For the SoC: a new hand-off set for revision 3, new hand-off sets for the
   grade and the derivative, and both resets asserted together at power-up
   (interface description, section Resets).
+
+Run R10 (113 minutes) rebuilt the six configurations and gave SIGNOFF PASS
+with ``--release`` for all six. Every own check, the five final equivalence runs,
+the two fixes' mask checks, the twelve timing simulations and their
+self-test passed. The frozen design's, the ECO's and revision 2's DEFs came
+out byte-identical to those of run R9. CI took 22 minutes 56 seconds from a
+clean clone of commit 98b60f2, with the release run beside it.
 
 Release 1.6
 ===========

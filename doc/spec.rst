@@ -1290,12 +1290,12 @@ completed by the router on met1 to met3, the way revision 2's new connections
 were.
 
 ==============================================  ===========================================
-figure                                          ``dpe_rev3`` (run V2)
+figure                                          ``dpe_rev3`` (run V3)
 ==============================================  ===========================================
 pins changed, nets changed                      9 pins on 8 nets, 2 of them new
 spare cells used                                ``mux2_2`` and ``conb_1`` of module 140,
                                                 79 um and 45 um from ``cross_ack``
-wiring cut back                                 53 pieces on 4 nets, of which 30 on the
+wiring cut back                                 40 pieces on 4 nets, of which 21 on the
                                                 core reset net
 masks changed                                   mcon, met1, via, met2, via2, met3
 setup at ss, hold at ff into ``cross_ack``      +5.595 ns, +0.518 ns

@@ -83,6 +83,12 @@ S17  86a4efc  grade sign.  0.00      0.00      +0.073 ff  0         0      505,8
 S18  86a4efc  compact sig  0.00      0.00      +0.120 ff  0         0      491,065
 F3   201a3fa  proof        n/a       n/a       n/a        n/a       n/a    n/a
 T5   b6cc02b  timing sim   n/a       n/a       n/a        n/a       n/a    n/a
+R10  98b60f2  release      0.00      0.00      +0.050 ff  0         0      486,718
+R10  98b60f2  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R10  98b60f2  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+R10  98b60f2  rev3 rel.    0.00      0.00      +0.056 ff  0         0      486,718
+R10  98b60f2  grade rel.   0.00      0.00      +0.073 ff  0         0      505,841
+R10  98b60f2  compact rel  0.00      0.00      +0.120 ff  0         0      491,065
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -179,6 +185,10 @@ Records
 - `F3 <f3-crossing-proof.rst>`_: the proof of the register crossing across
   both resets, passing on revision 3 and failing with design review D4's
   case on revision 2.
+- `R10 <r10-release.rst>`_: release 1.7, ``make signoff`` with ``--release``
+  from a clean checkout: SIGNOFF PASS for all six configurations, with the
+  twelve timing simulations, the frozen design, the ECO and revision 2 byte
+  for byte as in R9.
 - `T5 <t5-d4-timing.rst>`_: design review D4 on revision 2's final netlist at
   ss and ff (mixed reads and setup violations at ``csr_rdata``), and revision
   3's three netlists passing the same test.
