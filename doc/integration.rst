@@ -258,7 +258,8 @@ Spare cells
 -----------
 
 The ``mux2_2`` and the ``HI`` output of the tie cell of module 140 are used,
-and the ``HI`` output of module 152's tie cell loses one of its loads.
+and the ``HI`` output of module 152's tie cell loses one of its loads. The fix
+changes 9 pins on 8 nets, two of them new, and no cell (run V3).
 ``dpe_spares.tsv`` of the revision 3 set lists the 1,887 cells that are still
 free, and ``dpe_spare_modules.tsv`` the 189 modules whose register is free.
 
