@@ -93,7 +93,7 @@ proc attach {inst pin name} {
 
 # a pin leaves its net for another; on a spare that net must be the module's tie
 set detached {}
-proc move {inst pin name} {
+proc move {inst pin name {in_use 0}} {
   global edits spare_prefix detached
   set iterm [[find_inst $inst] findITerm $pin]
   set old [$iterm getNet]
@@ -103,7 +103,7 @@ proc move {inst pin name} {
   set old [$old getName]
   set box [$iterm getBBox]
   lappend detached [list $old $inst $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[string match ${spare_prefix}* $inst] && ![regexp "^${spare_prefix}m\[0-9\]+_lo\$" $old]} {
+  if {!$in_use && [string match ${spare_prefix}* $inst] && ![regexp "^${spare_prefix}m\[0-9\]+_lo\$" $old]} {
     error "fix: spare pin $inst/$pin is on $old, not on its tie"
   }
   $iterm disconnect
@@ -111,6 +111,15 @@ proc move {inst pin name} {
   mark $old loss
   mark $name gain
   lappend edits [list $inst $pin $old $name]
+}
+
+# a spare that an earlier fix put to use takes a new net on one of its pins
+proc rewire {inst pin name} {
+  global spare_prefix
+  if {![string match ${spare_prefix}* $inst] || [regexp "^${spare_prefix}m\[0-9\]+_lo\$" [pin_net $inst $pin]]} {
+    error "fix: $inst/$pin is not a spare pin in use"
+  }
+  move $inst $pin $name 1
 }
 
 proc place_of {inst} {
