@@ -75,10 +75,10 @@ own-checks:
 # timing simulation of the six final netlists at ss and ff with their SDF, side by side at one thread each;
 # timing-sim-runs takes the hand-off sets as they stand, timing-sim builds them first
 TSIM_OUT = build/timing_sim
-TSIM_RUNS = $(foreach config,dpe dpe_eco dpe_fix dpe_rev3 dpe_100 dpe_compact,$(config):slow $(config):fast)
+TSIM_RUNS = $(foreach config,dpe dpe_eco dpe_fix dpe_rev4 dpe_100 dpe_compact,$(config):slow $(config):fast)
 
 .PHONY: timing-sim timing-sim-runs timing-sim-self-test timing-sim-erratum
-timing-sim: handoff eco fix rev3 grade compact
+timing-sim: handoff eco fix rev4 grade compact
 	$(MAKE) --no-print-directory timing-sim-runs
 
 timing-sim-runs:

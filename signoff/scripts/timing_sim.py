@@ -17,13 +17,13 @@ CONFIGS = {
     "dpe": ("build/dpe", 12.5, 1),
     "dpe_eco": ("build/dpe_eco", 12.5, 1),
     "dpe_fix": ("build/dpe_fix", 12.5, 2),
-    "dpe_rev3": ("build/dpe_rev3", 12.5, 3),
-    "dpe_100": ("build/dpe_100", 10.0, 3),
-    "dpe_compact": ("build/dpe_compact", 12.5, 3),
+    "dpe_rev4": ("build/dpe_rev4", 12.5, 4),
+    "dpe_100": ("build/dpe_100", 10.0, 4),
+    "dpe_compact": ("build/dpe_compact", 12.5, 4),
 }
 CORNERS = {"slow": ("ss_100C_1v60", "max"), "fast": ("ff_n40C_1v95", "min")}
 TESTS = ["resets", "registers", "stream", "revision", "read_reset", "table_meet", "scan"]
-# revision 3 keeps a crossing access's acknowledge through a core reset, which the crossing test checks
+# from revision 3 on a crossing access keeps its acknowledge through a core reset, which the crossing test checks
 REVISION3_TESTS = TESTS[:-1] + ["crossing"] + TESTS[-1:]
 # the erratum run: the crossing test alone on revision 2's netlist, whose outcome is recorded, not judged
 ERRATUM_CONFIG = "dpe_fix"

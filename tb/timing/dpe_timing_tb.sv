@@ -335,7 +335,8 @@ module dpe_timing_tb;
     source_restart = 0;
 
     if (core_resetting) return;
-    if (!input_allowed && now >= input_stop_time)
+    // from revision 4 on, TABLES_READY at 0 holds only a bin's first word
+    if (!input_allowed && now >= input_stop_time && (revision < 4 || !reader_synced || bin_word == 0))
       fail(MISMATCH, "cube word taken while CTRL.TABLES_READY is 0");
     if (!reader_synced) begin
       if (!word[61]) return;
