@@ -1,4 +1,4 @@
-# the compact derivative: revision 3's RTL at 80 MHz, laid out by the flow's stages on the updated kit in the
+# the compact derivative: revision 4's RTL at 80 MHz, laid out by the flow's stages on the updated kit in the
 # second SoC's 2:1 slot; the flow's stages on the derivative's folder run in a nested make, which leaves these
 # rules out
 ifeq ($(COMPACT_NESTED),)
@@ -9,7 +9,7 @@ COMPACT_REPORTS = $(abspath $(COMPACT_BUILD))/reports
 COMPACT_RTL = $(addprefix $(COMPACT_SOURCE)/,$(FLOW_RTL))
 COMPACT_CONFIG = signoff/dpe_compact.toml
 COMPACT_SETTINGS = $(abspath compact/settings.tcl)
-COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_NESTED=1 GRADE_NESTED=1 FIX_NESTED=1 REV3_NESTED=1 FLOW_BUILD=$(COMPACT_BUILD) \
+COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_NESTED=1 GRADE_NESTED=1 FIX_NESTED=1 REV3_NESTED=1 REV4_NESTED=1 FLOW_BUILD=$(COMPACT_BUILD) \
   FLOW_RTL="$(COMPACT_RTL)" FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_SETTINGS_SOURCES="eco/settings.tcl" \
   ECO_KIT=$(ECO_KIT)
 
@@ -19,12 +19,12 @@ COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_NESTED=1 GRADE_NESTED=1 FIX_
 
 compact: compact-handoff
 
-# revision 3's copy of the sources
+# revision 4's copy of the sources
 compact-sources: $(COMPACT_SOURCE)/design.json
 
 $(COMPACT_SOURCE)/design.json: $(call flow_hash,$(FLOW_RTL) $(wildcard tb/*.sv tb/proofs/* model/*.py) design.json \
-    $(REV3_PATCHES) eco/revision2/sources.py)
-	python3 eco/revision2/sources.py --out $(COMPACT_SOURCE) $(REV3_PATCHES)
+    $(REV4_PATCHES) eco/revision2/sources.py)
+	python3 eco/revision2/sources.py --out $(COMPACT_SOURCE) $(REV4_PATCHES)
 
 # the flow's stages on the updated kit, each of them once the kit is derived
 compact-synth: $(COMPACT_SOURCE)/design.json eco-kit

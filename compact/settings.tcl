@@ -27,3 +27,7 @@ set read_capture {dout1*}
 
 # spare cells at release 1.3's reach, counted for this outline
 set spare_modules 154
+
+# routing
+# antenna repair with diodes alone: run A3's load gates included a clkinv_1, which the kit update bans
+set antenna_repair_options {-diode_only}

@@ -20,8 +20,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 
-# antennas, including the SRAM inputs that the run-time LEF gives a gate area
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+# antennas, including the SRAM inputs that the run-time LEF gives a gate area; a layout may ask for diodes
+# alone (antenna_repair_options), since the repair's load gates are taken from the LEF and can be a cell that the
+# updated kit bans
+set antenna_options [expr {[info exists antenna_repair_options] ? $antenna_repair_options : {}}]
+repair_antennas $diode_cell -ratio_margin $antenna_margin {*}$antenna_options
 check_placement
 check_antennas -report_file $reports/5_1_antenna.rpt
 

@@ -1,16 +1,16 @@
-# the 100 MHz grade: revision 3's RTL with the grade's own patch, laid out by the flow's stages on the updated
+# the 100 MHz grade: revision 4's RTL with the grade's own patch, laid out by the flow's stages on the updated
 # kit at a 10 ns core_clk; the flow's stages on the grade's folder run in a nested make, which leaves these rules out
 ifeq ($(GRADE_NESTED),)
 GRADE_BUILD ?= build/dpe_100
 GRADE_SOURCE = $(GRADE_BUILD)/src
 GRADE_RESULTS = $(abspath $(GRADE_BUILD))/results
 GRADE_REPORTS = $(abspath $(GRADE_BUILD))/reports
-GRADE_PATCHES = $(REV3_PATCHES) grade/rtl.patch
+GRADE_PATCHES = $(REV4_PATCHES) grade/rtl.patch
 GRADE_RTL = $(addprefix $(GRADE_SOURCE)/,$(FLOW_RTL))
 GRADE_PERIOD = 10.0
 GRADE_CONFIG = signoff/dpe_100.toml
 GRADE_SETTINGS = $(abspath grade/settings.tcl)
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE_NESTED=1 FIX_NESTED=1 REV3_NESTED=1 FLOW_BUILD=$(GRADE_BUILD) \
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_NESTED=1 FIX_NESTED=1 REV3_NESTED=1 REV4_NESTED=1 FLOW_BUILD=$(GRADE_BUILD) \
   FLOW_RTL="$(GRADE_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) FLOW_SETTINGS_SOURCES="eco/settings.tcl" \
   ECO_KIT=$(ECO_KIT) CORE_PERIOD=$(GRADE_PERIOD)
 
@@ -19,7 +19,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE_NESTED=1 FIX_NESTED=1 REV3_NESTE
 
 grade: grade-handoff
 
-# revision 3's copy of the sources with the grade's RTL patch on top, and its design description at 10 ns
+# revision 4's copy of the sources with the grade's RTL patch on top, and its design description at 10 ns
 grade-sources: $(GRADE_SOURCE)/design.json
 
 $(GRADE_SOURCE)/design.json: $(call flow_hash,$(FLOW_RTL) $(wildcard tb/*.sv tb/proofs/* model/*.py) design.json \
