@@ -529,3 +529,68 @@ the exception into ``reg_clk`` fails only in D4's case, which the integration
 notes carry as an erratum. The gate-level simulation of these cases, DRC, LVS
 and the rest of sign-off of dpe_rev3, the proofs, and the sign-off of the
 grade and the derivative were not part of the review.
+
+Revision 4 review
+=================
+
+Row L1 is the failing case that revision 4 corrects, seen at the ports of
+release 1.7. The plan of revision 4 (specification, section Revision 4, with
+the interface description's sections Streams, Registers, Requests that meet
+and Resets) was then reviewed by a reviewer who had no part in it (rows L2 to
+L6). The reviewer ran revision 4's RTL with the clear of ``TABLES_READY`` at
+36 points of a bin, with a register reset, a core reset and both resets while
+a bin finished, with table writes and repeated clears in mid-bin, and with a
+change of tables between bins. The reviewer also derived the new enable from
+the final netlist's cells, compared the netlists and scan chains of revisions
+3 and 4, and timed the new paths at ss and ff.
+
+====  ===================================  ========  ======================================  ==============================
+id    failing case                         severity  fix                                     covered by
+====  ===================================  ========  ======================================  ==============================
+L1    the usual table sequence started     serious   revision 4: ``TABLES_READY`` at 0       bench run ``TESTNAME``, which
+      while a bin is part-way through its            holds only a bin's first word           fails on revision 3's RTL; the
+      load: with words offered back to               (specification, section Revision 4);    review's 36 clear points
+      back, ``CTRL`` = 0 after word 51 of            revisions 1 to 3 keep it as an erratum
+      bin 0 lets one or two more words               with a way round it for software
+      in, then ``cube_rd_ready`` stays               (integration notes)
+      low, ``STATUS.IDLE`` stays 0 and a
+      table write is dropped, in
+      revisions 1 to 3; a register reset
+      in mid-bin leaves the same state
+L2    the clear meets a bin's first word:  minor     the specification gives a whole bin,    the review's sweep of the
+      the word is taken at the third                 with the last word 636 cycles after     clear against a bin's first
+      ``core_clk`` edge after the                    the first                               word (8 of 16 trials)
+      ``CTRL`` write, so 128 words follow
+      the clear, not at most 127
+L3    the same trace takes a first word    minor     the interface and the specification     the review's sweep
+      after the core's copy of                       state that a first word can be taken
+      ``TABLES_READY`` has fallen, which             up to and including the third
+      the ready rule as first written                ``core_clk`` edge after the
+      forbade                                        ``reg_clk`` edge that writes ``CTRL``
+L4    the plan's hold figure into          minor     corrected to +0.65 ns (from             the reviewer's timing at ff,
+      ``window_stale`` (+2.04 ns) came               ``u_ready_sync.q`` through the new      repeated on run V4's
+      from ss delays; at ff it is +0.653             cells)                                  extraction
+      ns
+L5    a dropped table write also drops     minor     the interface gives six cycles          the review's gaps around a
+      the prefetched window word, so                                                         table write (revision 3 gives
+      words on either side are taken up                                                      the same)
+      to 11 cycles apart, not 5 plus two
+L6    the plan's description of the        none      wording corrected                       none needed
+      ``o21ai`` term leaves out that the
+      other hold terms join behind it
+====  ===================================  ========  ======================================  ==============================
+
+The reviewer found sound the new enable, which equals revision 4's
+``window_invalid`` for all 8,192 values of its 13 inputs, ``_26160_`` as
+``chirp == 0``, the 12 changed pins as the only difference between the
+netlists of revisions 3 and 4, the unchanged scan chains, ``ID`` 0x44504504
+with the other reads of bits 0 to 3 unchanged over 100,000 random vectors,
+and the new net ``fix_bin_start`` (921.1 um, 0.246 pF against the
+``buf_4``'s 0.353 pF, 1.10 ns of slew at ss against 1.35 ns). In every RTL run
+the part-loaded bin finished, ``IDLE`` rose, the table writes were performed
+and the bins after a change of tables matched their cases. 11 of the 12
+bench runs of revision 3 passed on revision 4's RTL, with 1,135 cycles a bin
+and 291,741 cycles a frame as before, and ``reg_reset`` failed because it
+expected input to stop in mid-bin after a register reset. The gate-level and
+SDF simulation, shift mode, the tt corner, DRC, LVS, the proofs, the grade,
+the derivative and power were not part of the review.

@@ -85,10 +85,10 @@ Hand-off sets
 ``make handoff`` writes the frozen design's set under build/dpe/handoff,
 ``make eco`` the ECO's set under build/dpe_eco/handoff, ``make fix`` the
 set of revision 2 under build/dpe_fix/handoff, ``make rev3`` the set of
-revision 3 under build/dpe_rev3/handoff, ``make grade`` the set of the
-100 MHz grade under build/dpe_100/handoff, and ``make compact`` that of the
-compact derivative under build/dpe_compact/handoff. All six hold the same
-files.
+revision 3 under build/dpe_rev3/handoff, ``make rev4`` the set of revision 4
+under build/dpe_rev4/handoff, ``make grade`` the set of the 100 MHz grade
+under build/dpe_100/handoff, and ``make compact`` that of the compact
+derivative under build/dpe_compact/handoff. All seven hold the same files.
 
 =============================  ===============================================
 file                           contents
@@ -212,10 +212,9 @@ Revision 3
 ==========
 
 Revision 3 is a metal-only fix on revision 2's routed database
-(specification, section Revision 3). ``make rev3`` writes its hand-off set
-under build/dpe_rev3/handoff, with the same files as the other sets. The
-100 MHz grade and the compact derivative are built from revision 3 since
-release 1.7.
+(specification, section Revision 3), released in 1.7. ``make rev3`` writes its
+hand-off set under build/dpe_rev3/handoff, with the same files as the other
+sets. Its layout is the start of revision 4, which carries its changes.
 
 Erratum D4 of revisions 1 and 2
 -------------------------------
@@ -261,6 +260,62 @@ The ``mux2_2`` and the ``HI`` output of the tie cell of module 140 are used,
 and the ``HI`` output of module 152's tie cell loses one of its loads. The fix
 changes 9 pins on 8 nets, two of them new, and no cell (run V3).
 ``dpe_spares.tsv`` of the revision 3 set lists the 1,887 cells that are still
+free, and ``dpe_spare_modules.tsv`` the 189 modules whose register is free.
+
+Revision 4
+==========
+
+Revision 4 is a metal-only fix on revision 3's routed database
+(specification, section Revision 4), and the revision that release 1.8
+delivers. ``make rev4`` writes its hand-off set under build/dpe_rev4/handoff,
+with the same files as the other sets. The 100 MHz grade and the compact
+derivative are built from revision 4.
+
+Erratum L1 of revisions 1 to 3
+------------------------------
+
+In revisions 1 to 3 ``CTRL.TABLES_READY`` = 0 holds input at any word, so a
+clear of ``TABLES_READY`` while a bin is part-way through its load leaves that
+bin part-loaded. ``STATUS.IDLE`` then stays 0, a table write is dropped and
+sets ``TABLE_DROP``, and nothing moves until ``TABLES_READY`` is set again
+(design review L1, interface description, sections Registers and Requests
+that meet). The usual table sequence started in mid-bin therefore waits for
+ever, and so does one started after a register reset in mid-bin, which clears
+``CTRL``. Every configuration released up to 1.7 carries it: the frozen
+design, the kit update's ECO, revisions 2 and 3, and the grade and the
+derivative of releases 1.4 to 1.7. Software on those revisions must stop the
+cube source at a bin boundary before it clears ``TABLES_READY``. After a
+register reset in mid-bin it can set ``TABLES_READY`` again, so that the bin
+completes, and stop the source at the next bin boundary before the sequence,
+or assert a core reset, which drops every bin in the block.
+
+Registers and reset
+-------------------
+
+``ID`` reads 0x44504504. Nothing else in the register map changes. A clear of
+``TABLES_READY``, by a write or by a register reset, lets a bin that is
+part-way through its load finish, and holds the next bin's first word. The
+power-up order of the resets is revision 3's.
+
+Masks, abstract and views
+-------------------------
+
+The fix changes only the routing masks below met4. The base layers, li1, via3,
+met4, via4 and met5 are revision 3's, shape for shape (``make rev4-masks``).
+The abstract is revision 3's, byte for byte. The timing views keep their
+1,087 arcs. At ss_100C_1v60 41 arcs change by more than 5 ps, all of them on
+the register port: the ``reg_clk`` minimum period goes from 5.102 to 5.160 ns,
+and no other arc moves by more than 0.04 ns. At tt_025C_1v80 11 arcs and at
+ff_n40C_1v95 one arc change by more than 5 ps (``eco/view_changes.py``, run
+V4).
+
+Spare cells
+-----------
+
+The ``inv_4`` and ``nand2_2`` of module 123 and the ``buf_4`` of module 116
+are used, and module 152's ``mux2_2`` now serves ``ID`` bit 2. The fix changes
+12 pins on 12 nets, three of them new, and no cell (run V4).
+``dpe_spares.tsv`` of the revision 4 set lists the 1,884 cells that are still
 free, and ``dpe_spare_modules.tsv`` the 189 modules whose register is free.
 
 Release 1.3
@@ -311,13 +366,14 @@ unchanged. The scan data into that register now passes module 106's buffer.
 100 MHz grade
 =============
 
-The 100 MHz grade is revision 3 with ``core_clk`` at 10 ns (specification,
+The 100 MHz grade is revision 4 with ``core_clk`` at 10 ns (specification,
 section 100 MHz grade). It is a new layout on the updated kit, and its
 hand-off set under build/dpe_100/handoff holds the same files as the others.
-Releases 1.4 to 1.6 built it from revision 2, and release 1.7 lays it out
-again from revision 3 with the same flow and settings (run G7). The figures
+Releases 1.4 to 1.6 built it from revision 2 and release 1.7 from revision
+3, and release 1.8 lays it out again from revision 4 with the same flow and
+settings (run G8). The figures
 below are those of release 1.6's layout (runs S13 and R9) where not marked
-otherwise, and the README gives release 1.7's. For the SoC it differs from
+otherwise, and the README gives release 1.8's. For the SoC it differs from
 revision 2's set as follows.
 
 - Clock: ``core_clk`` at 100 MHz, with the same 0.4 ns setup and 50 ps hold
@@ -338,25 +394,25 @@ revision 2's set as follows.
   the netlist and the clock tree are new. At ff_n40C_1v95 the moves are under
   0.56 ns. A SoC must time the grade from its own views.
 - Power on the workload at tt_025C_1v80 and 100 MHz: 142.11 mW, of which 22.94 mW is the clock (revision 2 at 80 MHz: 119.38 and 18.32 mW) and 66.0 mW the nine SRAMs by the power check's count.
-- Reset, scan and test behave as in revision 3. The core reset is released by
+- Reset, scan and test behave as in revision 4. The core reset is released by
   twelve registers inside the block, which the SoC does not see.
 - The abstract is a drop-in: outline, pin shapes and order, supply pins and
   obstructions are revision 2's. The antenna figures differ on 244 of the 277
   signal pins, because the nets behind the pins are new.
 - The 190 spare modules stand where release 1.3 put them, and all 1,900 spare
-  cells are free again, since revision 3's logic is in the grade's netlist.
+  cells are free again, since revision 4's logic is in the grade's netlist.
 
 Compact derivative
 ==================
 
-The compact derivative is revision 3 at 80 MHz in the second SoC's 2:1 slot
-(specification, section Compact derivative). It is a new layout on the
-updated kit, and its hand-off set under build/dpe_compact/handoff holds the
-same files as the others. Releases 1.5 and 1.6 built it from revision 2, and
-release 1.7 lays it out again from revision 3 with the same flow and settings
-(run A2). The figures below are those of release 1.6's layout (runs S14 and
-R9) where not marked otherwise, and the README gives release 1.7's. For the
-SoC it differs from revision 2's set as follows.
+The compact derivative is revision 4 at 80 MHz in the second SoC's 2:1 slot
+(specification, section Compact derivative). It is a new layout on the updated
+kit, and its hand-off set under build/dpe_compact/handoff holds the same files
+as the others. Releases 1.5 and 1.6 built it from revision 2, and releases 1.7
+and 1.8 lay it out again from revisions 3 and 4 with the same flow and
+settings (runs A2 and A3). The figures below are those of release 1.6's layout
+(runs S14 and R9) where not marked otherwise, and the README gives release
+1.8's. For the SoC it differs from revision 2's set as follows.
 
 - Outline: the die is 2,683.18 by 1,340.96 um (3,598,037 um2), the slot of
   2,683.2 by 1,341.6 um on the placement grid, and the core 2,662.94 by
@@ -388,4 +444,4 @@ SoC it differs from revision 2's set as follows.
   17.88 mW is the clock and 60.07 mW the nine SRAMs by the power check's
   count (revision 2 in release 1.3: 119.38 and 18.32 mW).
 - Function, registers, ``ID``, reset lengths, scan and test behave as in
-  revision 3. The 154 spare modules hold 1,540 cells, all free.
+  revision 4. The 154 spare modules hold 1,540 cells, all free.

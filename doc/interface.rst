@@ -42,7 +42,7 @@ port                    dir    clock     function
 ``scan_out[8:0]``       out              scan chain outputs
 ======================  =====  ========  ==============================================
 
-The 100 MHz grade and the compact derivative are built from revision 3 and
+The 100 MHz grade and the compact derivative are built from revision 4 and
 behave exactly as it does at the ports and registers, cycle by cycle, with the
 same ``ID``. The grade differs only in the period of ``core_clk``.
 
@@ -69,9 +69,15 @@ either stream stalls both. Ordering between the streams is otherwise free. With
 both streams stalled, the DPE keeps accepting input until all four slots hold
 a bin, and then holds ``cube_rd_ready`` low.
 
-``cube_rd_ready`` is low while ``CTRL.TABLES_READY`` is 0, while a table write
-is being performed, while no slot is free for the next bin, and while the
-core domain is in reset. It is at most high one cycle in four.
+``cube_rd_ready`` is low while ``CTRL.TABLES_READY`` is 0 and the next word
+would start a bin, while a table write is being performed, while no slot is
+free for the next bin, and while the core domain is in reset. It is at most
+high one cycle in four. A write of 0 to ``CTRL`` reaches it through two
+synchronizer stages and its register, so a bin's first word can still be
+taken at any ``core_clk`` edge up to and including the third after the
+``reg_clk`` edge that writes ``CTRL``. That bin is then loaded to its end. In
+revisions 1 to 3 it is low while ``TABLES_READY`` is 0 at any word of a bin
+(erratum L1, section Registers).
 
 Register port
 =============
@@ -86,7 +92,7 @@ holds the read data in the acknowledge cycle of a read, and is 0 in all other
 cycles. An access to a register of the register domain takes at most four
 cycles. An access to a core register or to the tables crosses into
 ``core_clk``. It completes at most 16 ``reg_clk`` cycles after it starts, or
-after the core domain last leaves reset if that is later. In revision 3 an
+after the core domain last leaves reset if that is later. From revision 3 on an
 access that the core acknowledged before a core reset completes as it would
 without the reset, which can be while the core domain is still in reset.
 
@@ -101,7 +107,8 @@ address         name          domain  access
 ==============  ============  ======  =================================================
 0x0000          ``ID``        reg     read only, 0x44504501 (revision 1),
                                       0x44504502 (revision 2),
-                                      0x44504503 (revision 3)
+                                      0x44504503 (revision 3),
+                                      0x44504504 (revision 4)
 0x0001          ``CTRL``      reg     read/write, reset 0
 0x0002          ``STATUS``    core    read; write 1 to clear a sticky bit
 0x1000-0x107F   ``TABLE``     core    read/write, table words 0 to 127
@@ -129,7 +136,7 @@ bit   name              function
                         dropped
 4     ``MARKER_ERR``    sticky: a bin's first word lacked bit 60, or a later
                         word had it
-5     ``INPUT_HELD``    revisions 2 and 3, sticky: a cube word was offered
+5     ``INPUT_HELD``    revisions 2 to 4, sticky: a cube word was offered
                         while the load slot was not open; 0 in revision 1
 31:6                    0
 ====  ================  ========================================================
@@ -178,7 +185,18 @@ holds ``cube_rd_ready`` low for two cycles, so that no word can be taken
 between the check and the write. A table write that finds the core not idle is
 acknowledged, dropped, and sets ``TABLE_DROP``. The usual sequence is: clear
 ``CTRL.TABLES_READY``, wait for ``STATUS.IDLE``, write the tables, set
-``CTRL.TABLES_READY``.
+``CTRL.TABLES_READY``. It may start at any time. A bin that is part-way through
+its load when ``TABLES_READY`` falls is loaded to its end, input stops before
+the next bin's first word, and ``IDLE`` rises once the bins in the block have
+been transformed and unloaded.
+
+In revisions 1 to 3 ``TABLES_READY`` = 0 also holds the rest of a bin that is
+part-way through its load (erratum L1). ``IDLE`` then stays 0 until
+``TABLES_READY`` is set again, and a table write is dropped. Software for
+these revisions must stop the cube source at a bin boundary before it clears
+``TABLES_READY``. A register reset in mid-bin clears ``TABLES_READY`` in the
+same way, so after one the source must offer no word until the tables are
+written and ``TABLES_READY`` is set.
 
 Requests that meet
 ==================
@@ -203,15 +221,19 @@ any access during a register reset          ``csr_ack`` stays low; the master mu
                                             again after the reset
 register reset while a core access is       the core completes the access it has seen;
 crossing                                    a write is performed once or not at all
-core reset while a core access is           revision 3: acknowledged once, and performed
-crossing                                    after the reset if the core had not
-                                            acknowledged it before (table below);
+core reset while a core access is           revisions 3 and 4: acknowledged once, and
+crossing                                    performed after the reset if the core had
+                                            not acknowledged it before (table below);
                                             revisions 1 and 2: performed after the reset,
                                             possibly a second time, and a read can
                                             return a word that is neither value
                                             (erratum D4)
-write of ``CTRL`` while bins are in flight  bins already taken complete;
-                                            ``TABLES_READY`` = 0 only stops input
+write of ``CTRL`` while bins are in flight  bins already taken complete, and a bin
+                                            part-way through its load is loaded to
+                                            its end; ``TABLES_READY`` = 0 then holds
+                                            the next bin's first word (revisions 1
+                                            to 3: the rest of the bin is held too,
+                                            erratum L1)
 ``cube_wr_ready`` and ``cfar_ready`` both   both streams hold their words; input stops
 low                                         when all four slots hold a bin
 ==========================================  ============================================
@@ -222,7 +244,7 @@ crossing's timing, so the ports do not decide which of two words a
 ``STATUS`` read returns.
 
 ==============  ==============================================  ==============================================
-access          revision 3                                      revisions 1 and 2
+access          revisions 3 and 4                               revisions 1 and 2
 ==============  ==============================================  ==============================================
 ``STATUS``      performed once; returns ``STATUS`` as at the    performed once or twice; returns ``STATUS``
 read            acknowledge before the reset if the core had    before or after the reset, or a word that is
@@ -241,7 +263,7 @@ table write     written after the reset if the core had not     written once mor
                 stays dropped
 ==============  ==============================================  ==============================================
 
-In every revision ``csr_ack`` comes once for each access. In revision 3 it
+In every revision ``csr_ack`` comes once for each access. From revision 3 on it
 comes as without the reset for an access that the core acknowledged before
 the reset, which can be during the core reset, and after the core domain
 leaves reset for any other.
@@ -256,7 +278,9 @@ reset               minimum length         effect of this reset alone
                                            sticky bits clear, output streams drop
                                            valid, the reader waits for the next word
                                            with bit 61 set
-``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears; ``csr_ack`` stays low
+``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears, so input stops before the
+                                           next bin's first word (revisions 1 to 3:
+                                           at once, erratum L1); ``csr_ack`` stays low
 ==================  =====================  ===========================================
 
 Both clocks must run during either reset. ``cube_rd_ready``, ``cube_wr_valid``
@@ -270,12 +294,12 @@ served once the domain has left reset.
 
 Both resets must be asserted at power-up and after a scan test, each for at
 least its minimum length, and ``reg_rst_n`` must fall no later than
-``core_rst_n`` rises. In revision 3 the core side's copy of the request and
+``core_rst_n`` rises. From revision 3 on the core side's copy of the request and
 its acknowledge have no reset, and become known only once the register reset
 has cleared the register side's request.
 
 A core reset ends every core access that the core has not yet acknowledged,
-and the access is performed after the reset. In revision 3 an access that
+and the access is performed after the reset. From revision 3 on an access that
 the core acknowledged before its domain entered reset keeps its acknowledge
 and its read data through the reset, is not performed again, and completes
 as it would without the reset. In revisions 1 and 2 the reset took such an

@@ -274,7 +274,11 @@ ignored. The reader takes at most one word every four
 cycles, because it windows one complex sample a cycle, and writes each
 windowed sample to position ``n`` (the chirp) of its channel in the load
 slot. ``cube_rd_ready`` is low while the next free slot is not available,
-while ``CTRL.TABLES_READY`` is 0, and while a table write is being performed.
+while ``CTRL.TABLES_READY`` is 0 and the next word would start a bin, and
+while a table write is being performed. A bin that is part-way through its
+load when ``TABLES_READY`` falls is therefore loaded to its end. The tables
+cannot change under it, because a table write is performed only while the core
+is idle, and no bin is in the block then.
 
 Transform
 ---------
@@ -355,8 +359,11 @@ reset               minimum length         effect of this reset alone
 ``core_rst_n``      4 ``core_clk`` cycles  core logic returns to idle, all bins in the
                                            block are lost, sticky status bits clear,
                                            the reader waits for the next frame start
-``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears, so ``cube_rd_ready``
-                                           falls, bins already accepted complete
+``reg_rst_n``       2 ``reg_clk`` cycles   ``CTRL`` clears, so input stops before
+                                           the next bin's first word; a bin
+                                           part-way through its load is loaded to
+                                           its end, and bins already accepted
+                                           complete
 ==================  =====================  ===========================================
 
 Both clocks run during a reset. The core domain is in reset from the second
@@ -1303,12 +1310,105 @@ worst setup at ss, hold at ff of the block      +1.599 ns, +0.081 ns (flow's rep
                                                 revision 2)
 ==============================================  ===========================================
 
-``dpe_100`` and ``dpe_compact`` are laid out again from revision 3's sources
+Revision 4
+==========
+
+Revision 4 lets a bin that is part-way through its load finish when
+``CTRL.TABLES_READY`` falls, so that the usual table sequence of the interface
+description (section Registers) can start at any time (design review L1). In
+revisions 1 to 3 the reader holds ``cube_rd_ready`` low and drops its
+prefetched window word at any word while ``TABLES_READY`` is 0. A bin cut
+short in that way never completes, ``STATUS.IDLE`` stays 0, and the sequence
+waits for it. Revision 4 reads ``ID`` as 0x44504504 and changes only the
+reader's input enable. Its RTL is revision 3's with one more patch
+(eco/revision4/rtl.patch), and the testbench's patch (eco/revision4/bench.patch)
+expects the new ``ID`` and adds the table sequence in mid-bin (verification
+plan, section Revision 4). It is made in metal alone on the routed layout of
+revision 3, and the 100 MHz grade and the compact derivative are laid out
+again from its sources.
+
+Change
+------
+
+=========================  ======================================  ==============================================
+term in ``u_reader``       revision 3                              revision 4
+=========================  ======================================  ==============================================
+``window_invalid``         ``!tables_ready || hold_input``         ``(!tables_ready && !bin_open) ||
+                                                                   hold_input``
+``cube_rd_ready`` next     ``tables_ready && ...``                 ``(tables_ready || bin_open) && ...``
+state
+``IDENTITY`` in            0x44504503                              0x44504504
+``u_csr``
+=========================  ======================================  ==============================================
+
+``bin_open`` is ``chirp != 0``: a bin's first word has been taken and its
+last has not. ``tables_ready`` is the core's synchronized copy of
+``CTRL.TABLES_READY``. With ``tables_ready`` low, the reader now goes on
+taking words and reading window words until ``chirp`` wraps to 0 after word
+127, and then holds the next bin's first word, as it held every word before.
+The table write's hold (``hold_input``) still stops input at any word.
+
+The rest of the bin is windowed with the tables that windowed its first
+words. A table write is performed only at its idle check with ``STATUS.IDLE``
+at 1, and ``IDLE`` needs ``chirp`` at 0 and no bin in any slot, so no table
+word changes while a bin is in the block. The cleared bit reaches the reader
+through the two stages of its synchronizer and the ready register, so a
+bin's first word can still be taken at the third ``core_clk`` edge after
+the ``reg_clk`` edge that writes ``CTRL``, and at any edge before it. Such a bin is loaded whole, like
+any other started bin. A register reset clears ``CTRL`` and acts on the
+reader in the same way as a write of 0.
+
+With a source that offers words back to back, the sequence then runs as
+follows. The reader takes the rest of the bin at its usual rate of one word
+in five cycles. That is a whole bin at most, when the clear meets a bin's
+first word, and the last word is then taken 636 cycles after the first. The bins in the block are
+transformed and unloaded in order, ``IDLE`` rises, the table writes are
+performed, and input resumes with the next bin's first word once
+``TABLES_READY`` is set again. Nothing else changes: pins, pin order, the
+register map apart from ``ID``, every other result that the testbench checks,
+and the cycles of a bin and a frame are revision 3's.
+
+Layouts
+-------
+
+``dpe_rev4`` is revision 4 made as a metal-only fix on the routed database of
+``dpe_rev3``, with spare cells alone (eco/revision4/edits.tcl). In the final
+netlist the core's copy of ``TABLES_READY`` (``u_csr_core.u_ready_sync.q``)
+has one functional load, input ``B1`` of an ``o21ai`` beside the core side
+of the register port (``u_csr_core``). The ``o21ai`` joins ``tables_ready`` with one term of the table write's
+hold, and the ``nor2`` after it adds the others, which gives the term that both
+``window_invalid`` and the ready's next state take. ``B1`` moves to
+``tables_ready || bin_open``, formed as the NAND of ``!tables_ready`` and
+``chirp == 0`` by the ``inv_4`` and the ``nand2_2`` of spare module 123. The
+reader's own ``chirp == 0`` (net ``_26160_``, a ``nor2`` about 800 um west)
+reaches them through the ``buf_4`` of spare module 116, because the ``nor2_1``
+would drive the 921 um of wire with a slow edge. For ``ID``, bit 0's ``o21ai``
+goes back to revision 2's tie, bit 1's register back to its own data, and
+revision 2's ``ID`` multiplexer (the ``mux2_2`` of module 152) moves to bit 2,
+where its output net keeps the name that revision 2 gave it. The fix stage
+and its wiring cut are revision 3's (section Revision 3, Layouts).
+
+==============================================  ===========================================
+figure                                          ``dpe_rev4`` (run V4)
+==============================================  ===========================================
+pins changed, nets changed                      12 pins on 12 nets, 3 of them new
+spare cells used                                ``inv_4`` and ``nand2_2`` of module 123,
+                                                ``buf_4`` of module 116; module 152's
+                                                ``mux2_2`` rewired
+wiring cut back                                 45 pieces on 7 nets
+longest new net                                 ``fix_bin_start``, 921 um, 0.247 pF,
+                                                1.06 ns slew at ss
+masks changed                                   mcon, met1, via, met2, via2, met3
+setup at ss, hold at ff through the new term    +3.099 ns into ``cube_rd_ready``, +0.65 ns
+                                                into ``window_stale``
+worst setup at ss, hold at ff of the block      +1.599 ns, +0.081 ns (flow's report, as
+                                                revision 3)
+==============================================  ===========================================
+
+``dpe_100`` and ``dpe_compact`` are laid out again from revision 4's sources
 with the flows, settings and floorplans of sections 100 MHz grade and Compact
 derivative, which otherwise describe them as built from revision 2. Their
-function, register map and ``ID`` are revision 3's. In the grade, copy 3 of
-the core reset's release reaches three registers fewer. Their figures: see
-runs.
+function, register map and ``ID`` are revision 4's. Their figures: see runs.
 
 100 MHz grade
 =============
