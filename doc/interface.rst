@@ -91,13 +91,18 @@ present the next access in the cycle after the acknowledge. ``csr_rdata``
 holds the read data in the acknowledge cycle of a read, and is 0 in all other
 cycles. An access to a register of the register domain takes at most four
 cycles. An access to a core register or to the tables crosses into
-``core_clk``. It completes at most 16 ``reg_clk`` cycles after it starts, or
-after the core domain last leaves reset if that is later. From revision 3 on an
-access that the core acknowledged before a core reset completes as it would
-without the reset, which can be while the core domain is still in reset.
+``core_clk``. It completes at most 16 ``reg_clk`` cycles after it starts while
+``core_clk`` runs at least 1.5 times as fast as ``reg_clk``, and at most 20 at
+any allowed ratio, or after the core domain last leaves reset if that is
+later. An access presented in the cycle after the previous acknowledge first
+waits for that handshake to return to zero through both synchronizers, and a
+performed table write adds its hold, check and write cycles (run D3). From
+revision 3 on an access that the core acknowledged before a core reset
+completes as it would without the reset, which can be while the core domain
+is still in reset.
 
-Every address is acknowledged. Addresses not in the table below read 0 and
-ignore writes.
+Addresses not in the table below read 0, ignore writes and are answered by
+the register domain, within four cycles.
 
 Registers
 ---------
@@ -141,6 +146,9 @@ bit   name              function
 31:6                    0
 ====  ================  ========================================================
 
+A read returns ``STATUS`` as at one ``core_clk`` edge of the access. ``IDLE``
+and each sticky bit follow the ports by at most two ``core_clk`` cycles.
+
 Sticky bits are set by the core and cleared by a core reset or by writing 1
 to them. Where a set and a clear of one bit meet in one cycle, the set wins.
 
@@ -168,9 +176,10 @@ output streams. The bit is never set by a word offered while three bins or
 fewer are in the block. When four bins are in the block, all 128 words of the
 newest have been taken and the oldest has offered no word on either output
 stream, the load slot closes once the newest bin's last sample has been
-written. That is 9 to 12 cycles after its last word is taken, and longer while
-the load queues are full. A word offered from then on sets the bit. Between
-these two cases the ports do not decide it. Back-pressure on either output
+written. That is 9 cycles after its last word is taken, and at most 14
+cycles while the load queues are full (section Working banks of the
+specification). A word offered from then on sets the bit. Between these two
+cases the ports do not decide it. Back-pressure on either output
 stream stalls both, so holding either one long enough fills the four slots.
 Because the transform takes longer than loading, a source that offers words
 back to back also fills all four slots, so the bit is then set with free
@@ -205,7 +214,7 @@ Requests that meet
 case                                        outcome
 ==========================================  ============================================
 table write while a bin is loaded,          dropped, ``TABLE_DROP`` set, acknowledged;
-transformed or unloaded                     the stream is not stalled beyond two cycles
+transformed or unloaded                     the stream is not stalled beyond six cycles
 table write when a first cube word          the word is taken and the write is dropped
 arrives in the same cycle
 table read during a transform               served; the transform is not disturbed
@@ -289,8 +298,9 @@ and ``cfar_valid`` are low from the second ``core_clk`` edge after
 after ``core_rst_n`` is high again. A word may be taken in the two cycles
 after ``core_rst_n`` falls, and is then lost. ``csr_ack`` is low from the
 moment ``reg_rst_n`` falls until two ``reg_clk`` edges after it rises. An
-access may be presented in the first cycle after either reset ends, and is
-served once the domain has left reset.
+access may be presented from the ``reg_clk`` cycle in which ``reg_rst_n``
+rises, or in the first cycle after a core reset ends, and is served once the
+domain has left reset.
 
 Both resets must be asserted at power-up and after a scan test, each for at
 least its minimum length, and ``reg_rst_n`` must fall no later than

@@ -184,7 +184,8 @@ channels (I and Q). The output exponent ``e`` is the smallest in 0 to 15 for
 which every ``m = floor(v / 2^e + 1/2)`` lies in -64 to 63. If none does,
 ``e = 15``, each ``m`` is clamped to -64 to 63, and ``OUTPUT_SAT`` is set. A
 rounding carry (63.5 rounding to 64) thus moves the bin to the next exponent.
-Bits 60 and 61 are set on bin ``k = 0`` as on the input, and bits 63:62 are 0.
+Bit 60 is set on Doppler bin ``k = 0`` of every range bin, and bit 61 on
+``k = 0`` of a range bin whose first word had bit 61. Bits 63:62 are 0.
 
 Channel aligner
 ---------------
@@ -229,6 +230,22 @@ transform writes, load writes and unload reads. The transform has priority
 on both ports. Load and unload requests wait in the bank's queue and are
 served in cycles when the transform does not use port 0.
 
+A bank serves a queued load write before any unload read, so only the
+transform's writes hold the load back. In passes 2 to 6 each half of a pass
+writes the same four banks in all of its 16 issue cycles, and the second half
+of pass 6 runs on into the next channel's pass 0, whose first cycle writes one
+of those banks again. A bank's port 0 is therefore held for at most 17
+consecutive cycles. The load register stops while any queue counts three
+of its four entries, and a count falls two cycles after the port takes the
+entry. The last words of a bin (positions 96 to 127) place their samples in
+the four banks of their parity, and no three positions in a row have the same
+parity, so a hold stops the reader for at most five cycles. A bin's last
+word then closes the load slot 9 cycles after it is taken while nothing holds
+the reader (four channel cycles, the expansion and two window stages, the
+load register and the close), and at most 14 cycles after it in all. The reference model steps
+the reader, the credits and the queues against the write schedule of two
+bins' transforms from every start cycle, and checks both bounds (run D3).
+
 Slots
 -----
 
@@ -270,9 +287,10 @@ which is the first word of a bin and of a frame. From then on it takes exactly
 128 words a bin. A bin's frame-start flag is bit 61 of its first word. A first
 word without bit 60, or a later word with bit 60, sets ``MARKER_ERR`` and is
 otherwise processed as usual. Bit 61 on a word other than a bin's first is
-ignored. The reader takes at most one word every four
-cycles, because it windows one complex sample a cycle, and writes each
-windowed sample to position ``n`` (the chirp) of its channel in the load
+ignored. The reader takes at most one word every four cycles, because it
+windows one complex sample a cycle. Inside a bin it takes one word every five
+cycles while nothing holds it, 640 cycles a bin. It writes each windowed
+sample to position ``n`` (the chirp) of its channel in the load
 slot. ``cube_rd_ready`` is low while the next free slot is not available,
 while ``CTRL.TABLES_READY`` is 0 and the next word would start a bin, and
 while a table write is being performed. A bin that is part-way through its
@@ -1468,11 +1486,14 @@ Changes
 
 No unit needs a pipeline stage, a retimed stage or another issue order at
 10 ns, so the engine pipeline stays at four cycles, the exponent loop at six,
-and the pass and channel intervals at 42 and 32 cycles. The testbench measures
-1,135 cycles a bin (limit 1,152), because the four pipeline cycles of a bin's
-last pass overlap the first channel of the next bin (the formula of section
-Throughput counts them, 1,140), and 291,741 cycles for a frame of 256 bins,
-2.92 ms at 10 ns (limit 4 ms). These are revision 2's figures.
+and the pass and channel intervals at 42 and 32 cycles. In a back-to-back
+frame the bins leave exactly 1,136 cycles apart at 12.5 ns and at 10 ns (limit
+1,152), which is the 1,140 of section Throughput less the four pipeline cycles
+of a bin's last pass, since these overlap the first channel of the next bin
+(run D3). The testbench's ``bin_cycles`` figure, 1,135, is the mean completion
+interval over the frame, which the first bins lower. A frame of 256 bins takes
+291,741 cycles, 2.92 ms at 10 ns (limit 4 ms). The testbench's figures are
+revision 2's.
 
 Two things change: the core reset's release, in the RTL, and the place of the
 SRAM read capture registers, in placement.

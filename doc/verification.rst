@@ -16,8 +16,9 @@ Bench runs
 ==================  ====================================================================
 run                 what it covers
 ==================  ====================================================================
-``workload``        one 256-bin frame at full rate; prints ``bin_cycles`` and
-                    ``frame_cycles`` and gives the activity for power
+``workload``        one 256-bin frame at full rate; prints ``bin_cycles`` (the mean
+                    interval between bin completions) and ``frame_cycles`` and gives
+                    the activity for power
 ``cases``           every directed case of tests/cases with its own table, sticky bits
                     after each, and six bins of constant chirps whose results the
                     bench computes itself
@@ -108,8 +109,8 @@ when no word has been offered with four bins or more in the block since the
 request of the last clear, or since the last core reset. It must return 1
 when, since the last clear, a word has waited for 32 cycles with four whole
 bins in the block and no word of the oldest offered on either output. The
-interface gives 9 to 12 cycles for the newest bin's last samples, and more
-while the load queues are full, which the ports do not show. Any other read
+interface gives 9 to 14 cycles for the newest bin's last samples, depending
+on the load queues, which the ports do not show. Any other read
 may return either value. The reference model gives the rule itself, cycle by
 cycle, with unit tests for set, hold, clear, a set against a clear, and core
 reset.
@@ -182,7 +183,8 @@ The grade's sources are revision 2's with the grade's RTL patch, and its bench
 is revision 2's, unchanged (tb/ with revision 2's bench and model patches).
 ``make grade-bench`` runs the sign-off command's design and bench checks on
 the grade's copy, and ``make grade-proofs`` the proofs. The bench passes in
-all its runs, with 1,135 cycles a bin and 291,740 cycles a frame, as on
+all its runs, with a mean of 1,135 cycles a bin (``bin_cycles``, bins 1,136
+cycles apart after the frame's first) and 291,740 cycles a frame, as on
 revision 2, and the sixteen proofs pass, ``input_held`` among them. The
 proofs tap ``rst_n`` at the top level, which the grade keeps as the core reset
 that the register port's core side takes.
@@ -209,7 +211,8 @@ Compact derivative
 The compact derivative's sources are revision 2's patched copy without
 further change, and its bench is revision 2's, unchanged. The sign-off
 command's bench check passes in all sixteen items on the derivative's copy
-(runs S14 and S15), with 1,135 cycles a bin and 291,741 cycles a frame, and
+(runs S14 and S15), with a mean of 1,135 cycles a bin (``bin_cycles``) and
+291,741 cycles a frame, and
 its gate-level runs pass on the synthesized and the final netlist. The
 default draw of the mutation check catches 90% of all and of the control
 mutants and leaves revision 2's five survivors of that draw, with the reasons
@@ -568,8 +571,8 @@ frozen netlist 41,892 cell entries, 107,221 delay, 120,029 interconnect and
 which have no timing arc. The bin cycles are the mean interval between the
 completions of the stream test's four bins with about 9% back-pressure on
 each output. The last bin's unload has no transform beside it, so the figure
-lies below the 1,135 cycles of the full-frame workload run, which remains
-the throughput figure.
+lies below the 1,136 cycles between bins of the full-frame workload run
+(run D3), which remains the throughput figure.
 
 The self-test (``make timing-sim-self-test``, about a minute and a half)
 passes: at 9.0 ns the frozen netlist stops after 200 setup violations (the

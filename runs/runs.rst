@@ -89,6 +89,7 @@ R10  98b60f2  fix release  0.00      0.00      +0.056 ff  0         0      486,7
 R10  98b60f2  rev3 rel.    0.00      0.00      +0.056 ff  0         0      486,718
 R10  98b60f2  grade rel.   0.00      0.00      +0.073 ff  0         0      505,841
 R10  98b60f2  compact rel  0.00      0.00      +0.120 ff  0         0      491,065
+D3   7539181  RTL figures  n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -192,6 +193,10 @@ Records
 - `T5 <t5-d4-timing.rst>`_: design review D4 on revision 2's final netlist at
   ss and ff (mixed reads and setup violations at ``csr_rdata``), and revision
   3's three netlists passing the same test.
+- `D3 <d3-document-figures.rst>`_: the documents' figures checked on revision
+  3's RTL: register latency by clock ratio, bins 1,136 cycles apart, and the
+  load slot's closing, 9 to 14 cycles, with the model's check of it. Row D3
+  judges no layout.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S17 (``dpe_100``) and

@@ -50,7 +50,7 @@ signoff/pending and tb/pending list nothing.
 | hold | 50 ps uncertainty, at ss and ff | +0.050 ns at ff, +0.271 ns at ss | +0.056 ns at ff, +0.292 ns at ss | +0.056 ns at ff, +0.293 ns at ss | +0.056 ns at ff, +0.293 ns at ss | R10 |
 | port budgets | 0.4 ns setup uncertainty, cube streams 5.6 ns, CFAR 4.4 ns and register port 20 ns in and out | sdc check passes | the same | the same, and `cube_rd_valid` to `INPUT_HELD` +2.146 ns | the same, and `csr_write` setup 2.409 ns in the view | R10, S11 for `INPUT_HELD` |
 | SRAM paths | at least 0.5 ns setup slack at ss (estimates) | read 3.353 ns (own check) | read 3.256 ns | read 3.256 ns | read 3.256 ns | R10 |
-| throughput | at most 1,152 cycles a bin, a frame under 4 ms | 1,135 cycles, 291,741 cycles or 3.65 ms a frame | the same RTL | 1,135 cycles, 3.65 ms | 1,135 cycles, 3.65 ms | R10 |
+| throughput | at most 1,152 cycles a bin, a frame under 4 ms | 1,136 cycles a bin, 291,741 cycles or 3.65 ms a frame | the same RTL | 1,136 cycles, 3.65 ms | 1,136 cycles, 3.65 ms | R10, D3 for the bin |
 | clock insertion delay | at most 3.5 ns, and 3.35 ns midway at the latest register and under 3.5 ns late | 2.842 ns mean, 3.093 ns midway, 3.247 ns late (own check) | 2.899 ns mean, 3.158 ns, 3.316 ns late | the same, new sink included | the same as revision 2 | R10 |
 | clock skew | within 0.7 ns | 0.467 ns at ss | 0.486 ns at ss | 0.486 ns at ss | 0.486 ns at ss | R10 |
 | power | at most 19.2 mW of clock at tt_025C_1v80 on the workload (half of release 1.2's 38.38 mW, run R4) | 17.87 mW of 118.10 mW | 18.32 mW of 119.37 mW | 18.32 mW of 119.38 mW | 18.32 mW of 119.38 mW | R10 |
