@@ -235,15 +235,15 @@ transform's writes hold the load back. In passes 2 to 6 each half of a pass
 writes the same four banks in all of its 16 issue cycles, and the second half
 of pass 6 runs on into the next channel's pass 0, whose first cycle writes one
 of those banks again. A bank's port 0 is therefore held for at most 17
-consecutive cycles. The load register stops while any queue counts three
-of its four entries, and a count falls two cycles after the port takes the
-entry. The last words of a bin (positions 96 to 127) place their samples in
-the four banks of their parity, and no three positions in a row have the same
-parity, so a hold stops the reader for at most five cycles. A bin's last
-word then closes the load slot 9 cycles after it is taken while nothing holds
-the reader (four channel cycles, the expansion and two window stages, the
-load register and the close), and at most 14 cycles after it in all. The reference model steps
-the reader, the credits and the queues against the write schedule of two
+consecutive cycles. The load register stops while any queue counts three of
+its four entries, and a count falls two cycles after the port takes the entry.
+The last words of a bin (positions 96 to 127) place their samples in the four
+banks of their parity, and no three positions in a row have the same parity,
+so a hold stops the reader for at most five cycles. A bin's last word then
+closes the load slot 9 cycles after it is taken while nothing holds the reader
+(four channel cycles, the expansion and two window stages, the load register
+and the close), and at most 14 cycles after it in all. The reference model
+steps the reader, the credits and the queues against the write schedule of two
 bins' transforms from every start cycle, and checks both bounds (run D3).
 
 Slots
