@@ -548,10 +548,10 @@ the final netlist's cells, compared the netlists and scan chains of revisions
 ====  ===================================  ========  ======================================  ==============================
 id    failing case                         severity  fix                                     covered by
 ====  ===================================  ========  ======================================  ==============================
-L1    the usual table sequence started     serious   revision 4: ``TABLES_READY`` at 0       bench run ``TESTNAME``, which
-      while a bin is part-way through its            holds only a bin's first word           fails on revision 3's RTL; the
-      load: with words offered back to               (specification, section Revision 4);    review's 36 clear points
-      back, ``CTRL`` = 0 after word 51 of            revisions 1 to 3 keep it as an erratum
+L1    the usual table sequence started     serious   revision 4: ``TABLES_READY`` at 0       bench run ``reg_reset`` (seed
+      while a bin is part-way through its            holds only a bin's first word           1, ``+mid_bin``), which fails
+      load: with words offered back to               (specification, section Revision 4);    on revision 3's RTL; the
+      back, ``CTRL`` = 0 after word 51 of            revisions 1 to 3 keep it as an erratum  review's 36 clear points
       bin 0 lets one or two more words               with a way round it for software
       in, then ``cube_rd_ready`` stays               (integration notes)
       low, ``STATUS.IDLE`` stays 0 and a
@@ -563,11 +563,11 @@ L2    the clear meets a bin's first word:  minor     the specification gives a w
       ``core_clk`` edge after the                    the first                               word (8 of 16 trials)
       ``CTRL`` write, so 128 words follow
       the clear, not at most 127
-L3    the same trace takes a first word    minor     the interface and the specification     the review's sweep
-      after the core's copy of                       state that a first word can be taken
-      ``TABLES_READY`` has fallen, which             up to and including the third
-      the ready rule as first written                ``core_clk`` edge after the
-      forbade                                        ``reg_clk`` edge that writes ``CTRL``
+L3    the same trace takes a first word    minor     the interface and the specification     the review's sweep; the
+      after the core's copy of                       state that a first word can be taken    bench's ``mid_bin`` allows a
+      ``TABLES_READY`` has fallen, which             up to and including the third           first word up to four
+      the ready rule as first written                ``core_clk`` edge after the             ``core_clk`` cycles after the
+      forbade                                        ``reg_clk`` edge that writes ``CTRL``   acknowledge
 L4    the plan's hold figure into          minor     corrected to +0.65 ns (from             the reviewer's timing at ff,
       ``window_stale`` (+2.04 ns) came               ``u_ready_sync.q`` through the new      repeated on run V4's
       from ss delays; at ff it is +0.653             cells)                                  extraction

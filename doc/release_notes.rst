@@ -27,6 +27,45 @@ and run ``make signoff`` there, for example::
     git worktree add ../dpe-1.4 859ac2a
     make -C ../dpe-1.4 signoff
 
+Release 1.8
+===========
+
+Release 1.8 adds revision 4, with which the usual table sequence can start
+while a bin is part-way through its load (design review L1), and lays the
+100 MHz grade and the compact derivative out again from it (specification,
+section Revision 4).
+
+- Revision 4 holds input at a bin's first word alone while
+  ``CTRL.TABLES_READY`` is 0, so a bin that is part-way through its load when
+  the bit is cleared, by a write or by a register reset, is loaded to its end,
+  ``STATUS.IDLE`` rises once the bins in the block have left, and the table
+  writes are performed. ``ID`` reads 0x44504504. Pins, the other registers
+  and the cycles of a bin are revision 3's.
+- ``dpe_rev4`` is revision 4 as a metal-only fix on revision 3's routed
+  database, with the ``inv_4`` and ``nand2_2`` of spare module 123, the
+  ``buf_4`` of module 116 and revision 2's ``ID`` multiplexer rewired: no cell
+  added, moved or resized, and the base layers, li1 and via3 to met5
+  unchanged. Revision 3's layout is built as its start and is no longer
+  signed off on its own; release 1.7 signed it off at 98b60f2.
+- ``dpe_100`` and ``dpe_compact`` are built from revision 4's sources. The
+  derivative repairs antennas with diodes alone, since the repair's load gates
+  had taken a banned ``clkinv_1``.
+- The frozen design, the kit update's ECO and revision 2 are unchanged, and
+  their DEFs are byte-identical to release 1.7's. L1 stands against them and
+  against revision 3 as an erratum (integration notes, section Revision 4).
+- Verification: the RTL testbench of revision 4 begins the table sequence at
+  ten points of a bin, after ``CTRL`` writes and register resets, and fails on
+  revision 3; the timing simulation runs on revision 4's netlists; the
+  reference model checks the bound of the load slot's closing.
+- Documents: the register port's latency at low clock ratios, the stall of a
+  dropped table write, 1,136 cycles between bins, the reader's rate inside a
+  bin, the timing of ``STATUS``, the bound of ``INPUT_HELD``'s slot closing,
+  the recompressor's bit 61, the answer to unmapped addresses and the first
+  access after a register reset (run D3).
+- For the SoC: a new hand-off set for revision 4 and new sets for the grade
+  and the derivative, and erratum L1 with its way round for software on
+  earlier revisions.
+
 Release 1.7
 ===========
 

@@ -239,13 +239,13 @@ configuration    kit       period  slow run           fast run
 ``dpe``          original  12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_eco``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_fix``      updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
-``dpe_rev3``     updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
+``dpe_rev4``     updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_100``      updated   10.0    ss_100C_1v60, max  ff_n40C_1v95, min
 ``dpe_compact``  updated   12.5    ss_100C_1v60, max  ff_n40C_1v95, min
 ===============  ========  ======  =================  =================
 
 ``dpe`` and ``dpe_eco`` are revision 1, ``dpe_fix`` is revision 2, and
-``dpe_rev3``, ``dpe_100`` and ``dpe_compact`` are revision 3.
+``dpe_rev4``, ``dpe_100`` and ``dpe_compact`` are revision 4.
 
 The netlist is each configuration's final netlist (``6_final.v``, the
 hand-off's ``dpe.v``). Its SDF is written by the timer in a session of its
@@ -361,8 +361,10 @@ Tests
 
 Each of the twelve runs (six netlists, two corners) runs these tests in one
 simulation, in this order, and prints its simulated cycles and, for the
-stream test, the cycles a bin. ``crossing`` runs on revision 3's netlists
-only.
+stream test, the cycles a bin. ``crossing`` runs on the netlists of revision
+3 and later. The stream monitor fails a word taken while ``TABLES_READY`` is
+0 once the clear has crossed, and from revision 4 on only a word that starts a
+bin.
 
 ===================  =====================================================================
 test                 what it does
@@ -379,8 +381,8 @@ test                 what it does
 ``stream``           four consecutive range bins of the ``random`` case at the sustained
                      rate, with back-pressure on both output streams, every output word
                      checked; prints the cycles between completed bins
-``revision``         ``ID`` reads 0x44504501, 0x44504502 or 0x44504503 by revision; on
-                     revisions 2 and 3 ``INPUT_HELD`` is set by a word offered with four
+``revision``         ``ID`` reads 0x44504501 to 0x44504504 by revision; from revision 2
+                     on ``INPUT_HELD`` is set by a word offered with four
                      bins held and cleared by a write of 1
 ``read_reset``       a read of table word 17, of table word 90 and of ``ID``, each cut by a
                      register reset of minimum length asserted at a drawn phase of each of
@@ -394,7 +396,7 @@ test                 what it does
 ``crossing``         a ``STATUS`` read across a core reset of minimum length, asserted in
                      each ``core_clk`` cycle from the request's rise to the acknowledge,
                      with ``reg_clk`` 0 to 3 ns after ``core_clk`` in steps of 0.01 ns
-                     (revision 3)
+                     (revisions 3 and 4)
 ``scan``             shift mode at 50 ns on both clocks: every chain is filled and
                      emptied with a pseudo-random pattern, and each ``scan_out`` must
                      repeat its ``scan_in`` exactly the chain's length later; the mode
@@ -743,3 +745,80 @@ has no survivor in any draw. The other survivors lie in logic that revision
 3 does not change. All but the sequencer's ``fft_idle`` appear in the
 earlier draws (sections Surviving mutants and Revision 2), and ``fft_idle``
 was not examined.
+
+Revision 4
+==========
+
+Revision 4 is verified by revision 3's bench with the further patch
+eco/revision4/bench.patch, which ``make rev4-sources`` applies with the RTL
+of the revision to a copy of the sources. The patch was written from the
+interface description by an author other than the RTL's, who read the RTL
+patch while surveying the revision but built the checks from the rule. Every
+run expects ``ID`` = 0x44504504. The sign-off command's design check allows
+twelve runs, so the new test ``mid_bin`` runs after ``reg_reset`` with seed 1
+and the plusarg ``+mid_bin``, as revision 3's crossing test runs after
+``core_reset``.
+
+``mid_bin`` writes the tables of the ``random`` case, sets ``CTRL`` to 1 and
+offers words back to back with free output streams. At each of ten points it
+clears ``TABLES_READY`` while a bin is part-way through its load, by a write
+of 0 to ``CTRL`` (seven points) or by a register reset of minimum length
+(three), and runs the usual table sequence with the window of the
+``workload`` case, then sets ``CTRL`` again, and the next point swaps the two
+windows back. One stale window word changes 49 to 128 of a bin's 128 cube
+words in the reference model, so a bin windowed by old or mixed tables fails
+the output comparison.
+
+==============================  ============================================================
+check                           what it covers
+==============================  ============================================================
+every run                       ``ID`` reads 0x44504504.
+``reg_reset`` (seed 1)          After each register reset in mid-traffic the bin in load is
+                                loaded to its end, every bin taken completes, and no bin
+                                starts until ``CTRL`` is set again.
+``mid_bin`` points              The clear reaches the reader at words 2, 52, 126, 127, 3, 64
+                                and 125 (``CTRL`` writes) and 1, 51 and 126 (register
+                                resets), with 0 to 3 whole bins already in the block, both
+                                parities of the window pair at the start, middle and end of a
+                                bin.
+rest of the bin                 All 128 words of the cut bin are taken before ``IDLE``.
+next bin held                   A bin's first word taken later than four ``core_clk`` cycles
+                                after the ``reg_clk`` edge at which the bench sees the
+                                ``CTRL`` write's ``csr_ack``, or after the register reset,
+                                fails at once.
+``IDLE``                        ``IDLE`` reads 1 within (n + 2) x 1,152 cycles and two
+                                ``STATUS`` reads, for n bins in the block at the clear,
+                                because load, transform and unload each pass a bin within
+                                1,152 cycles (specification, Throughput).
+table writes                    All 64 window words read back their new value, and
+                                ``STATUS`` is ``IDLE`` with ``TABLE_DROP`` clear.
+after ``CTRL`` = 1              Input resumes, every bin is equal to its stored case with the
+                                window in place when its first word was taken, and the point
+                                returns every bin it offered.
+==============================  ============================================================
+
+On revision 3's RTL with this patch the bench fails in seven runs: six on
+``ID``, and ``reg_reset`` on the behaviour at every point, for example "the
+bin in load stopped at 52 of its 128 words", "STATUS.IDLE still 0 3608 cycles
+after the clear" and 64 table words that read their old value with
+``TABLE_DROP`` set. With the ``ID`` check left at revision 3's value only
+``reg_reset`` fails. Revision 4's RTL with the ready's term put back to
+``tables_ready``, or with the window term put back to ``!tables_ready``,
+fails ``reg_reset`` in the same way. With the ready's term forced to 1 the
+bench passes: the window term alone holds the next bin, because the ready's
+next state also needs ``window_ok_next``, which the window term clears. That
+mutant cannot be told apart at the ports, and the bench checks the two terms
+together.
+
+``IDLE`` came at 40% to 58% of the bound over seeds 1 to 7, so a drain up to
+about 1.7 times slower would still pass. The test holds no output stream and
+never pauses the source during a point, and it does not try a table write
+before ``IDLE``, a core reset inside the sequence, or accesses that race the
+cut bin's last word. A clear that lands exactly on a bin's boundary is the
+hold of revision 3 and is not aimed at. The word that a point reaches depends
+on the request's timing and was read in a debug copy of the bench for seeds 1
+and 3 only. ``reg_reset`` with ``+mid_bin`` takes 7 to 10 s alone against 1
+to 2 s before, and the twelve runs are further over the sign-off command's
+40 s guide. The timing simulation has no test of the sequence: its stream
+monitor accepts a word in mid-bin while ``TABLES_READY`` is 0 on revision 4,
+and its tests pass on the three netlists of revision 4.

@@ -90,6 +90,12 @@ R10  98b60f2  rev3 rel.    0.00      0.00      +0.056 ff  0         0      486,7
 R10  98b60f2  grade rel.   0.00      0.00      +0.073 ff  0         0      505,841
 R10  98b60f2  compact rel  0.00      0.00      +0.120 ff  0         0      491,065
 D3   7539181  RTL figures  n/a       n/a       n/a        n/a       n/a    n/a
+V4   8eb067e  fix route    0.00      0.00      +0.081 ff  n/a       0      486,718
+G8   6873311  route        0.00      0.00      +0.100 ff  0         0      n/a
+A3   6873311  route        0.00      0.00      +0.048 ff  0         0      n/a
+S19  24789da  fix signoff  0.00      0.00      +0.056 ff  0         0      486,718
+S20  24789da  grade sign.  0.00      0.00      +0.117 ff  0         0      502,854
+S21  24789da  compact sig  0.00      0.00      +0.046 ff  0         0      482,390
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -198,6 +204,13 @@ Records
   load slot's closing, 9 to 14 cycles, with the model's check of it. Row D3
   judges no layout.
 
+- `V4, G8, A3 and S19 to S21 <v4-revision4.rst>`_: revision 4 as a
+  metal-only fix on revision 3, the grade and the derivative laid out again
+  from revision 4 (the derivative's first layout took a banned ``clkinv_1``
+  as an antenna load gate, and it now repairs with diodes alone), and the
+  three sign-offs, SIGNOFF PASS for each (picture: fix-v4.png).
+
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
-(``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S17 (``dpe_100``) and
-S18 (``dpe_compact``), written by the sign-off command's ``--record`` option.
+(``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S19 (``dpe_rev4``), S20
+(``dpe_100``) and S21 (``dpe_compact``), written by the sign-off command's
+``--record`` option.
