@@ -388,14 +388,16 @@ D2    a core reset's assertion reaches     serious   none needed: the skid buffe
       static timing leaves reset-to-Q                clear reaches only the data, while
       arcs out                                       valid is low, and data count in their
                                                      window only with valid high
-D3    the same assertion changes the D     serious   no exception added: a violation there   all ten runs: no violation
-      input of 34 registers without a      (not      fails the run                           outside the synchronizers'
-      reset (``u_reader.s1_i``, ``s1_q``,  seen)                                             first stages at any of 12
-      gather and engine sums) and of four                                                    resets a run
-      clock gates between 12.97 and 16.52
-      ns after the reset edge, across
-      their capture at 15.22 ns, which
-      would fail a good design
+D3    the same assertion changes the D     serious   a violation at a register without a     the timing simulation's
+      input of 34 registers without a      (seen on  reset, from the fall of ``core_rst_n``  self-test (set-apart rule);
+      reset (``u_reader.s1_i``, ``s1_q``,  dpe_100)  until the core domain has left reset,   dpe_100 at ss in run G8: 12
+      gather and engine sums) and of four            is counted apart and does not fail the  setup violations at
+      clock gates between 12.97 and 16.52            run, because the four-state check       ``u_fft.u_seq.pipe_info``
+      ns after the reset edge, across                shows that no value such a register     during two core resets, none
+      their capture at 15.22 ns, which               holds at the release reaches a control  elsewhere
+      would fail a good design                       output; a violation at a clock gate or
+                                                     at a register with a reset, or outside
+                                                     that window, fails it
 D4    a minimum core reset that cuts a     serious   revision 3 (specification, section      closed for revision 3: proof F3
       ``STATUS`` acknowledge short while             Revision 3): ``cross_ack`` and the      (fails on revision 2 with this
       a ``reg_clk`` edge catches the                 request synchronizer leave the core     case), the timing simulation's

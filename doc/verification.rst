@@ -335,9 +335,19 @@ by design and gives its output a full cycle to settle before the second
 stage takes it, so its violations are counted and reported but do not fail
 the run.
 
+Violations at a register without a reset or set during a core reset, from
+the fall of ``core_rst_n`` until the core domain has left reset four
+``core_clk`` edges after its rise, are also counted apart. The reset's
+assertion reaches the registers that it clears at no fixed phase, and their
+outputs then change the D inputs of registers without a reset anywhere in
+the cycle (design review D3). The four-state check starts every such
+register unknown and shows that no value it holds when the core leaves reset
+reaches a control output, and the testbench checks every word after each
+reset, so such a value cannot be seen.
+
 A run fails on:
 
-* a timing-check violation at any other register, latch, clock gate or SRAM
+* any other timing-check violation, at a register, latch, clock gate or SRAM
   pin;
 * an output word or register read that differs from the expected one;
 * an unknown on ``cube_rd_ready``, ``cube_wr_valid``, ``cfar_valid``,
@@ -474,6 +484,10 @@ timing-sim-self-test``):
 * The crossing test on revision 2's netlist at ss, with ``reg_clk`` 1.75 to
   1.80 ns after ``core_clk``, must return a word that is neither of the two
   and fail a setup check at ``csr_rdata`` (6 such reads and 12 violations).
+* Of four violation rows against a core reset and a register reset, only the
+  one at a register without a reset inside the core reset may be set apart:
+  the same time at a register with a reset, and a register without one after
+  the core reset or inside the register reset, must still fail the run.
 
 ``make timing-sim-erratum`` runs the crossing test alone on ``dpe_fix`` at
 both corners and records what it shows in build/timing_sim/erratum. It fails

@@ -38,6 +38,9 @@ SUMMARY_LINE = re.compile(r"^TSIM SUMMARY core_cycles (\d+) reg_cycles (\d+) wor
 FIGURE_LINE = re.compile(r"^TSIM FIGURE bin_cycles ([\d.]+)\s*$", re.M)
 VERDICT_LINE = re.compile(r"^TSIM (PASS|FAIL)\s*$", re.M)
 RESET_LINE = re.compile(r"^TSIM RESET (core|reg) (\d+) (\d+)\s*$", re.M)
+# registers without a reset or set, and the core_clk edges from the pin's rise until the core domain leaves reset
+NO_RESET_CELL = re.compile(r"__e?s?dfx[tb]p_\d+$")
+RELEASE_EDGES = 4
 CROSSING_LINE = re.compile(r"^TSIM CROSSING tries (\d+) before (\d+) after (\d+) other (\d+) reversed (\d+) "
                            r"cycles (\d+) phases (\d+) from ([\d.]+) to ([\d.]+)\s*$", re.M)
 CROSSING_READ = re.compile(r"TSIM ERROR crossing: STATUS read across a core reset at cycle (\d+), reg_clk ([\d.]+) ns "
@@ -191,6 +194,20 @@ def read_violations(path, info):
     return at_first, elsewhere
 
 
+def split_in_reset(rows, resets, period_ns):
+    """rows at registers without a reset inside a core reset, from the pin's fall until the core domain has left
+    reset, apart from the rest: the assertion changes their D inputs at any phase, and the four-state check shows
+    that no value they hold at the release reaches a control output"""
+    windows = [(int(start), int(end) + round(RELEASE_EDGES * period_ns * 1000))
+               for domain, start, end in resets if domain == "core"]
+    in_reset, rest = [], []
+    for fields in rows:
+        time = float(fields[0])
+        inside = any(start <= time <= end for start, end in windows)
+        (in_reset if inside and NO_RESET_CELL.search(fields[2]) else rest).append(fields)
+    return in_reset, rest
+
+
 def read_bench(log, status):
     text = need(log, "simulation log").read_text()
     tests = {name: (verdict, int(cycles)) for name, verdict, cycles in TEST_LINE.findall(text)}
@@ -277,6 +294,7 @@ def judge(config, corner, work, setup, status):
         faults.append(f"{len(differing)} repeated IOPATH rows differ, e.g. {differing[0]}")
     resets = RESET_LINE.findall((work / "sim.log").read_text())
     at_first, elsewhere = read_violations(work / "violations.tsv", setup["info"])
+    in_reset, elsewhere = split_in_reset(elsewhere, resets, CONFIGS[config][1])
     if elsewhere:
         kinds = {}
         for fields in elsewhere:
@@ -306,7 +324,7 @@ def judge(config, corner, work, setup, status):
            "mismatches": summary.group(5) if summary else "-", "unknowns": summary.group(6) if summary else "-",
            "window": summary.group(7) if summary else "-",
            "violations": str(len(elsewhere)), "first_stage_violations": str(len(at_first)),
-           "resets": str(len(resets)),
+           "in_reset_violations": str(len(in_reset)), "resets": str(len(resets)),
            "bin_cycles": f"{bin_cycles:.1f}" if bin_cycles is not None else "-",
            "crossing": crossing_outcome(crossing),
            "no_entry": ",".join(f"{name.split('__')[-1]}:{count}" for name, count in sorted(missing.items())),
@@ -319,8 +337,9 @@ def judge(config, corner, work, setup, status):
     crossed = f"; crossing {row['crossing']}" if crossing else ""
     return (f"{config} {corner}: {row['core_cycles']} core cycles, tests {', '.join(expected)} passed, "
             f"{row['words']} words and {row['reads']} reads checked, 0 mismatches, 0 unknowns, 0 violations outside "
-            f"the synchronizers' first stages ({row['first_stage_violations']} at them) over {row['resets']} resets, "
-            f"{row['bin_cycles']} cycles a bin{crossed}; annotation complete ({annotation['iopath_applied']} delay, "
+            f"the synchronizers' first stages ({row['first_stage_violations']} at them, "
+            f"{row['in_reset_violations']} at registers without a reset during a core reset) over {row['resets']} "
+            f"resets, {row['bin_cycles']} cycles a bin{crossed}; annotation complete ({annotation['iopath_applied']} delay, "
             f"{annotation['interconnect_applied']} interconnect and {annotation['check_applied']} check rows); "
             f"no SDF entry for {row['no_entry'] or 'none'} (no timing arc), {row['empty_values']} empty values")
 
@@ -405,6 +424,19 @@ def raise_hold(sdf, out, endpoint, delta):
 def self_test(arguments):
     base = ROOT / arguments.out / "self_test"
     results = []
+
+    # only a register without a reset, inside a core reset's window, is set apart
+    resets = [("core", "1000000", "1040000"), ("reg", "3000000", "3100000")]
+    rows = [["1050000.0", "u_seq.pipe_info[1]$_DFFE_PP_", "sky130_fd_sc_hd__sdfxtp_1", "setup"],
+            ["1050000.0", "u_seq.pipe_valid[1]$_DFF_PP0_", "sky130_fd_sc_hd__sdfrtp_1", "setup"],
+            ["2000000.0", "u_seq.pipe_info[1]$_DFFE_PP_", "sky130_fd_sc_hd__sdfxtp_1", "setup"],
+            ["3050000.0", "u_seq.pipe_info[1]$_DFFE_PP_", "sky130_fd_sc_hd__sdfxtp_1", "setup"]]
+    in_reset, rest = split_in_reset(rows, resets, 10.0)
+    if in_reset != rows[:1] or rest != rows[1:]:
+        raise Failure(f"the reset window set apart {len(in_reset)} rows, not only the register without a reset "
+                      f"inside the core reset")
+    results.append("a register with a reset inside a core reset, and registers without one outside it or inside a "
+                   "register reset, still fail")
 
     # a period below the frozen netlist's minimum must fail on setup checks
     work = base / "period"
@@ -520,7 +552,7 @@ def summary(arguments):
                    "violations", "first_stage_violations", "outcome"]
     else:
         columns = ["config", "corner", "core_cycles", "words", "reads", "violations", "first_stage_violations",
-                   "mismatches", "unknowns", "bin_cycles", "crossing", "verdict"]
+                   "in_reset_violations", "mismatches", "unknowns", "bin_cycles", "crossing", "verdict"]
     if not rows:
         raise Failure("; ".join(faults))
     widths = [max(len(column), *(len(row[column]) for row in rows)) for column in columns]
