@@ -133,7 +133,15 @@ holds at the release reaches a control output (verification plan, section
 Timing checks). Judged again with that rule, the run passes, with 12
 violations set apart. The other five runs on revision 4's netlists had no
 violation outside the first stages, and those of revisions 1 and 2 were left
-to the release run.
+to the release run:
+
+===============  ====================  =======================================
+configuration    core cycles, ss / ff  result
+===============  ====================  =======================================
+``dpe_rev4``     362,111 / 367,515     pass at both corners
+``dpe_100``      409,362 / 429,404     pass, 12 set apart at ss
+``dpe_compact``  360,548 / 366,920     pass at both corners
+===============  ====================  =======================================
 
 Sign-off
 ========
