@@ -41,7 +41,8 @@ Revision 3's layout is built as revision 4's start and is no longer signed
 off on its own; release 1.7 (commit 98b60f2, run R10) signed it off, and
 `signoff run signoff/dpe_rev3.toml` still runs it. The figures below are
 those of runs S19 to S21 for revision 4, the grade and the derivative, and of
-run R10 for the other three. signoff/pending and tb/pending list nothing.
+run R10 for the other three. Nothing is pending: there is no signoff/pending
+or tb/pending file.
 
 ### Frozen design, kit update, revisions 2 and 4 (80 MHz)
 
