@@ -1074,8 +1074,8 @@ handshake. Its RTL is revision 2's with one more patch
 (eco/revision3/rtl.patch), and the testbench's patch
 (eco/revision3/bench.patch) expects the new ``ID`` and adds the resets
 against crossing accesses (verification plan, section Revision 3). It is made in
-metal alone on the routed layout of revision 2, and the 100 MHz grade and the
-compact derivative are laid out again from its sources.
+metal alone on the routed layout of revision 2, and revision 4 is made on its
+layout in turn (section Revision 4).
 
 Handshake
 ---------
