@@ -8,6 +8,8 @@ a clean checkout of its commit, and its release run is recorded in runs/.
 =======  =======  ===========  ====================================================
 release  commit   release run  configurations
 =======  =======  ===========  ====================================================
+1.8      7a9006c  R11          ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_rev4``,
+                               ``dpe_100``, ``dpe_compact``
 1.7      98b60f2  R10          ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_rev3``,
                                ``dpe_100``, ``dpe_compact``
 1.6      12b6e4c  R9           ``dpe``, ``dpe_eco``, ``dpe_fix``, ``dpe_100``,
@@ -65,6 +67,16 @@ section Revision 4).
 - For the SoC: a new hand-off set for revision 4 and new sets for the grade
   and the derivative, and erratum L1 with its way round for software on
   earlier revisions.
+- The timing simulation counts violations at registers without a reset
+  during a core reset apart (design review D3); the grade shows 12 of them.
+
+Run R11 (109 minutes) rebuilt the six configurations and gave SIGNOFF PASS
+with ``--release`` for all six. Every own check, the five final equivalence
+runs, the two fixes' mask checks, the twelve timing simulations and their
+self-test passed. The DEFs of the frozen design, the ECO, revision 2 and
+revision 3 came out byte-identical to those of run R10. CI took 21 minutes
+24 seconds from a clean clone of commit 7a9006c, with the release run beside
+it.
 
 Release 1.7
 ===========

@@ -545,39 +545,40 @@ Results
 -------
 
 ``make timing-sim-runs`` runs the twelve simulations side by side, one
-thread each, in 8 min 54 s (run T5, while other jobs kept the machine at a
-load of about 20). Every run passes. The runs of revisions 1 and 2 took 5.9 to
-6.9 minutes and those of revision 3, with the crossing test, 7.6 to 8.9
-minutes. A run repeats exactly for a given seed.
+thread each, within ``make signoff`` (run R11). Every run passes, and each
+gave the counts of the same layouts' runs before the release (run G8), since
+a run repeats exactly for a given seed.
 
-===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
-configuration    corner  core cycles  words  reads  violations  first stage  bin cycles  crossing
-===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
-``dpe``          ss      51,238       2,401  383    0           19           1,052.0     not run
-``dpe``          ff      51,323       2,401  387    0           6            1,052.0     not run
-``dpe_eco``      ss      51,242       2,401  383    0           20           1,052.0     not run
-``dpe_eco``      ff      51,327       2,401  387    0           5            1,052.0     not run
-``dpe_fix``      ss      51,242       2,401  383    0           18           1,052.0     not run
-``dpe_fix``      ff      51,327       2,401  387    0           5            1,052.0     not run
-``dpe_rev3``     ss      362,111      2,401  8,812  0           258          1,052.0     8,428 reads: 6,700
-                                                                                         before, 1,728 after
-``dpe_rev3``     ff      367,515      2,401  9,117  0           30           1,052.0     8,729 reads: 6,622
-                                                                                         before, 2,107 after
-``dpe_100``      ss      409,267      2,399  9,119  0           26           1,052.7     8,729 reads: 6,622
-                                                                                         before, 2,107 after
-``dpe_100``      ff      429,408      2,399  9,725  0           3            1,052.7     9,331 reads: 6,622
-                                                                                         before, 2,709 after
-``dpe_compact``  ss      362,915      2,401  8,812  0           233          1,052.0     8,428 reads: 6,700
-                                                                                         before, 1,728 after
-``dpe_compact``  ff      367,859      2,401  9,117  0           31           1,052.0     8,729 reads: 6,622
-                                                                                         before, 2,107 after
-===============  ======  ===========  =====  =====  ==========  ===========  ==========  ========================
+===============  ======  ===========  =====  =====  ==========  ===========  ========  ==========  ========================
+configuration    corner  core cycles  words  reads  violations  first stage  in reset  bin cycles  crossing
+===============  ======  ===========  =====  =====  ==========  ===========  ========  ==========  ========================
+``dpe``          ss      51,238       2,401  383    0           19           0         1,052.0     not run
+``dpe``          ff      51,323       2,401  387    0           6            0         1,052.0     not run
+``dpe_eco``      ss      51,242       2,401  383    0           20           0         1,052.0     not run
+``dpe_eco``      ff      51,327       2,401  387    0           5            0         1,052.0     not run
+``dpe_fix``      ss      51,242       2,401  383    0           18           0         1,052.0     not run
+``dpe_fix``      ff      51,327       2,401  387    0           5            0         1,052.0     not run
+``dpe_rev4``     ss      362,111      2,402  8,812  0           258          0         1,052.0     8,428 reads: 6,700
+                                                                                                   before, 1,728 after
+``dpe_rev4``     ff      367,515      2,402  9,117  0           30           0         1,052.0     8,729 reads: 6,622
+                                                                                                   before, 2,107 after
+``dpe_100``      ss      409,362      2,400  9,119  0           29           12        1,052.7     8,729 reads: 6,622
+                                                                                                   before, 2,107 after
+``dpe_100``      ff      429,404      2,400  9,725  0           8            0         1,052.7     9,331 reads: 6,622
+                                                                                                   before, 2,709 after
+``dpe_compact``  ss      360,548      2,402  8,812  0           206          0         1,052.0     8,428 reads: 6,700
+                                                                                                   before, 1,728 after
+``dpe_compact``  ff      366,920      2,402  9,117  0           52           0         1,052.0     8,729 reads: 6,622
+                                                                                                   before, 2,107 after
+===============  ======  ===========  =====  =====  ==========  ===========  ========  ==========  ========================
 
 Violations are those outside the synchronizers' first stages, and the first
 stage column counts those at them (at the request and acknowledge
 synchronizers and the core reset's sampling register). The column grows on
-revision 3 with the crossing test's 8,400 to 9,300 core resets. Each run
-checks 2,399 to 2,401 output words, no mismatch and no unknown was seen, and
+revision 4 with the crossing test's 8,400 to 9,300 core resets. The in reset
+column counts violations at registers without a reset during a core reset
+(section Timing checks), all of them at ``u_fft.u_seq.pipe_info`` in two
+core resets of the resets test. Each run checks 2,400 to 2,402 output words, no mismatch and no unknown was seen, and
 no output changed inside its window. In the crossing column no read returned
 another word, and no read returned the word after the reset for a reset later
 than one that gave the word before it. Every annotation was complete: on the

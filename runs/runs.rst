@@ -96,6 +96,12 @@ A3   6873311  route        0.00      0.00      +0.048 ff  0         0      n/a
 S19  24789da  fix signoff  0.00      0.00      +0.056 ff  0         0      486,718
 S20  24789da  grade sign.  0.00      0.00      +0.117 ff  0         0      502,854
 S21  24789da  compact sig  0.00      0.00      +0.046 ff  0         0      482,390
+R11  7a9006c  release      0.00      0.00      +0.050 ff  0         0      486,718
+R11  7a9006c  ECO release  0.00      0.00      +0.056 ff  0         0      486,718
+R11  7a9006c  fix release  0.00      0.00      +0.056 ff  0         0      486,718
+R11  7a9006c  rev4 rel.    0.00      0.00      +0.056 ff  0         0      486,718
+R11  7a9006c  grade rel.   0.00      0.00      +0.117 ff  0         0      502,854
+R11  7a9006c  compact rel  0.00      0.00      +0.046 ff  0         0      482,390
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -209,6 +215,12 @@ Records
   from revision 4 (the derivative's first layout took a banned ``clkinv_1``
   as an antenna load gate, and it now repairs with diodes alone), and the
   three sign-offs, SIGNOFF PASS for each (picture: fix-v4.png).
+
+- `R11 <r11-release.rst>`_: release 1.8, ``make signoff`` with ``--release``
+  from a clean checkout: SIGNOFF PASS for all six configurations, with the
+  twelve timing simulations, the frozen design, the ECO, revision 2 and
+  revision 3 byte for byte as in R10, and revision 4, the grade and the
+  derivative as in V4, G8 and A3.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S19 (``dpe_rev4``), S20

@@ -29,20 +29,26 @@ release history in [doc/release_notes.rst](doc/release_notes.rst).
 ## Status
 
 Release 1.8 adds revision 4, which fixes design review L1: the usual table
-sequence (clear `CTRL.TABLES_READY`, wait for `STATUS.IDLE`, write the
-tables, set `TABLES_READY`) waited for ever when it began while a bin was
-part-way through its load, because the reader held that bin's remaining
-words. Revision 4 holds only a bin's first word while `TABLES_READY` is 0, is
-made in metal alone on revision 3's layout (run V4), and the grade and the
-derivative are laid out again from it (runs G8 and A3). The frozen design,
-the ECO and revision 2 are unchanged, byte for byte, and carry L1 as an
-erratum, as does revision 3 (doc/integration.rst, section Revision 4).
-Revision 3's layout is built as revision 4's start and is no longer signed
-off on its own; release 1.7 (commit 98b60f2, run R10) signed it off, and
-`signoff run signoff/dpe_rev3.toml` still runs it. The figures below are
-those of runs S19 to S21 for revision 4, the grade and the derivative, and of
-run R10 for the other three. Nothing is pending: there is no signoff/pending
-or tb/pending file.
+sequence (clear `CTRL.TABLES_READY`, wait for `STATUS.IDLE`, write the tables,
+set `TABLES_READY`) waited for ever when it began while a bin was part-way
+through its load, because the reader held that bin's remaining words. Revision
+4 holds only a bin's first word while `TABLES_READY` is 0, is made in metal
+alone on revision 3's layout (run V4), and the grade and the derivative are
+laid out again from it (runs G8 and A3). The frozen design, the ECO and
+revision 2 are unchanged, byte for byte, and carry L1 as an erratum, as does
+revision 3 (doc/integration.rst, section Revision 4). Revision 3's layout is
+built as revision 4's start and is no longer signed off on its own; release
+1.7 (commit 98b60f2, run R10) signed it off, and `signoff run
+signoff/dpe_rev3.toml` still runs it. The figures below are those of runs S19
+to S21 for revision 4, the grade and the derivative, and of run R10 for the
+other three. Release 1.8 is commit 7a9006c. `make signoff
+SIGNOFF_OPTIONS=--release` from a clean checkout of it (run R11, 109 minutes)
+gave SIGNOFF PASS with `--release` for the six configurations,
+signoff/dpe.toml to signoff/dpe_compact.toml with dpe_rev4 in place of
+dpe_rev3, and every own check, the twelve timing simulations and their
+self-test passed, with the same figures. Later commits change documents and
+records only. Nothing is pending: there is no signoff/pending or tb/pending
+file.
 
 ### Frozen design, kit update, revisions 2 and 4 (80 MHz)
 
@@ -132,7 +138,7 @@ ff is +0.046 ns. Its hand-off set is described in
 | `make compact` | the compact derivative: revision 4's patched sources, the flow's stages on the updated kit in the 2:1 slot, and its hand-off set under build/dpe_compact |
 | `make compact-bench`, `make compact-equiv`, `make compact-final-equiv`, `make compact-own-checks` | the derivative's bench, its stitched and final netlists against revision 4's RTL, and the own checks on its layout |
 | `make timing-sim` | the twelve timing simulations, each final netlist with its SDF at ss_100C_1v60 and ff_n40C_1v95; `make timing-sim-erratum` runs the crossing test on revision 2's netlist |
-| `make signoff` | builds the six configurations to their hand-off views, runs the whole sign-off of the six configurations three at a time, the own checks of each, the final equivalence of the fixes, the grade and the derivative, the fixes' mask checks and the twelve timing simulations, in 113 minutes in release 1.7 (run R10); `SIGNOFF_OPTIONS=--release` for a release |
+| `make signoff` | builds the six configurations to their hand-off views, runs the whole sign-off of the six configurations three at a time, the own checks of each, the final equivalence of the fixes, the grade and the derivative, the fixes' mask checks and the twelve timing simulations, in 109 minutes (run R11); `SIGNOFF_OPTIONS=--release` for a release |
 | `make own-checks` | the project's own checks (signoff/scripts/README.rst) |
 
 `make` needs the sign-off command `signoff`, which is the project's sign-off,
