@@ -260,11 +260,11 @@ H4    the port text calls each port path   minor     corrected; the cube stream'
       passes 11 cells into
       ``u_reader.chirp[6]``, the block's
       worst path (0.858 ns in G2)
-H5    the plan quoted 1,140 cycles a bin   minor     corrected: bins 1,136 cycles apart      the bench's workload figures,
-      by formula and a frame of 291,740              (the last pass's pipeline overlaps      run D3 for the interval
-      cycles; the bench's mean interval              the next bin) and 291,741 a frame
-      (``bin_cycles``) is 1,135 and its
-      frame 291,741
+H5    the plan quoted 1,140 cycles a bin   minor     corrected: once the four slots are      the bench's workload figures,
+      by formula and a frame of 291,740              full, bins 1,136 cycles apart (the      runs D3 and D4 for the
+      cycles; the bench's mean interval              last pass's pipeline overlaps the next  intervals
+      (``bin_cycles``) is 1,135 and its              bin), the first bins and the frame's
+      frame 291,741                                  last sooner, and 291,741 a frame
 H6    the clock power goal gave its 5% to  minor     the goal's reason restated; the         sign-off power of runs G1 and
       the 11 added registers, but the                interface and integration notes name    S13
       trial without them drew 23.38 mW;              the grade and its hand-off set

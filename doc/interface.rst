@@ -204,8 +204,9 @@ part-way through its load (erratum L1). ``IDLE`` then stays 0 until
 ``TABLES_READY`` is set again, and a table write is dropped. Software for
 these revisions must stop the cube source at a bin boundary before it clears
 ``TABLES_READY``. A register reset in mid-bin clears ``TABLES_READY`` in the
-same way, so after one the source must offer no word until the tables are
-written and ``TABLES_READY`` is set.
+same way. After one, software must either set ``TABLES_READY`` again, let the
+bin complete and stop the source at the next bin boundary before it starts the
+usual sequence, or assert a core reset, which drops every bin in the block.
 
 Requests that meet
 ==================

@@ -1486,14 +1486,15 @@ Changes
 
 No unit needs a pipeline stage, a retimed stage or another issue order at
 10 ns, so the engine pipeline stays at four cycles, the exponent loop at six,
-and the pass and channel intervals at 42 and 32 cycles. In a back-to-back
-frame the bins leave exactly 1,136 cycles apart at 12.5 ns and at 10 ns (limit
-1,152), which is the 1,140 of section Throughput less the four pipeline cycles
-of a bin's last pass, since these overlap the first channel of the next bin
-(run D3). The testbench's ``bin_cycles`` figure, 1,135, is the mean completion
-interval over the frame, which the first bins lower. A frame of 256 bins takes
-291,741 cycles, 2.92 ms at 10 ns (limit 4 ms). The testbench's figures are
-revision 2's.
+and the pass and channel intervals at 42 and 32 cycles. Once the four slots
+are full, the bins of a back-to-back frame leave 1,136 cycles apart at 12.5 ns
+and at 10 ns (limit 1,152), which is the 1,140 of section Throughput less the
+four pipeline cycles of a bin's last pass, since these overlap the first
+channel of the next bin. The first bins and the frame's last leave sooner, so
+the testbench's ``bin_cycles`` figure, 1,135, the mean completion interval
+over the frame, is lower. A frame of 256 bins takes 291,741 cycles, 2.92 ms at
+10 ns (limit 4 ms). The grade's RTL and that of revisions 1 to 4 give the same
+cycles at both periods (run D4).
 
 Two things change: the core reset's release, in the RTL, and the place of the
 SRAM read capture registers, in placement.

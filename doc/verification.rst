@@ -184,8 +184,9 @@ is revision 2's, unchanged (tb/ with revision 2's bench and model patches).
 ``make grade-bench`` runs the sign-off command's design and bench checks on
 the grade's copy, and ``make grade-proofs`` the proofs. The bench passes in
 all its runs, with a mean of 1,135 cycles a bin (``bin_cycles``, bins 1,136
-cycles apart after the frame's first) and 291,740 cycles a frame, as on
-revision 2, and the sixteen proofs pass, ``input_held`` among them. The
+cycles apart once the four slots are full, the first bins and the frame's
+last sooner) and 291,740 cycles a frame, as on revision 2, and the sixteen
+proofs pass, ``input_held`` among them. The
 proofs tap ``rst_n`` at the top level, which the grade keeps as the core reset
 that the register port's core side takes.
 

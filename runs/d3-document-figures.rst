@@ -60,6 +60,10 @@ completions: 1,136 cycles for 251 of the 255 intervals, and 980, 1,077,
 1,108 and 1,118 for the first four, while the transform catches up with the
 frame's start. Their mean is the bench's figure.
 
+Run D4 read the intervals bin by bin. 1,108, 1,077 and 1,118 cycles are
+those of bins 1, 2 and 3, and 980 that of the frame's last bin, not of the
+first four.
+
 .. code-block:: text
 
     FIGURE bin_cycles 1135.0

@@ -102,6 +102,7 @@ R11  7a9006c  fix release  0.00      0.00      +0.056 ff  0         0      486,7
 R11  7a9006c  rev4 rel.    0.00      0.00      +0.056 ff  0         0      486,718
 R11  7a9006c  grade rel.   0.00      0.00      +0.117 ff  0         0      502,854
 R11  7a9006c  compact rel  0.00      0.00      +0.046 ff  0         0      482,390
+D4   06e8df8  RTL figures  n/a       n/a       n/a        n/a       n/a    n/a
 ===  =======  ===========  ========  ========  =========  ========  =====  ==============
 
 ECO rows are timed with the updated Liberty on the scaled extraction; E1 ran
@@ -221,6 +222,10 @@ Records
   twelve timing simulations, the frozen design, the ECO, revision 2 and
   revision 3 byte for byte as in R10, and revision 4, the grade and the
   derivative as in V4, G8 and A3.
+
+- `D4 <d4-document-corrections.rst>`_: the way round of erratum L1 after a
+  register reset in mid-bin, simulated on revisions 1 to 4, and the bin
+  intervals at a frame's ends, read bin by bin. Row D4 judges no layout.
 
 runs/signoff.csv holds the main figures of runs S9 (``dpe``), S10
 (``dpe_eco``), S11 (``dpe_fix``), S16 (``dpe_rev3``), S19 (``dpe_rev4``), S20
